@@ -1,0 +1,187 @@
+Crozon-FEP interface
+====================
+
+Crozon-FEP has one sample input, one AHB-Lite slave for configuration and status, a cell output with flow control
+toward the time deinterleaver, a pilot output toward the channel estimator, and scan and memory BIST ports for test.
+Everything in the core runs on ``clk``; only the AHB slave runs on ``hclk``. The function behind the ports is given in
+the Crozon-FEP block specification.
+
+Ports
+-----
+
+=====================  =====  =====  ========  ===============================================================
+Port                   Dir    Edge   Clock     Function
+=====================  =====  =====  ========  ===============================================================
+``clk``                in     west             core clock, 90 MHz
+``rst_n``              in     west             core reset, active low, asynchronous assertion
+``hclk``               in     west             AHB clock, 45 MHz, asynchronous to ``clk``
+``hresetn``            in     west             AHB reset, active low, asynchronous assertion
+``smp_valid``          in     west   clk       a sample is on ``smp_i`` and ``smp_q``
+``smp_i[11:0]``        in     west   clk       sample, in-phase
+``smp_q[11:0]``        in     west   clk       sample, quadrature
+``smp_sym_start``      in     west   clk       with ``smp_valid``: first sample of symbol 0 of a frame
+``ahb_sel``            in     west   hclk      HSEL
+``ahb_addr[13:0]``     in     west   hclk      HADDR, byte address
+``ahb_trans[1:0]``     in     west   hclk      HTRANS
+``ahb_write``          in     west   hclk      HWRITE
+``ahb_size[2:0]``      in     west   hclk      HSIZE
+``ahb_burst[2:0]``     in     west   hclk      HBURST, ignored
+``ahb_prot[3:0]``      in     west   hclk      HPROT, ignored
+``ahb_wdata[31:0]``    in     west   hclk      HWDATA
+``ahb_ready``          in     west   hclk      HREADY
+``ahb_readyout``       out    west   hclk      HREADYOUT
+``ahb_resp``           out    west   hclk      HRESP, 1 for ERROR
+``ahb_rdata[31:0]``    out    west   hclk      HRDATA
+``cell_i[15:0]``       out    east   clk       cell, in-phase
+``cell_q[15:0]``       out    east   clk       cell, quadrature
+``cell_index[12:0]``   out    east   clk       cell position ``q`` in deinterleaved order
+``cell_symbol[10:0]``  out    east   clk       symbol index ``l`` within the frame
+``cell_valid``         out    east   clk       a cell is offered
+``cell_ready``         in     east   clk       the time deinterleaver takes the offered cell
+``pilot_i[15:0]``      out    east   clk       pilot, reference removed, in-phase
+``pilot_q[15:0]``      out    east   clk       pilot, quadrature
+``pilot_index[12:0]``  out    east   clk       carrier index ``k``
+``pilot_valid``        out    east   clk       a pilot is on the port for this cycle only
+``scan_en``            in     south  both      scan shift enable
+``scan_mode``          in     south  both      test mode: bypasses reset synchronizers, opens clock gates
+``scan_in[7:0]``       in     south  both      chain inputs; chain 7 is the ``hclk`` chain
+``scan_out[7:0]``      out    south  both      chain outputs
+``bist_start``         in     south  clk       a rising edge requests memory BIST
+``bist_done``          out    south  clk       BIST finished
+``bist_fail``          out    south  clk       BIST found a mismatch; valid with ``bist_done``
+=====================  =====  =====  ========  ===============================================================
+
+Every output is driven straight from a register. All ports but the clocks are sampled or launched on the rising
+edge of their clock.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the port registers, in mode ``func`` (core 11.111 ns, AHB 22.222 ns)
+and ``shift`` (both clocks 40 ns, ``scan_mode`` and ``scan_en`` high):
+
+===========================================  ==========================  =================================
+Ports                                        func                        shift
+===========================================  ==========================  =================================
+``smp_*``                                    input 5.0 ns                input 10 ns
+``ahb_*``                                    input and output 10 ns      input and output 10 ns
+``cell_*``                                   input and output 7.2 ns     input and output 10 ns
+``pilot_*``                                  output 4.4 ns               output 10 ns
+``bist_start``                               input 5.0 ns                input 10 ns
+``bist_done``, ``bist_fail``                 output 5.0 ns               output 10 ns
+``scan_in``, ``scan_out``                    input and output 10 ns      input and output 10 ns
+``scan_en``, ``scan_mode``                   held at 0                   held at 1
+===========================================  ==========================  =================================
+
+The tester budgets (scan, BIST and every port in ``shift``) are 25% of the 40 ns shift period, and 5.0 ns for BIST at
+speed, the same as the sample port. Every port is driven by ``sg13g2_buf_4`` and loaded with 20 fF.
+
+Samples
+-------
+
+A sample is taken in each ``clk`` cycle with ``smp_valid`` high. The block takes samples at any rate up to one a
+cycle; the T2-Lite rate is 9.142857 Msps, one sample every 9.84 cycles. ``smp_sym_start`` is read only with
+``smp_valid`` and reseeds the window grid (Capture and windows, in the block specification). Samples arrive whether
+or not the block is enabled; there is no back-pressure.
+
+Cells
+-----
+
+A cell moves in each cycle in which ``cell_valid`` and ``cell_ready`` are both high. ``cell_valid`` stays high and
+the cell stays unchanged until it has moved. ``cell_ready`` may change in any cycle and may stay low for any time.
+Cells of a symbol leave in order of ``cell_index`` from 0 to ``C - 1``, then the next symbol follows. A skipped window
+shows as a gap in ``cell_symbol``; a new frame starts again at ``cell_symbol`` 0.
+
+While ``cell_ready`` is low the deinterleaver holds its symbol, the output pass of the next symbol waits for it, and
+capture skips every window whose half is still held (``SKIPS`` counts them).
+
+Pilots
+------
+
+``pilot_valid`` is high for one cycle for each edge and scattered pilot, in order of carrier index within a symbol.
+The pilot port has no flow control. Pilots of a symbol leave during its output pass, before any cell of that symbol.
+
+AHB-Lite slave
+--------------
+
+The slave accepts a transfer in the address phase when ``ahb_sel``, ``ahb_trans[1]`` and ``ahb_ready`` are high. Only
+32-bit transfers (``ahb_size = 2``) to a word address are served. Every register and table access crosses to the core
+through a four-phase handshake, so a data phase lasts about eight ``hclk`` cycles with ``ahb_readyout`` low. An
+access that is refused gets the two-cycle ERROR response (``ahb_resp`` high with ``ahb_readyout`` low, then with
+``ahb_readyout`` high). ``ahb_rdata`` is valid in the last cycle of an OKAY read.
+
+Registers
+~~~~~~~~~
+
+=======  ==========  ======  =====================================================================================
+Offset   Name        Access  Fields
+=======  ==========  ======  =====================================================================================
+0x000    ID          RO      0x46455001
+0x004    CTRL        RW      [0] ENABLE
+0x008    MODE        RW      [1:0] FFT_SIZE (0 2K, 1 4K, 2 8K); [6:4] GI (0 1/128, 1 1/32, 2 1/16, 3 19/256,
+                             4 1/8, 5 19/128, 6 1/4); [10:8] PP (0 to 7 for PP1 to PP8)
+0x00C    FRAME       RW      [10:0] LF, symbols in a frame with P2 (0: no limit); [16] CLOSING
+0x010    GAINS       RW      [4:0] CPE_GAIN; [11:8] TIMING_GAIN
+0x014    CP_COUNT    RW      [8:0] continual-pilot table entries in use, 0 to 256
+0x018    STATUS      RO      [0] ENABLE; [1] BUSY; [2] TWIDDLE_LOADED; [3] CPILOT_LOADED; [4] BIST_RUNNING;
+                             [5] BIST_DONE; [6] BIST_FAIL
+0x01C    SKIPS       RW      [15:0] skipped windows, saturating; a write clears it
+0x020    PHASE       RO      [16:0] phase register ``phi``
+0x024    TIMING      RO      [12:0] ``T`` of the last window opened
+0x028    SYMBOL      RO      [10:0] ``l`` of the last window opened
+=======  ==========  ======  =====================================================================================
+
+Unused bits read 0 and are ignored on write. Every register resets to 0 with ``rst_n``, except ID.
+
+Tables
+~~~~~~
+
+===============  ===========  ===================================================================================
+Offset           Table        Word
+===============  ===========  ===================================================================================
+0x1000-0x1FFC    twiddle      1024 words: [15:0] cosine, [31:16] sine (block specification, Twiddle factors)
+0x2000-0x23FC    continual    256 words: [12:0] carrier index; other bits read 0
+===============  ===========  ===================================================================================
+
+Writing the last word of a table (0x1FFC, 0x23FC) sets its loaded flag in STATUS. Software writes a whole table in
+ascending order. The pilot field of the continual-pilot table belongs to the engine and is not visible.
+
+Refused accesses
+~~~~~~~~~~~~~~~~
+
+An access gets ERROR and changes nothing when:
+
+* its size is not 32 bits or its address is not mapped,
+* the core is in reset (as seen by the AHB side),
+* it writes CTRL with ENABLE set while a table is not loaded or BIST runs,
+* it writes MODE with FFT_SIZE 3 or GI 7,
+* it reaches a table or CP_COUNT while ENABLE or BUSY is set or BIST runs.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+==============================================  =============================================================
+Case                                            Outcome
+==============================================  =============================================================
+AHB table access and the engine                 Cannot meet: tables are refused while ENABLE or BUSY is set.
+AHB register write and a window opening         The window takes the old or the new value; the order is free.
+                                                Software changes mode between frames to fix it.
+AHB table access and BIST                       Refused with ERROR while BIST runs.
+``bist_start`` and the engine                   ``bist_start`` is ignored while ENABLE or BUSY is set.
+``bist_start`` and an AHB access                The access that reaches the core first wins: a table access
+                                                before the start completes, one after it is refused.
+AHB access during a core reset                  ERROR; nothing is written.
+Fabric reset during a write                     The write is done intact or not done; nothing else changes.
+AHB access in the first cycle after a reset     Served normally.
+``cell_ready`` low and capture                  Capture skips windows whose half is held; no cell is lost from
+                                                a symbol that is sent.
+``cell_ready`` and the deinterleaver read       Reads are issued only against credit, so a stall never drops a
+                                                cell that is already read.
+==============================================  =============================================================
+
+Memory BIST
+-----------
+
+A rising edge on ``bist_start`` while ENABLE and BUSY are clear starts the test. ``bist_done`` goes low at once and
+high when all eight macros have been tested, about 10 x 2048 cycles later, and stays high until the next accepted
+start. ``bist_fail`` is valid while ``bist_done`` is high. After BIST both tables must be written again.

@@ -1,0 +1,501 @@
+Crozon-FEP block specification
+==============================
+
+Crozon-FEP is the OFDM receive front end of a DVB-T2-Lite demodulator. It captures one symbol of complex samples into
+one half of a ping-pong buffer while the other half is transformed in place by a memory-based FFT. The transformed
+symbol is corrected for common phase error, its scattered pilots are sent to the channel estimator, and its data
+cells pass through the frequency deinterleaver to the time deinterleaver. FFT sizes are 2K, 4K and 8K in the normal
+carrier mode. The block is one flat level, ``crozon_fep``, in IHP SG13G2 at 90 MHz, with eight SRAM macros.
+
+The ports and registers are specified in the interface document (Crozon-FEP interface). This document gives the
+function of each unit exactly enough to build a bit-exact model from it, and the schedule, floorplan and clocking
+that the implementation follows. The reference model in ``model/`` is the executable form of the arithmetic below.
+
+Normal operation
+----------------
+
+Boot software writes the twiddle table and the continual-pilot table over AHB-Lite, sets the mode, frame and gain
+registers, and sets ``ENABLE``. From the next symbol-start strobe on, the block runs by itself:
+
+1. ``fep_capture`` counts valid samples from the strobe and opens a capture window of N samples at each window
+   position, in the free buffer half. It latches the descriptor of that half when the window opens.
+2. When the window is full, the half is handed over. ``fep_fft_seq`` transforms it in place.
+3. The CPE pass of ``fep_pilot`` reads the continual pilots of the transformed half, correlates them against the
+   previous symbol's pilots held in the pilot table, and updates the phase loop.
+4. ``fep_outpass`` walks the carriers in order, derotates each one, sends scattered and edge pilots out on the pilot
+   port, accumulates the scattered-pilot phase slope, and writes the data cells into ``fep_deint``.
+5. ``fep_deint`` then reads the symbol out in deinterleaved order through ``fep_cellout`` while the next symbol is
+   transformed. The half is free again once step 4 has ended.
+
+Formats
+-------
+
+All arithmetic is two's complement. A carrier or sample is a complex pair of 16-bit integers (I, Q), read as Q1.15. A
+captured sample is the 12-bit input shifted left by four bits (``smp_i * 16``), so the full input range maps onto the
+full carrier range.
+
+Two rounding operations appear everywhere:
+
+``rhe(v, s)``
+    ``v / 2**s`` rounded to the nearest integer, ties to the even integer. ``rhe(v, 0) = v``.
+
+``sat16(v)``
+    ``v`` clipped to the range -32768 to 32767.
+
+Every butterfly and multiplier output is ``sat16(rhe(...))`` of an exact intermediate value, in the RTL and the model
+alike. An exact negation of a 16-bit value also saturates, so -(-32768) gives 32767.
+
+In memory, a sample or cell word is 32 bits with I in bits 15:0 and Q in bits 31:16. Two words share a 64-bit macro
+word: lane 0 in bits 31:0 and lane 1 in bits 63:32.
+
+Twiddle factors
+---------------
+
+An angle ``e`` is an integer in units of 2*pi/8192. ``W(e)`` is ``exp(-j*2*pi*e/8192)``, with cosine ``c`` and sine
+``s`` as Q1.15 integers.
+
+Table contents
+~~~~~~~~~~~~~~
+
+The twiddle table has 1024 words. Word ``i`` holds angle ``a = i + 1`` of the first octant:
+
+* bits 15:0: ``min(32767, rhe(cos(2*pi*a/8192) * 32768))``
+* bits 31:16: ``min(32767, rhe(sin(2*pi*a/8192) * 32768))``
+
+The cosines of words 0 to 6 (angles 1 to 7) round to 32768 and are saturated to 32767, so the table holds no -1.0.
+Word 1023 holds 45 degrees (23170, 23170). Boot software must load exactly these values; the model writes them in
+``tests/cases/*/twiddle.hex``.
+
+Lookup
+~~~~~~
+
+For ``e`` in 0 to 8191, let ``q = e >> 11`` and ``r = e & 2047``.
+
+* If ``r = 0`` the angle is a multiple of 90 degrees, and the product is exact: ``W(0)`` passes the value unchanged,
+  ``W(2048) = -j``, ``W(4096) = -1``, ``W(6144) = +j`` (swap and saturating negation). No multiplier is used.
+* If ``1 <= r <= 1024``: ``(c0, s0) = (cos, sin)`` of word ``r - 1``.
+* If ``1025 <= r <= 2047``: ``(c0, s0) = (sin, cos)`` of word ``2047 - r``.
+
+The quadrant then gives ``(c, s)``: q = 0: ``(c0, s0)``; q = 1: ``(-s0, c0)``; q = 2: ``(-c0, -s0)``;
+q = 3: ``(s0, -c0)``. Table values are never negative, so these negations are exact.
+
+Twiddle product
+~~~~~~~~~~~~~~~
+
+For a carrier ``z = (zr, zi)`` and angle ``e`` that is not a multiple of 2048:
+
+* ``I = sat16(rhe(zr*c + zi*s, 15))``
+* ``Q = sat16(rhe(zi*c - zr*s, 15))``
+
+This is ``z * W(e)``. The sums are exact 33-bit values.
+
+FFT
+---
+
+The transform is a decimation-in-frequency FFT of radix-4 stages, followed by one radix-2 stage where log2(N) is odd.
+
+========  ======================================================  ===================
+Size      Stages (span L)                                          Total shift
+========  ======================================================  ===================
+2K        r4 (2048, 512, 128, 32, 8), r2 (2)                        5
+4K        r4 (4096, 1024, 256, 64, 16, 4)                           6
+8K        r4 (8192, 2048, 512, 128, 32, 8), r2 (2)                  6
+========  ======================================================  ===================
+
+Every radix-4 stage shifts by one bit and the radix-2 stage by none. For a noise-like OFDM symbol the power then
+stays level through the radix-4 stages, so the fixed shift keeps both headroom and resolution, and the output is the
+DFT divided by 2 to the total shift.
+
+Radix-4 stage of span L
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``Q = L/4``, for each block base ``B`` (a multiple of L) and each ``j`` in 0 to Q-1, the four operands are
+``a_m = x[B + j + m*Q]``, m = 0 to 3. Then:
+
+* ``t0 = a0 + a2``, ``t1 = a0 - a2``, ``t2 = a1 + a3``, ``t3 = a1 - a3``
+* ``y0 = t0 + t2``, ``y2 = t0 - t2``
+* ``y1 = (t1r + t3i, t1i - t3r)``, that is ``t1 - j*t3``
+* ``y3 = (t1r - t3i, t1i + t3r)``, that is ``t1 + j*t3``
+* ``z_m = sat16(rhe(y_m, 1))`` for each component
+* ``x[B + j + m*Q] = z_m * W(e_m)`` with ``e_m = (j * m * 8192 / L) mod 8192``
+
+For m = 0, and wherever ``e_m`` is a multiple of 2048, the twiddle product is the exact case above. In the last
+radix-4 stage of 4K, ``j`` is always 0.
+
+Radix-2 stage
+~~~~~~~~~~~~~
+
+For each even ``B``: ``x[B] = sat16(a0 + a1)`` and ``x[B+1] = sat16(a0 - a1)`` with ``a0 = x[B]``, ``a1 = x[B+1]``.
+
+Output order
+~~~~~~~~~~~~
+
+Write the frequency index ``f`` with one digit for each stage, the first stage's digit lowest: ``f = d1 + 4*d2 +
+16*d3 + ...``, each digit radix 4 except a last radix-2 digit. After the transform, ``X[f]`` lies at buffer address
+``A(f) = d1*(N/4) + d2*(N/16) + ...``, where the last digit has weight 1. For 2K this is
+``A = 512*d1 + 128*d2 + 32*d3 + 8*d4 + 2*d5 + d6``.
+
+Carriers and pilots
+-------------------
+
+=====  ======  =========  ===========  ======================
+Size   N       Carriers   Centre k_c    P2 symbols (N_P2)
+=====  ======  =========  ===========  ======================
+2K     2048    1705       852          8
+4K     4096    3409       1704         4
+8K     8192    6817       3408         2
+=====  ======  =========  ===========  ======================
+
+Carrier ``k`` (0 to K-1) has the signed bin ``b = k - k_c`` and is read from FFT output ``f = b mod N``.
+
+The symbol index ``l`` counts windows from 0 at each strobe, skipped windows included. Symbol ``l`` is a P2 symbol
+when ``l < N_P2``, a frame-closing symbol when ``FRAME.CLOSING`` is set and ``l = FRAME.LF - 1``, and a data symbol
+otherwise. Each carrier of the symbol falls in the first class that it matches:
+
+=============  ====================================================================  ==============================
+Class          Carriers                                                              Use
+=============  ====================================================================  ==============================
+edge           ``k = 0`` and ``k = K - 1``                                           pilot port
+scattered      data symbol: ``k mod (Dx*Dy) = Dx * (l mod Dy)``;                      pilot port, timing slope
+               P2 symbol: ``k mod 3 = 0``; closing symbol: ``k mod Dx = 0``           (data symbols only)
+continual      the first ``CP_COUNT`` carrier indices of the continual-pilot table    CPE pass only
+data           all other carriers                                                    deinterleaver, in order of k
+=============  ====================================================================  ==============================
+
+The pilot patterns are PP1 to PP8 with (Dx, Dy) of (3, 4), (6, 2), (6, 4), (12, 2), (12, 4), (24, 2), (24, 4) and
+(6, 16). A continual pilot that also falls on a scattered position leaves as a scattered pilot and is still used by
+the CPE pass. The continual-pilot table must hold distinct carrier indices in ascending order.
+
+The number of data cells ``C`` of a symbol follows from this classification. It is counted before the output pass,
+because the odd-symbol permutation needs it (see Frequency deinterleaver).
+
+Reference sequence
+~~~~~~~~~~~~~~~~~~
+
+Each pilot leaves with its carrier reference removed. The sequence ``w_k`` comes from an 11-bit register, all ones at
+``k = 0``. For each carrier ``w_k`` is bit 10, the feedback is bit 8 XOR bit 10 (the polynomial x^11 + x^2 + 1), and
+the register shifts left by one with the feedback entering bit 0. A pilot with ``w_k = 1`` is negated (saturating).
+The frame-level sign of the standard's pilots is left in the pilot value, for the channel estimator to remove.
+
+Common phase error
+------------------
+
+The CPE pass runs once per symbol after the FFT. The continual-pilot table keeps, beside each carrier index, the
+previous symbol's pilot (32 bits, ramp-corrected, see below). For each entry n = 0 to ``CP_COUNT - 1``:
+
+1. ``v = X[f(k_n)]`` from the buffer.
+2. ``u = v * W(e_r)`` with the ramp angle ``e_r = (b * T * 8192 / N) mod 8192``, where ``T`` is the descriptor's
+   accumulated window move (Timing loop). This removes the phase ramp that earlier moves put on the carriers.
+3. ``p`` is the stored pilot. ``Cr += pr*ur + pi*ui`` and ``Ci += pr*ui - pi*ur``, exact (the correlation
+   ``conj(p) * u``).
+4. ``u`` is written back in place of ``p``.
+
+Then, unless the symbol is the first after a chain restart, ``a = angle(Cr, Ci)`` (CORDIC below) and the increment
+``d`` is ``a`` folded modulo 180 degrees into -2048 to 2047 (``a - 4096`` when ``a >= 2048``, ``a + 4096`` when
+``a < -2048``). The fold removes the frame-level sign, which inverts all pilots of some symbols. After a chain
+restart ``d = 0``, so the phase loop is left unchanged, but the table is still written.
+
+The phase ``phi`` is a 17-bit register in units of 1/16 of 2*pi/8192. It is updated before the output pass of the
+same symbol: ``phi = (phi + d * CPE_GAIN) mod 2**17``. The symbol is derotated by ``e_c = ((phi + 8) >> 4) mod
+8192``. The phase is cleared by reset only.
+
+Angle (CORDIC)
+~~~~~~~~~~~~~~
+
+``angle(x, y)`` gives the angle of a complex sum in units of 2*pi/8192, from -4096 to 4095:
+
+1. If ``x = y = 0`` the result is 0.
+2. Normalize: ``m = max(|x|, |y|)``, ``sh = max(0, bitlength(m) - 14)``, ``x = x >> sh``, ``y = y >> sh``
+   (arithmetic shifts).
+3. If ``x < 0``: ``x = -x``, ``y = -y`` and ``z = 32768``; otherwise ``z = 0``.
+4. For i = 0 to 13, with the old x and y on the right side: if ``y >= 0``: ``x += y >> i``, ``y -= x >> i``,
+   ``z += A_i``; else ``x -= y >> i``, ``y += x >> i``, ``z -= A_i``. ``A_i = rhe(65536 * atan(2**-i) / (2*pi))``,
+   so ``A_0 = 8192``.
+5. The result is ``((z + 4) >> 3)`` taken modulo 8192 into the signed range.
+
+Output pass
+-----------
+
+The output pass walks k = 0 to K - 1 once, one carrier a cycle when nothing stalls. Each carrier is read from the
+buffer and derotated by ``W(e_k)`` with ``e_k = (e_c + b * T * 8192 / N) mod 8192``, a single twiddle lookup for the
+CPE and the ramp together. The derotated carrier ``d_k`` then goes by its class: an edge or scattered pilot leaves
+on the pilot port as ``d_k`` or ``-d_k`` (reference sequence) with ``pilot_index = k``; a data carrier goes to the
+deinterleaver as cell ``y[p]``, with ``p`` counting the data carriers from 0.
+
+Timing loop
+~~~~~~~~~~~
+
+In a data symbol the output pass also forms the phase slope between neighbouring scattered pilots, which lie
+``Dx*Dy`` carriers apart. With ``g_n`` the n-th scattered pilot as it leaves the pilot port,
+``S += g_n * conj(g_(n-1))`` exactly for n >= 1. A window that opens ``tau`` samples early turns bin ``b`` by
+``-2*pi*b*tau/N``, so ``a_t = angle(S)`` gives ``tau = -a_t * N / (8192 * Dx * Dy)`` samples.
+
+At the end of the output pass:
+
+* ``e_t = (-a_t * M) >> 16`` in 1/256 of a sample, with ``M = rhe(2048 * N / (Dx * Dy), 0)`` from the table below.
+* ``acc = acc + ((e_t * TIMING_GAIN) >> 4)``, a 20-bit signed register in 1/256 of a sample, clipped to
+  -524288 to 524287. In a restart symbol ``acc`` is cleared before this symbol's own term is added.
+* ``D = (acc + 128) >> 8``, clipped to -2 to 2, and ``acc = acc - 256 * D``.
+
+=========  ==========  ==========  ==========  ==========
+Dx*Dy      12          24          48          96
+=========  ==========  ==========  ==========  ==========
+2K         349525      174763      87381       43691
+4K         699051      349525      174763      87381
+8K         1398101     699051      349525      174763
+=========  ==========  ==========  ==========  ==========
+
+``M`` is rounded half to even from the exact quotient. P2 and frame-closing symbols give no measurement (``D = 0``,
+``acc`` unchanged).
+
+A move ``D`` measured on symbol ``w`` opens window ``w + 2`` ``D`` samples later (a later window takes later
+samples) and adds ``D`` to ``T`` from that window on. The output pass of ``w`` ends before window ``w + 2`` can open,
+because they share a buffer half, so the move is always known in time. If window ``w + 1`` or ``w + 2`` starts a
+chain restart, the move is dropped.
+
+A window that opens ``D`` samples later turns bin ``b`` by ``+2*pi*b*D/N``. Each window's descriptor carries
+``T`` (modulo 8192), and the CPE and output pass remove the ramp ``b*T`` from every carrier. The channel estimator
+therefore sees no phase ramp from the block's own moves, and the CPE correlation spans a move unharmed.
+
+Chain restart
+-------------
+
+The state carried from one symbol to the next is the previous symbol's pilots, ``phi``, ``acc``, pending moves and
+``T``. A chain restart marks the window that first breaks this chain:
+
+* the first window after ``ENABLE`` is set (and so after every reset),
+* the first window of every frame (window 0 after each strobe),
+* the first window after one or more skipped windows,
+* a window whose FFT size, guard interval, pilot pattern or closing flag differs from the previous window's.
+
+In the restart window ``T = 0``, ``acc = 0``, pending moves are dropped, and the CPE gives ``d = 0``. Nothing else
+changes: the deinterleaver holds each symbol whole (see below), so no symbol is lost or sent twice at a restart.
+
+Capture and windows
+-------------------
+
+A window is N samples. The guard interval ``Ng`` is ``N * GI`` for GI of 1/128, 1/32, 1/16, 19/256, 1/8, 19/128
+and 1/4, and a symbol is ``Ns = N + Ng`` samples. ``smp_sym_start`` marks the first sample of symbol 0 of a frame
+and is only read on a valid sample.
+
+``fep_capture`` counts valid samples ``c`` from 0 at the strobe. Window ``l = 0`` opens at ``c = Ng/2``. When window
+``l`` opens at ``c0``, the next opens at ``c0 + Ns + D``, with ``D`` the move due for it (or 0). Each window latches
+the descriptor from the registers when it opens, so a register write takes effect at the next window. After window
+``FRAME.LF - 1`` no window opens until the next strobe (LF = 0 means no limit). A strobe during a window abandons
+that window and reseeds the count. Capture opens windows only while ``ENABLE`` is set; the first one after
+``ENABLE`` is window 0 of the next strobe, and a strobe seen while ``ENABLE`` is clear does nothing. Clearing
+``ENABLE`` stops new windows from opening; a window that has opened is filled, and every captured symbol is finished
+and sent.
+
+Windows alternate between the two halves. A window whose half is still held by the FFT, CPE or output pass is
+skipped whole: ``l`` still counts it, ``SKIPS`` counts it, and the next window that is captured starts a chain
+restart. It is tried again in the same half.
+
+Descriptor
+~~~~~~~~~~
+
+Each half carries the descriptor latched when its window opened: FFT size, guard interval, pilot pattern, closing
+flag, ``LF``, ``l``, ``T`` and the restart flag. The FFT, CPE, output pass and deinterleaver use the descriptor of
+the symbol they work on.
+
+Symbol buffer
+-------------
+
+Each half is two 2048x64 macros, 8,192 samples. Sample address ``n`` (13 bits) sits in lane ``n[0]``, bank
+``n[1] ^ n[2] ^ ... ^ n[12]`` and word ``n[12:2]``; bank 0 is the ``lo`` macro and bank 1 the ``hi`` macro. A
+radix-4 butterfly's four operands at ``j + m*Q`` (Q a power of two of at least 2) then fall two in each bank, and
+every radix-16 group of two stages splits eight and eight, at every size. Capture writes sample ``n`` of the window
+at address ``n`` with the lane's bit mask.
+
+Frequency deinterleaver
+-----------------------
+
+The standard's frequency interleaver writes ``y[H0(q)] = x[q]`` in even symbols and ``y[q] = x[H1(q)]`` in odd
+symbols, for q = 0 to C - 1, where ``y`` is in carrier order. The deinterleaver undoes it with one memory used in
+two phases for each symbol:
+
+* even: write ``y[p]`` at address ``p``, then read address ``H0(q)`` for q = 0, 1, ...
+* odd: write ``y[p]`` at address ``H1(p)``, then read address ``q`` for q = 0, 1, ...
+
+Both address orders are produced by the permutation generator running forward, so no inverse permutation is
+needed. The read phase of a symbol starts as soon as its write phase ends and runs while the next symbol is
+transformed; the next write phase waits until it has ended. Cells leave in order of ``q`` with ``cell_index = q`` and
+``cell_symbol = l``.
+
+An in-place read-modify-write with one even and one odd address sequence would give wrongly ordered cells from the
+third symbol on, because in 2K, 4K and 8K ``H1`` is not the inverse of ``H0``. The two phases avoid that and let each
+symbol use its own cell count.
+
+The cell memory is two 2048x64 macros, 8,192 cells, mapped like the symbol buffer (``dint_lo`` is bank 0).
+
+Permutation generator
+~~~~~~~~~~~~~~~~~~~~~
+
+With ``Nr = log2(N)``, an ``Nr - 1`` bit register ``R'`` is 0 for i = 0 and 1, 1 for i = 2, and for i >= 3 shifts
+right by one with the feedback entering its top bit:
+
+====  ========================================================
+Size  Feedback into R'[Nr-2]
+====  ========================================================
+2K    R'[0] ^ R'[3]
+4K    R'[0] ^ R'[2]
+8K    R'[0] ^ R'[1] ^ R'[4] ^ R'[6]
+====  ========================================================
+
+``R`` is a wiring of ``R'``: the table lists, for R' bits Nr-2 down to 0, the R bit that each one drives.
+
+=========  ==========================================
+Wiring     R bit driven by R' bits Nr-2 ... 0
+=========  ==========================================
+2K, H0     0 7 5 1 8 2 6 9 3 4
+2K, H1     4 8 3 2 9 0 1 5 6 7
+4K, H0     7 10 5 8 1 2 4 9 0 3 6
+4K, H1     6 2 7 10 8 0 3 4 1 9 5
+8K, H0     5 11 3 0 10 8 6 9 2 4 1 7
+8K, H1     8 10 7 6 0 5 2 1 3 9 4 11
+=========  ==========================================
+
+For i = 0 to N - 1, ``H = (i mod 2) * 2**(Nr-1) + R``; a value ``H < C`` is the next ``H(q)``, others are skipped.
+These wirings were entered from recollection of the standard's frequency-interleaver tables, with no copy of the
+standard here to check them against, so they are an open item (Open items).
+
+Cell output
+-----------
+
+``fep_cellout`` holds a four-entry FIFO in front of registered cell outputs. ``cell_ready`` drives only the output
+register enables and the FIFO read pointer, so it acts in the cycle it arrives. The deinterleaver issues a read only
+while a registered credit count is positive. The credit count starts at four, falls when a read is issued and rises
+when a cell leaves the port, so the four entries cover the round trip of address register, macro, read register and
+FIFO write.
+
+Resets
+------
+
+``rst_n`` resets the core: every register in the ``clk`` domain, so ``ENABLE``, the tables-loaded flags, the loops
+and all units are cleared, and the tables must be loaded again. Macro contents are kept. ``hresetn`` resets the AHB
+bus state only and never changes the core's configuration. A write that a fabric reset interrupts is either done
+intact or not done, because the address and data holding registers have no reset and change only for a new
+transfer.
+
+Both resets are asserted asynchronously and released through a two-stage synchronizer in their own domain. The AHB
+side withdraws a request as soon as its synchronized view of the core reset is active, and the core acts only on a
+rising request. Each reset must therefore last long enough for the other side to see it and return to idle:
+
+==========  ====================================================================  ===========
+Reset       Covers                                                                Minimum
+==========  ====================================================================  ===========
+rst_n       core-ready synchronizer in hclk (2 cycles) and the withdrawal (1)     100 ns
+hresetn     request synchronizer in clk (2 cycles) and the acknowledge fall (1)   100 ns
+==========  ====================================================================  ===========
+
+Both clocks run during a reset. 100 ns covers 4.5 hclk cycles and 9 clk cycles, so both sides are idle when either
+reset ends. A transfer that meets a core reset is answered with ERROR; a transfer in the first cycle after either
+reset ends is served normally.
+
+Memory BIST
+-----------
+
+``fep_mbist`` tests all eight macros at speed through their BIST ports, in parallel, with March C-: up (w0), up (r0,
+w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0), on all-zero and all-one words with every mask bit set. A
+rising ``bist_start`` is accepted only while ``ENABLE`` is clear and the engine is idle, and ignored otherwise.
+``bist_done`` falls at an accepted start and rises when every macro is done; ``bist_fail`` is cleared at the start and
+set by any mismatch. ``A_MEN`` and ``A_BIST_MEN`` are held low for one cycle on each side of every change of
+``A_BIST_EN``. While BIST runs, table accesses and ``ENABLE`` are refused with ERROR. BIST clears both tables-loaded
+flags, so ``ENABLE`` is refused until both tables have been written again.
+
+Clocks, gating and scan
+-----------------------
+
+``clk`` (90 MHz) clocks the whole core. ``hclk`` (45 MHz, asynchronous) clocks only the AHB slave. Two clock gates
+(``sg13g2_slgcp_1`` behind ``fep_clock_gate``) stop the FFT engine (sequencer, operand file, butterfly and its two
+multipliers) and the pilot unit when idle. Both enables include the output pass, which uses a butterfly multiplier
+for the slope products and the pilot unit's multiplier for derotation.
+
+Full scan uses eight chains, seven in ``clk`` and one in ``hclk``, stitched by location after global placement. No
+chain ends on a synchronizer's first stage. ``scan_mode`` bypasses the reset synchronizers and enables both clock
+gates.
+
+Schedule and throughput
+-----------------------
+
+A 2K symbol at guard interval 1/128 is 2,064 samples at 9.142857 Msps, 20,318 cycles of ``clk``. The requirement is
+12,190 cycles (60%) with 16 operand entries and 20,318 with 8. ``busy_cycles_2k`` is the largest, over the
+workload's 2K symbols, of the cycles from the hand-over of a captured half to the deinterleaver's last write of that
+symbol. The testbench measures it at the ports, from the clock edge that takes the window's last sample to the cycle
+in which the pilot of carrier K - 1 leaves. That carrier is an edge pilot and the last one walked, so the port figure
+exceeds the internal one by the capture and output pipeline depths, a few cycles.
+
+The FFT engine loads groups of operands from the buffer into the operand file, runs two radix-4 stages on them
+(a radix-16 group), and stores the results. A group's second stage reads the first stage's results from the same
+entries at most five cycles after the first stage read its operands. Each buffer access moves one 64-bit word per
+bank, and a group of stride two or more uses one lane of it.
+
+============================  ==============  ==============  ==============
+Step (2K, GI 1/128)           8 entries       16 entries      32 entries
+============================  ==============  ==============  ==============
+FFT passes                    filled in by the first workload runs
+CPE pass and angle            (see the Cell count and throughput section)
+Output pass
+busy_cycles_2k                at most 20,318  at most 12,190
+============================  ==============  ==============  ==============
+
+Cell count and throughput
+-------------------------
+
+Filled in from the first synthesis and workload runs, with the run that gave each figure.
+
+Timing plan
+-----------
+
+The slow corner is 1.08 V and 125 C with maximum RC; hold is also checked at the fast corner (1.32 V, -40 C, minimum
+RC). Every path is timed with 5% on-chip variation, 0.33 ns setup and 0.05 ns hold uncertainty on ``clk``.
+
+The 2048x64 macro's clock-to-output is 9.05 ns at the slow corner, so its read data goes straight into a register on
+the macro's pin edge. Its data and mask pins need about 1.1 ns of hold at the slow corner with a real clock slew and
+0.41 ns at the fast one. All eight macros are clocked from an early branch of the ``clk`` tree:
+
+* Hold at a macro input: data launched from a register leaf arrives ``0.33 ns`` after that leaf's clock. With the
+  macro clock ``A`` earlier, hold needs ``A + 0.33 ns >= 1.1 ns`` plus derate on about 2.5 ns of latency (0.25 ns),
+  so ``A >= 1.02 ns``. We build ``A >= 1.25 ns`` at the slow corner and about 0.6 ns at the fast corner (hold 0.41 ns).
+* Read path: the macro clock leads by ``A``, so data is at the read register ``9.05 ns - A`` after the register clock,
+  plus 5% derate (0.45 ns), against ``11.11 - 0.33 - 0.1 ns``. At ``A = 1.25 ns`` this leaves about 2.4 ns.
+* Address and data into the macro then have about 9.5 ns less ``A`` for wire and logic, so every macro input is
+  driven straight from a register.
+
+Every other path is planned for 9.5 ns of logic after clock-to-output, setup, scan mux, uncertainty and derate. The
+complex multipliers take two pipeline stages. ``cell_ready`` arrives 7.2 ns into the cycle and leaves about 3.5 ns
+for the FIFO read pointer and the enables of about 50 output flops.
+
+Floorplan
+---------
+
+=======================  =============================================================================
+Item                     Size
+=======================  =============================================================================
+2048x64 macro            784.48 x 626.70 um, six of them
+1024x32 macro            416.64 x 336.46 um
+256x48 macro             596.48 x 118.78 um
+Macro area               3.16 mm2
+Core (first estimate)    3,850 x 1,925 um, about 2:1, 53% utilization with macros counted
+=======================  =============================================================================
+
+The macros block Metal1 to Metal4 and have every pin on one edge, so each faces the central channel. The north row
+(pins facing south, R0) holds ``sbuf0_lo``, ``sbuf0_hi``, ``twiddle`` and ``dint_lo`` from west to east; the south row
+(pins facing north, MX) holds ``sbuf1_lo``, ``sbuf1_hi``, ``cpilot`` and ``dint_hi``. Rows sit flush with the core edge
+with a halo of 40 um. The two rows take 2 x 626.7 um of the 1,925 um height, which leaves a channel of about 590 um
+inside the halos. The north row is 2,770 um long and the south row 2,950 um, which leaves a west zone of about 400 um
+for capture, AHB, registers, synchronizers, BIST and the clock and reset entry.
+
+The operand file and butterfly sit under the corner of ``sbuf*_hi`` and ``twiddle``, with the sequencer beside them;
+the pilot unit and output pass near ``cpilot``; the deinterleaver under the ``dint`` macros; and ``fep_cellout`` with
+the pilot output registers at the east end, next to their pins. West and east pins lie within the channel's height,
+south pins (scan and BIST) in the west zone's part of the south edge.
+
+Power: Metal1 rails, horizontal Metal5 straps crossing the macros' vertical Metal4 supply pins (VDD, VDDARRAY, VSS),
+and vertical TopMetal1 stripes, which are the block's supply pins. Signals use Metal1 to Metal5, and TopMetal2 is left
+to the chip.
+
+Open items
+----------
+
+* The deinterleaver wirings and the continual-pilot carrier lists have not been compared with an independent source.

@@ -131,7 +131,7 @@ Offset   Name        Access  Fields
 0x028    SYMBOL      RO      [10:0] ``l`` of the last window opened
 =======  ==========  ======  =====================================================================================
 
-Unused bits read 0 and are ignored on write. Every register resets to 0 with ``rst_n``, except ID.
+Unused bits read 0 and are ignored on write. A write to a read-only register is answered OKAY and changes nothing. Every register resets to 0 with ``rst_n``, except ID.
 
 Tables
 ~~~~~~

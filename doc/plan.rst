@@ -228,11 +228,18 @@ Timing loop
 In a data symbol the output pass also forms the phase slope between neighbouring scattered pilots, which lie
 ``Dx*Dy`` carriers apart. With ``g_n`` the n-th scattered pilot as it leaves the pilot port,
 ``S += g_n * conj(g_(n-1))`` exactly for n >= 1. A window that opens ``tau`` samples early turns bin ``b`` by
-``-2*pi*b*tau/N``, so ``a_t = angle(S)`` gives ``tau = -a_t * N / (8192 * Dx * Dy)`` samples.
+``-2*pi*b*tau/N``, so the slope angle ``a_t`` gives ``tau = -a_t * N / (8192 * Dx * Dy)`` samples.
+
+The pilots leave with the ramp of ``T`` removed, so their slope is that of a window that never moved. The loop adds
+the ramp's own slope back to measure the window that was actually captured: ``a_t = angle(S) + Dx*Dy*T*8192/N``,
+taken modulo 8192 into -4096 to 4095. Without this term the loop would see the same error in every symbol and
+move the window without end.
 
 At the end of the output pass:
 
-* ``e_t = (-a_t * M) >> 16`` in 1/256 of a sample, with ``M = rhe(2048 * N / (Dx * Dy), 0)`` from the table below.
+* ``e_t = ((-a_t * M) >> 16) - 128 * Ng`` in 1/256 of a sample, with ``M = rhe(2048 * N / (Dx * Dy), 0)`` from the
+  table below. The loop holds the window ``Ng/2`` samples into the guard interval, where window 0 opens, so a
+  window there reads an error of zero and only timing drift moves it.
 * ``acc = acc + ((e_t * TIMING_GAIN) >> 4)``, a 20-bit signed register in 1/256 of a sample, clipped to
   -524288 to 524287. In a restart symbol ``acc`` is cleared before this symbol's own term is added.
 * ``D = (acc + 128) >> 8``, clipped to -2 to 2, and ``acc = acc - 256 * D``.

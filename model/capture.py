@@ -1,0 +1,125 @@
+"""Capture windows from the sample stream, with descriptors, restarts and timing moves."""
+
+from dataclasses import dataclass
+
+import numpy as np
+
+from model.carriers import SIZE_CODES, guard_length
+
+
+@dataclass
+class Descriptor:
+    size: int
+    guard_code: int
+    pattern: int
+    closing_flag: bool
+    frame_length: int
+    symbol: int
+    timing: int
+    restart: bool
+    frame: int
+    open_index: int
+
+    @property
+    def guard(self):
+        return guard_length(self.size, self.guard_code)
+
+    def breaks_chain(self, other):
+        return (self.size, self.guard_code, self.pattern, self.closing_flag) != (
+            other.size,
+            other.guard_code,
+            other.pattern,
+            other.closing_flag,
+        )
+
+
+class Capture:
+    """Window counter of one sample stream; skipped windows are not modelled."""
+
+    def __init__(self):
+        self.running = False
+        self.count = 0
+        self.symbol = 0
+        self.frame = -1
+        self.next_open = 0
+        self.next_move = 0
+        self.moves = {}
+        self.previous = None
+        self.window = None
+        self.filled = 0
+        self.opened = []
+
+    def stop(self):
+        """ENABLE cleared: no new window opens; a window already open is completed."""
+        self.running = False
+
+    def schedule(self, descriptor, move):
+        """A move measured on window w is due for window w + 2; a restart before it drops it."""
+        if move:
+            self.moves[descriptor.symbol + 2] = move
+
+    def open_window(self, index, registers):
+        size = SIZE_CODES[registers.size_code]
+        descriptor = Descriptor(
+            size=size,
+            guard_code=registers.guard_code,
+            pattern=registers.pattern,
+            closing_flag=registers.closing,
+            frame_length=registers.frame_length,
+            symbol=self.symbol,
+            timing=0,
+            restart=True,
+            frame=self.frame,
+            open_index=index,
+        )
+        restart = self.symbol == 0 or descriptor.breaks_chain(self.previous)
+        if restart:
+            self.moves.clear()
+        else:
+            descriptor.timing = self.previous.timing + self.next_move
+        descriptor.restart = restart
+
+        # Next window position, with the move measured two windows back
+        self.next_move = self.moves.pop(self.symbol + 1, 0)
+        self.next_open = self.count + size + descriptor.guard + self.next_move
+
+        self.previous = descriptor
+        self.symbol += 1
+        self.window = (descriptor, np.zeros(size, dtype=np.int64), np.zeros(size, dtype=np.int64))
+        self.filled = 0
+        self.opened.append(descriptor)
+        registers.timing = descriptor.timing
+        registers.symbol = descriptor.symbol
+
+    def step(self, index, sample_i, sample_q, strobe, registers):
+        """Take one valid sample; returns (descriptor, real, imag) when a window is full."""
+        # Frame numbers the stream for reports; a strobe while disabled does nothing else
+        if strobe:
+            self.frame += 1
+        if strobe and registers.enable:
+            self.window = None
+            self.running = True
+            self.count = 0
+            self.symbol = 0
+            size = SIZE_CODES[registers.size_code]
+            self.next_open = guard_length(size, registers.guard_code) // 2
+
+        if self.running and self.window is None and self.count == self.next_open:
+            limit = registers.frame_length
+            if limit and self.symbol >= limit:
+                self.running = False
+            else:
+                self.open_window(index, registers)
+
+        completed = None
+        if self.window is not None:
+            descriptor, real, imag = self.window
+            real[self.filled] = sample_i * 16
+            imag[self.filled] = sample_q * 16
+            self.filled += 1
+            if self.filled == descriptor.size:
+                completed = self.window
+                self.window = None
+
+        self.count += 1
+        return completed

@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# Builds the top-level testbench with Verilator and runs the named tests.
+# Usage: scripts/run_bench.sh BUILD_DIR ENTRIES TEST [TEST ...]
+# ENTRIES sets the operand file size of the build; a copy of the top with that default is compiled.
+set -euo pipefail
+out=$1
+entries=$2
+shift 2
+mkdir -p "$out/logs"
+
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# Operand file size of this build
+top_copy=$out/crozon_fep.sv
+sed -E "s/(parameter int OPERAND_ENTRIES = )[0-9]+/\1$entries/" rtl/crozon_fep.sv > "$top_copy"
+grep -q "OPERAND_ENTRIES = $entries\b" "$top_copy" || { echo "could not set OPERAND_ENTRIES"; exit 1; }
+files=${files/rtl\/crozon_fep.sv/$top_copy}
+
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps +define+FUNCTIONAL \
+    --top-module crozon_fep_tb -Mdir "$out/obj_dir" -o bench \
+    $files tb/models/sg13g2_slgcp_1.v \
+    "$sram/RM_IHPSG13_1P_2048x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_1024x32_c2_bm_bist.v" \
+    "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    tb/crozon_fep_tb.sv > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
+
+status=0
+for test in "$@"; do
+    log=$out/logs/$test.log
+    "$out/obj_dir/bench" "+test=$test" "+period_ns=11.111" > "$log" 2>&1 || true
+    # Verilator's own report lines start with "- " and follow the bench's last line
+    last=$(grep -v '^- ' "$log" | tail -1)
+    if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+        echo "PASS $test $(grep -h '^FIGURE' "$log" || true)"
+    else
+        echo "FAIL $test: $(grep -m1 'BENCH FAIL\|Error\|error' "$log" || tail -1 "$log")"
+        status=1
+    fi
+done
+exit $status

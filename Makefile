@@ -3,7 +3,7 @@
 SIGNOFF = signoff run signoff/crozon_fep.toml
 PYTHON ?= python3
 
-.PHONY: all cases test-model bench mutants entries early ci signoff views clean
+.PHONY: all cases test-model bench mutants entries entries-bad early ci clean
 
 all: place
 
@@ -25,10 +25,15 @@ mutants:
 entries:
 	scripts/run_entries.sh 8 32
 
+# An 8-entry build held to a limit below its figure must fail
+entries-bad:
+	! BUSY_LIMIT=10000 scripts/run_entries.sh 8
+	@echo "run_entries rejected the 8-entry build at a 10,000-cycle limit, as it must"
+
 early: place
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
-ci: test-model mutants entries flow-ci place early check-floorplan check-floorplan-bad
+ci: test-model mutants entries entries-bad flow-ci place early check-floorplan check-floorplan-bad
 
 clean:
 	rm -rf build/*

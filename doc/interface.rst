@@ -69,12 +69,12 @@ Ports                                        func                        shift
 ``pilot_*``                                  output 4.4 ns               output 10 ns
 ``bist_start``                               input 5.0 ns                input 10 ns
 ``bist_done``, ``bist_fail``                 output 5.0 ns               output 10 ns
-``scan_in``, ``scan_out``                    input and output 10 ns      input and output 10 ns
+``scan_in``, ``scan_out``                    input and output 5.0 ns     input and output 10 ns
 ``scan_en``, ``scan_mode``                   held at 0                   held at 1
 ===========================================  ==========================  =================================
 
-The tester budgets (scan, BIST and every port in ``shift``) are 25% of the 40 ns shift period, and 5.0 ns for BIST at
-speed, the same as the sample port. Every port is driven by ``sg13g2_buf_4`` and loaded with 20 fF.
+The tester budgets for every port in ``shift`` are 25% of the 40 ns shift period. At speed in ``func`` the BIST
+ports and the chain ends get 5.0 ns, the same as the sample port; the chain ends carry nothing that is read then. Every port is driven by ``sg13g2_buf_4`` and loaded with 20 fF.
 
 Samples
 -------
@@ -104,7 +104,8 @@ The pilot port has no flow control. Pilots of a symbol leave during its output p
 AHB-Lite slave
 --------------
 
-The slave accepts a transfer in the address phase when ``ahb_sel``, ``ahb_trans[1]`` and ``ahb_ready`` are high. Only
+``hresetn`` must be released in step with ``hclk``, as AMBA requires. During the fabric reset ``ahb_readyout`` is high
+and no transfer is taken. The slave accepts a transfer in the address phase when ``ahb_sel``, ``ahb_trans[1]`` and ``ahb_ready`` are high. Only
 32-bit transfers (``ahb_size = 2``) to a word address are served. Every register and table access crosses to the core
 through a four-phase handshake, so a data phase lasts about eight ``hclk`` cycles with ``ahb_readyout`` low. An
 access that is refused gets the two-cycle ERROR response (``ahb_resp`` high with ``ahb_readyout`` low, then with
@@ -131,7 +132,9 @@ Offset   Name        Access  Fields
 0x028    SYMBOL      RO      [10:0] ``l`` of the last window opened
 =======  ==========  ======  =====================================================================================
 
-Unused bits read 0 and are ignored on write. A write to a read-only register is answered OKAY and changes nothing. Every register resets to 0 with ``rst_n``, except ID.
+Unused bits read 0 and are ignored on write. A write to a read-only register is answered OKAY and changes nothing.
+STATUS.BUSY is set from the opening of a capture window until the last cell of that symbol has left the port. A
+write to SKIPS in the same cycle as a skip leaves SKIPS at 1. Every register resets to 0 with ``rst_n``, except ID.
 
 Tables
 ~~~~~~
@@ -155,7 +158,9 @@ An access gets ERROR and changes nothing when:
 * the core is in reset (as seen by the AHB side),
 * it writes CTRL with ENABLE set while a table is not loaded or BIST runs,
 * it writes MODE with FFT_SIZE 3 or GI 7,
-* it reaches a table or CP_COUNT while ENABLE or BUSY is set or BIST runs.
+* it reads or writes a table or CP_COUNT while ENABLE or BUSY is set or BIST runs,
+* it writes CP_COUNT with a value above 256,
+* it writes CTRL with ENABLE set in the same cycle as an accepted ``bist_start``.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -170,7 +175,9 @@ AHB table access and BIST                       Refused with ERROR while BIST ru
 ``bist_start`` and the engine                   ``bist_start`` is ignored while ENABLE or BUSY is set.
 ``bist_start`` and an AHB access                The access that reaches the core first wins: a table access
                                                 before the start completes, one after it is refused.
-AHB access during a core reset                  ERROR; nothing is written.
+AHB access during a core reset                  ERROR after four ``hclk`` cycles. A table write whose data
+                                                phase meets the start of a core reset may still have reached
+                                                the table; the tables are reloaded after a core reset.
 Fabric reset during a write                     The write is done intact or not done; nothing else changes.
 AHB access in the first cycle after a reset     Served normally.
 ``cell_ready`` low and capture                  Capture skips windows whose half is held; no cell is lost from
@@ -184,4 +191,6 @@ Memory BIST
 
 A rising edge on ``bist_start`` while ENABLE and BUSY are clear starts the test. ``bist_done`` goes low at once and
 high when all eight macros have been tested, about 10 x 2048 cycles later, and stays high until the next accepted
-start. ``bist_fail`` is valid while ``bist_done`` is high. After BIST both tables must be written again.
+start. ``bist_fail`` is valid while ``bist_done`` is high. Both are low after ``rst_n``. The controller waits eight
+cycles after an accepted start so that a table access already in flight can finish, and the whole test takes 20,494
+cycles. After BIST both tables must be written again.

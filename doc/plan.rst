@@ -437,19 +437,47 @@ The FFT engine loads groups of operands from the buffer into the operand file, r
 entries at most five cycles after the first stage read its operands. Each buffer access moves one 64-bit word per
 bank, and a group of stride two or more uses one lane of it.
 
-============================  ==============  ==============  ==============
-Step (2K, GI 1/128)           8 entries       16 entries      32 entries
-============================  ==============  ==============  ==============
-FFT passes                    filled in by the first workload runs
-CPE pass and angle            (see the Cell count and throughput section)
-Output pass
-busy_cycles_2k                at most 20,318  at most 12,190
-============================  ==============  ==============  ==============
+The measured figures, from the testbench's ``workload`` run on builds of each size (``scripts/run_entries.sh`` and
+``scripts/run_bench.sh``), are below. The FFT takes most of the time; the CPE pass takes about ``3 * CP_COUNT + 41``
+cycles (176 for the 45 continual pilots of the 2K workload) and the output pass about K + 17 cycles (1,722 at 2K).
+The count walk that gives the cell count for the odd-symbol permutation runs during the FFT.
+
+==================  ==============  ==============  ==============
+2K, GI 1/128        8 entries       16 entries      32 entries
+==================  ==============  ==============  ==============
+busy_cycles_2k      13,153          8,638           7,752
+Requirement         20,318          12,190          20,318
+==================  ==============  ==============  ==============
 
 Cell count and throughput
 -------------------------
 
-Filled in from the first synthesis and workload runs, with the run that gave each figure.
+The cell counts come from ``scripts/count_cells.sh``: each unit synthesized alone with Yosys onto the slow-corner
+library, buffers and ties left out, macros not counted. The flow's own synthesis, which maps for delay and adds the
+scan flops, gives more (see the runs table).
+
+==================  ==========  =========
+Unit (16 entries)   Cells       Flops
+==================  ==========  =========
+fep_fft_seq         28,686      2,600
+fep_pilot           14,354      1,234
+fep_outpass         2,757       654
+fep_deint           2,270       575
+fep_symbuf          1,700       833
+fep_capture         1,073       235
+fep_mbist           751         56
+fep_cellout         672         294
+fep_regs            570         147
+fep_twiddle         403         124
+fep_ahb             220         94
+crozon_fep          53,021      6,573
+==================  ==========  =========
+
+The whole block has 49,627 cells at 8 entries, 53,021 at 16 and 60,437 at 32 (``fep_fft_seq`` alone 25,444, 28,686
+and 35,315). The planned 33,000 cells was an estimate that undercounted the three complex multipliers, which take
+about 7,600 cells each, so the planned size is corrected to about 53,000 cells rather than cutting function. The
+entry count moves the size by only 7% between 8 and 16. Eight entries would be the nearest to the old estimate, but
+its 13,153 cycles miss the 12,190-cycle requirement, so the block is built with ``OPERAND_ENTRIES = 16``.
 
 Timing plan
 -----------

@@ -58,6 +58,30 @@ class Capture:
         if move:
             self.moves[descriptor.symbol + 2] = move
 
+    def restarts(self, descriptor):
+        return self.symbol == 0 or descriptor.breaks_chain(self.previous)
+
+    def due(self, registers):
+        """Sample count at which the next window opens: the grid point, moved unless that window restarts."""
+        if self.next_move == 0 or self.symbol == 0:
+            return self.next_open
+        size = SIZE_CODES[registers.size_code]
+        probe = Descriptor(
+            size=size,
+            guard_code=registers.guard_code,
+            pattern=registers.pattern,
+            closing_flag=registers.closing,
+            frame_length=registers.frame_length,
+            symbol=self.symbol,
+            timing=0,
+            restart=False,
+            frame=self.frame,
+            open_index=0,
+        )
+        if self.restarts(probe):
+            return self.next_open
+        return self.next_open + self.next_move
+
     def open_window(self, index, registers):
         size = SIZE_CODES[registers.size_code]
         descriptor = Descriptor(
@@ -72,16 +96,16 @@ class Capture:
             frame=self.frame,
             open_index=index,
         )
-        restart = self.symbol == 0 or descriptor.breaks_chain(self.previous)
+        restart = self.restarts(descriptor)
         if restart:
             self.moves.clear()
         else:
             descriptor.timing = self.previous.timing + self.next_move
         descriptor.restart = restart
 
-        # Next window position, with the move measured two windows back
+        # Next window position; its move, measured two windows back, is applied only if that window keeps the chain
         self.next_move = self.moves.pop(self.symbol + 1, 0)
-        self.next_open = self.count + size + descriptor.guard + self.next_move
+        self.next_open = self.count + size + descriptor.guard
 
         self.previous = descriptor
         self.symbol += 1
@@ -103,8 +127,9 @@ class Capture:
             self.symbol = 0
             size = SIZE_CODES[registers.size_code]
             self.next_open = guard_length(size, registers.guard_code) // 2
+            self.next_move = 0
 
-        if self.running and self.window is None and self.count == self.next_open:
+        if self.running and self.window is None and self.count == self.due(registers):
             limit = registers.frame_length
             if limit and self.symbol >= limit:
                 self.running = False

@@ -319,6 +319,7 @@ def ahb():
     program += [("write", regs.FRAME, 0xFFFFFFFF), ("read", regs.FRAME)]
     program += [("write", regs.GAINS, 0xFFFFFFFF), ("read", regs.GAINS)]
     program += [("write", regs.CP_COUNT, 0xFFFFFE00 | 0xAB), ("read", regs.CP_COUNT)]
+    program += [("write", regs.CP_COUNT, 0x101), ("write", regs.CP_COUNT, 0x1FF), ("read", regs.CP_COUNT)]
     program += [("write", regs.SKIPS, 0xFFFF), ("read", regs.SKIPS)]
 
     # Unmapped

@@ -159,6 +159,8 @@ class Registers:
         if address == MODE:
             if data & 3 == 3 or (data >> 4) & 7 == 7:
                 return False
+        if address == CP_COUNT and data & 0x1FF > 256:
+            return False
         if address == SKIPS:
             self.skips = 0
             return True

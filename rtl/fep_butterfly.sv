@@ -1,8 +1,8 @@
 // Radix-4 butterfly with the stage shift, or two radix-2 butterflies.
-// The first stage registers the sums and differences of the operand pairs (a0, a2) and (a1, a3), the
-// second combines them, rounds half to even by one bit (radix 4) and saturates. For radix 2 the caller
-// presents the pairs in that order, so the outputs are the two sums and differences without shift. The
-// shift input moves the second output pair into the first one, for the multipliers' second cycle.
+// The first stage registers the sums and differences of the operand pairs (a0, a2) and (a1, a3). For
+// radix 4 the second stage combines them, rounds half to even by one bit and saturates into the output
+// registers, and the shift input then moves the second output pair into the first for the multipliers'
+// second cycle. For radix 2 the saturated first-stage sums leave at once and the output registers hold.
 module fep_butterfly (
     input  logic               clk,
     input  logic               radix2,
@@ -22,7 +22,15 @@ module fep_butterfly (
     output logic signed [15:0] z2_re,
     output logic signed [15:0] z2_im,
     output logic signed [15:0] z3_re,
-    output logic signed [15:0] z3_im
+    output logic signed [15:0] z3_im,
+    output logic signed [15:0] pair0_re,
+    output logic signed [15:0] pair0_im,
+    output logic signed [15:0] pair1_re,
+    output logic signed [15:0] pair1_im,
+    output logic signed [15:0] pair2_re,
+    output logic signed [15:0] pair2_im,
+    output logic signed [15:0] pair3_re,
+    output logic signed [15:0] pair3_im
 );
 
     logic               radix2_q;
@@ -93,28 +101,30 @@ module fep_butterfly (
             z0_im <= z2_im;
             z1_re <= z3_re;
             z1_im <= z3_im;
-        end else if (radix2_q) begin
-            z0_re <= sat17(t0_re_q);
-            z0_im <= sat17(t0_im_q);
-            z1_re <= sat17(t1_re_q);
-            z1_im <= sat17(t1_im_q);
-        end else begin
+        end else if (!radix2_q) begin
             z0_re <= shift_sat(y0_re);
             z0_im <= shift_sat(y0_im);
             z1_re <= shift_sat(y1_re);
             z1_im <= shift_sat(y1_im);
         end
-        if (radix2_q) begin
-            z2_re <= sat17(t2_re_q);
-            z2_im <= sat17(t2_im_q);
-            z3_re <= sat17(t3_re_q);
-            z3_im <= sat17(t3_im_q);
-        end else begin
+        if (!radix2_q) begin
             z2_re <= shift_sat(y2_re);
             z2_im <= shift_sat(y2_im);
             z3_re <= shift_sat(y3_re);
             z3_im <= shift_sat(y3_im);
         end
+    end
+
+    // Radix-2 results
+    always_comb begin
+        pair0_re = sat17(t0_re_q);
+        pair0_im = sat17(t0_im_q);
+        pair1_re = sat17(t1_re_q);
+        pair1_im = sat17(t1_im_q);
+        pair2_re = sat17(t2_re_q);
+        pair2_im = sat17(t2_im_q);
+        pair3_re = sat17(t3_re_q);
+        pair3_im = sat17(t3_im_q);
     end
 
 endmodule

@@ -1,6 +1,8 @@
 // Complex multiply by the conjugate of w, two pipeline stages.
-// The first stage registers the four partial products, the second adds them, rounds half to even by 15 bits and
-// saturates. Multiples of 90 degrees bypass the multipliers as an exact swap and saturating negation.
+// The first stage registers each real product as two 16x8 partial products, one per byte of w, which keeps the
+// multiplier stage well inside the cycle. The second stage adds the partial products exactly, rounds half to even
+// by 15 bits and saturates. Multiples of 90 degrees bypass the multipliers as an exact swap and saturating
+// negation.
 module fep_cmul (
     input  logic               clk,
     input  logic               in_valid,
@@ -19,10 +21,18 @@ module fep_cmul (
 
     logic               valid_q;
     logic               exact_q;
-    logic signed [31:0] prod_rr_q;
-    logic signed [31:0] prod_ii_q;
-    logic signed [31:0] prod_ir_q;
-    logic signed [31:0] prod_ri_q;
+    logic signed [24:0] low_rr_q;
+    logic signed [24:0] low_ii_q;
+    logic signed [24:0] low_ir_q;
+    logic signed [24:0] low_ri_q;
+    logic signed [23:0] high_rr_q;
+    logic signed [23:0] high_ii_q;
+    logic signed [23:0] high_ir_q;
+    logic signed [23:0] high_ri_q;
+    logic signed [8:0]  w_re_low;
+    logic signed [8:0]  w_im_low;
+    logic signed [7:0]  w_re_high;
+    logic signed [7:0]  w_im_high;
     logic signed [15:0] rot_re_q;
     logic signed [15:0] rot_im_q;
 
@@ -86,22 +96,34 @@ module fep_cmul (
         endcase
     end
 
+    // Weight halves, the low one unsigned
+    always_comb begin
+        w_re_low = {1'b0, w_re[7:0]};
+        w_im_low = {1'b0, w_im[7:0]};
+        w_re_high = w_re[15:8];
+        w_im_high = w_im[15:8];
+    end
+
     // Stage 1: partial products
     always_ff @(posedge clk) begin
         valid_q <= in_valid;
         exact_q <= exact;
-        prod_rr_q <= z_re * w_re;
-        prod_ii_q <= z_im * w_im;
-        prod_ir_q <= z_im * w_re;
-        prod_ri_q <= z_re * w_im;
+        low_rr_q <= z_re * w_re_low;
+        low_ii_q <= z_im * w_im_low;
+        low_ir_q <= z_im * w_re_low;
+        low_ri_q <= z_re * w_im_low;
+        high_rr_q <= z_re * w_re_high;
+        high_ii_q <= z_im * w_im_high;
+        high_ir_q <= z_im * w_re_high;
+        high_ri_q <= z_re * w_im_high;
         rot_re_q <= rot_re;
         rot_im_q <= rot_im;
     end
 
     // Stage 2: sums, rounding, saturation
     always_comb begin
-        sum_re = 33'(prod_rr_q) + 33'(prod_ii_q);
-        sum_im = 33'(prod_ir_q) - 33'(prod_ri_q);
+        sum_re = (33'(high_rr_q) <<< 8) + 33'(low_rr_q) + (33'(high_ii_q) <<< 8) + 33'(low_ii_q);
+        sum_im = (33'(high_ir_q) <<< 8) + 33'(low_ir_q) - (33'(high_ri_q) <<< 8) - 33'(low_ri_q);
         round_re = round_sat(sum_re);
         round_im = round_sat(sum_im);
     end

@@ -223,6 +223,8 @@ module fep_fft_seq #(
     logic [3:0]         write_enable;
     logic [15:0]        z_re [4];
     logic [15:0]        z_im [4];
+    logic [15:0]        pair_re [4];
+    logic [15:0]        pair_im [4];
     logic               pair_shift;
     logic [34:0]        weight_q [2];
     logic               mul_valid [2];
@@ -482,8 +484,7 @@ module fep_fft_seq #(
         end else begin
             first_twiddles_ready = (fifo_avail_q >= 4'd3);
         end
-        // The cycle after a radix-4 issue belongs to its second output pair
-        first_rhythm_ok = !r4_previous_q && !booked_q[1];
+        first_rhythm_ok = !r4_previous_q && !(final_r4_q && booked_q[1]);
         record_free = !record_active_q[0] || !record_active_q[1];
         free_record = record_active_q[0];
         // Second stage at 5, 7, 9, 11 (radix 4) or 5, 6 (radix 2) cycles after the trigger, clear of
@@ -519,12 +520,12 @@ module fep_fft_seq #(
     logic [1:0]  store_lanes_q [2];
 
     always_comb begin
-        store_r2 = tag_valid_q[3] && !tag_r4_q[3] && tag_final_stage_q[3];
+        store_r2 = tag_valid_q[2] && !tag_r4_q[2] && tag_final_stage_q[2];
         store_pair_a = tag_valid_q[5] && tag_r4_q[5] && tag_final_stage_q[5];
         store_pair_b = tag_valid_q[6] && tag_r4_q[6] && tag_final_stage_q[6];
         if (store_r2) begin
-            store_base = tag_base_q[3];
-            store_k = tag_k_q[3];
+            store_base = tag_base_q[2];
+            store_k = tag_k_q[2];
         end else if (store_pair_a) begin
             store_base = tag_base_q[5];
             store_k = tag_k_q[5];
@@ -534,7 +535,7 @@ module fep_fft_seq #(
         end
         for (int output_index = 0; output_index < 4; output_index++) begin
             store_valid[output_index] = 1'b0;
-            store_value[output_index] = {z_im[output_index], z_re[output_index]};
+            store_value[output_index] = {pair_im[output_index], pair_re[output_index]};
             store_address[output_index] = address_of(store_base, {store_k, 2'(output_index)}, position_q);
         end
         if (store_r2) begin
@@ -573,7 +574,6 @@ module fep_fft_seq #(
     end
 
     // Twiddle lookups
-    logic        set_want;
     logic [2:0]  set_slot;
     logic        set_go;
     logic        lookup_go;
@@ -585,10 +585,9 @@ module fep_fft_seq #(
 
     always_comb begin
         set_slot = 3'(set_group_q & ((11'd1 << slot_bits_q) - 11'd1));
-        set_want = running && use_sets_q && !set_done_q &&
+        set_go = running && use_sets_q && !set_done_q &&
                    ((set_state_q[(SETS > 1) ? set_slot[0] : 1'b0] == SET_FREE) ||
                     ((set_state_q[(SETS > 1) ? set_slot[0] : 1'b0] == SET_FETCH) && (set_index_q != 2'd0)));
-        set_go = set_want;
         lookup_go = !set_go && running && first_r4_q && !lookup_done_q && (ring_q || (fifo_space_q != 4'd0));
         if (set_go) begin
             lookup_j = {2'b00, set_group_q} & low_mask_q;
@@ -1210,7 +1209,15 @@ module fep_fft_seq #(
         .z2_re  (z_re[2]),
         .z2_im  (z_im[2]),
         .z3_re  (z_re[3]),
-        .z3_im  (z_im[3])
+        .z3_im  (z_im[3]),
+        .pair0_re (pair_re[0]),
+        .pair0_im (pair_im[0]),
+        .pair1_re (pair_re[1]),
+        .pair1_im (pair_im[1]),
+        .pair2_re (pair_re[2]),
+        .pair2_im (pair_im[2]),
+        .pair3_re (pair_re[3]),
+        .pair3_im (pair_im[3])
     );
 
     // Second pair moves into the multiplier operand registers

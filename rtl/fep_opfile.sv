@@ -41,13 +41,20 @@ module fep_opfile #(
     end
 
     // Read trees
-    always_comb begin
-        for (int port = 0; port < 4; port++) begin
-            rd_data[port] = 32'd0;
+    for (genvar port = 0; port < 4; port++) begin : g_read
+        logic [ENTRIES-1:0] select;
+        logic [31:0]        data;
+
+        assign select = rd_select[port];
+
+        always_comb begin
+            data = 32'd0;
             for (int entry = 0; entry < ENTRIES; entry++) begin
-                rd_data[port] = rd_data[port] | (entry_q[entry] & {32{rd_select[port][entry]}});
+                data = data | (entry_q[entry] & {32{select[entry]}});
             end
         end
+
+        assign rd_data[port] = data;
     end
 
     // Write ports never collide

@@ -100,6 +100,7 @@ module fep_regs (
   logic refuse_enable;
   logic refuse_mode;
   logic refuse_locked;
+  logic refuse_count;
   logic refused;
 
   assign tables_loaded = twiddle_loaded & cpilot_loaded;
@@ -108,8 +109,10 @@ module fep_regs (
                        & (~tables_loaded | bist_running | bist_accept);
   assign refuse_mode   = hold_write & reg_mapped & (reg_index == R_MODE)
                        & ((hold_wdata[1:0] == 2'd3) | (hold_wdata[6:4] == 3'd7));
+  assign refuse_count  = hold_write & reg_mapped & (reg_index == R_CP_COUNT) & hold_wdata[8] & (|hold_wdata[7:0]);
   assign refuse_locked = engine_locked & (is_twiddle | is_cpilot | (reg_mapped & (reg_index == R_CP_COUNT)));
-  assign refused       = ~(reg_mapped | is_twiddle | is_cpilot) | refuse_enable | refuse_mode | refuse_locked;
+  assign refused       = ~(reg_mapped | is_twiddle | is_cpilot) | refuse_enable | refuse_mode | refuse_locked
+                       | refuse_count;
 
   // Register read data
   logic [15:0] skips;

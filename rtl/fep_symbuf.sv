@@ -1,7 +1,6 @@
-// Symbol buffer: two halves of two 2048x64 macros each.
-// Sample n sits in lane n[0], in bank ^n[12:1] and at word n[12:2], bank 0 being the lo macro of a half.
-// Capture writes one lane of the half it fills. The FFT bank port and the two sample read ports work on
-// the engine half. All macro inputs are registered here, and every read returns three cycles after the
+// Symbol buffer: two halves of two 2048x64 macros each, sample n in lane n[0], bank ^n[12:1], word n[12:2].
+// Capture writes one lane of the half it fills, while the FFT bank port and the two sample read ports work
+// on the engine half. All macro inputs are registered here, and every read returns three cycles after the
 // request.
 module fep_symbuf (
     input  logic        clk,

@@ -1,8 +1,7 @@
-// Twiddle lookup over the first-octant table.
-// One lookup port is active at a time. The angle is folded to a table word and a swap flag in the first
-// cycle, the word is read from the macro, and the quadrant rebuild is registered in the fourth cycle, so
-// the result appears four cycles after the request. Multiples of 90 degrees need no read and come back as
-// an exact rotation. The host port loads and reads the raw table while the engine is idle.
+// Twiddle lookup over the first-octant table, for one of three requesters at a time.
+// The angle is folded to a table word and a swap flag, the word is read from the macro, and the quadrant
+// rebuild is registered, so the result appears four cycles after the request. Multiples of 90 degrees need
+// no read and come back as an exact rotation. The host port loads and reads the raw table while idle.
 module fep_twiddle (
     input  logic        clk,
     input  logic        rst_n,

@@ -17,12 +17,20 @@ sed -E "s/(parameter int OPERAND_ENTRIES = )[0-9]+/\1$entries/" rtl/crozon_fep.s
 grep -q "OPERAND_ENTRIES = $entries\b" "$top_copy" || { echo "could not set OPERAND_ENTRIES"; exit 1; }
 files=${files/rtl\/crozon_fep.sv/$top_copy}
 
+# A build is kept while its sources are unchanged
+stamp=$(cat $files tb/models/sg13g2_slgcp_1.v tb/crozon_fep_tb.sv "$0" | sha256sum | cut -d' ' -f1)
+if [ -x "$out/obj_dir/bench" ] && [ "$(cat "$out/stamp" 2>/dev/null)" = "$stamp" ]; then
+    echo "bench build in $out kept" > "$out/build.log"
+else
+rm -f "$out/stamp"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps +define+FUNCTIONAL \
     --top-module crozon_fep_tb -Mdir "$out/obj_dir" -o bench \
     $files tb/models/sg13g2_slgcp_1.v \
     "$sram/RM_IHPSG13_1P_2048x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_1024x32_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     tb/crozon_fep_tb.sv > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
+echo "$stamp" > "$out/stamp"
+fi
 
 status=0
 for test in "$@"; do

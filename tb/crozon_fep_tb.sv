@@ -540,6 +540,8 @@ module crozon_fep_tb;
   bit bist_fail_previous;
   bit bist_start_previous;
   int bist_start_edge_cycle;
+  bit bist_march_open;
+  int bist_march_start_cycle;
 
   task automatic reset_matcher();
     expect_next = 0;
@@ -650,6 +652,7 @@ module crozon_fep_tb;
     if (!rst_n || core_reset_handled != core_reset_count) begin
       // Reset has acted: the symbol in flight is abandoned
       core_reset_handled = core_reset_count;
+      bist_march_open = 1'b0;
       cell_hold = 1'b0;
       cell_open = 1'b0;
       pilot_open = 1'b0;
@@ -748,11 +751,23 @@ module crozon_fep_tb;
       end
     end
 
-    // BIST ports: done falls only at a start, fail moves only while done is low
+    // BIST ports: done falls only at a start and rises only a whole march after one, fail moves only while done is low
     if (checks_armed && rst_n && core_reset_handled == core_reset_count) begin
-      if (bist_start && !bist_start_previous) bist_start_edge_cycle = clk_cycle;
+      if (bist_start && !bist_start_previous) begin
+        bist_start_edge_cycle = clk_cycle;
+        if (!bist_march_open) bist_march_start_cycle = clk_cycle;
+        bist_march_open = 1'b1;
+      end
       if (bist_done_previous && !bist_done && clk_cycle - bist_start_edge_cycle > 8)
         fail("bist_done fell with no rising bist_start just before");
+      if (!bist_done_previous && bist_done) begin
+        if (!bist_march_open)
+          fail("bist_done rose with no rising bist_start since the last core reset or the last BIST");
+        else if (clk_cycle - bist_march_start_cycle < 10 * 2048)
+          fail($sformatf("bist_done rose %0d cycles after the first rising bist_start, less than a march",
+                         clk_cycle - bist_march_start_cycle));
+        bist_march_open = 1'b0;
+      end
       if (bist_done_previous && bist_done && bist_fail != bist_fail_previous)
         fail("bist_fail changed while bist_done stayed high");
     end
@@ -1189,6 +1204,10 @@ module crozon_fep_tb;
     test_stream(READY_HIGH, 100);
     if (busy_symbols[0] == 0) fail("no 2K symbol was measured");
     else $display("FIGURE busy_cycles_2k %0d", busy_max[0]);
+
+    // One 2K symbol period at GI 1/128, the requirement at the smallest operand file
+    if (busy_max[0] > 20318)
+      fail($sformatf("busy_cycles_2k %0d exceeds one symbol period of 20318 cycles", busy_max[0]));
   endtask
 
   task automatic test_frames();
@@ -1831,10 +1850,59 @@ module crozon_fep_tb;
                                                    status));
   endtask
 
+  // March C- ends with an up (r0) over words it left at zero, so every word of both tables reads 0
+  task automatic check_tables_cleared(input string what);
+    int result;
+    logic [31:0] rdata;
+    int nonzero;
+    nonzero = 0;
+    for (int n = 0; n < 1280; n++) begin
+      ahb_access(1'b0, n < 1024 ? TWIDDLE_BASE + 14'(n * 4) : CPILOT_BASE + 14'((n - 1024) * 4), '0, 3'd2, result,
+                 rdata);
+      if (result != RESULT_OKAY || rdata != 32'h0) begin
+        nonzero++;
+        if (nonzero <= 4)
+          fail($sformatf("%s word %0d %s: %s %08h, expected OKAY 00000000", n < 1024 ? "twiddle" : "continual",
+                         n < 1024 ? n : n - 1024, what, result_text(result), rdata));
+      end
+    end
+  endtask
+
+  // Core reset in the middle of a march: BIST stops and stays idle, the tables serve AHB, a new start runs whole
+  task automatic core_reset_during_bist();
+    int start;
+    int reset_after;
+    logic [31:0] word;
+
+    reset_after = seed == 1 ? 9000 : test_random_range(20, 20400);
+    start = clk_cycle;
+    pulse_bist_start();
+    clk_steps(reset_after - (clk_cycle - start));
+    if (bist_done) fail("bist_done high during BIST");
+    pulse_resets(1'b1, 1'b0, RESET_LENGTH);
+    shadow_reset();
+    $display("core reset %0d cycles after bist_start", reset_after);
+    if (bist_done || bist_fail) fail($sformatf("bist_done=%0d bist_fail=%0d after a core reset", bist_done, bist_fail));
+    read_expect(STATUS_ADDRESS, 32'h0, 32'hFFFF_FFFF, "after a core reset during BIST");
+
+    // Functional ports of both tables
+    word = test_random();
+    write_expect(TWIDDLE_BASE + 14'h100, word, RESULT_OKAY, "to the twiddle table after a core reset during BIST");
+    write_expect(CPILOT_BASE + 14'h010, word, RESULT_OKAY, "to the continual table after a core reset during BIST");
+    read_expect(TWIDDLE_BASE + 14'h100, word, 32'hFFFF_FFFF, "after a core reset during BIST");
+    read_expect(CPILOT_BASE + 14'h010, word & 32'h1FFF, 32'hFFFF_FFFF, "after a core reset during BIST");
+
+    // Longer than the rest of the march; the port monitor fails a rise of bist_done
+    clk_steps(13 * 2048);
+    if (bist_done) fail("bist_done high after a core reset with no new bist_start");
+    read_expect(STATUS_ADDRESS, 32'h0, 32'h7F, "a march length after a core reset during BIST");
+    run_bist("after a core reset during BIST");
+  endtask
+
   task automatic test_bist();
     load_case();
     require_tables();
-    set_watchdog(op_count * 24 + 2 * 13 * 2048 + 1280 * 24 + 100000);
+    set_watchdog(op_count * 24 + 4 * 13 * 2048 + 2 * 1280 * 24 + 100000);
     shadow_reset();
     output_mode = OUTPUT_NONE;
 
@@ -1846,6 +1914,7 @@ module crozon_fep_tb;
     phase = "first BIST";
     run_bist("after the program");
     read_expect(STATUS_ADDRESS, STATUS_BIST_DONE, 32'hFFFF_FFFF, "after BIST");
+    check_tables_cleared("after BIST");
 
     // ENABLE only once both tables are written again
     phase = "reload";
@@ -1875,6 +1944,9 @@ module crozon_fep_tb;
     write_expect(CTRL_ADDRESS, 32'h1, RESULT_OKAY, "ENABLE with both tables written after BIST");
     ignored_bist_start("while enabled and idle");
     write_expect(CTRL_ADDRESS, 32'h0, RESULT_OKAY, "clearing ENABLE");
+
+    phase = "core reset during BIST";
+    core_reset_during_bist();
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------
@@ -1934,6 +2006,8 @@ module crozon_fep_tb;
     bist_fail_previous = 1'b0;
     bist_start_previous = 1'b0;
     bist_start_edge_cycle = -100;
+    bist_march_open = 1'b0;
+    bist_march_start_cycle = 0;
     in_data_phase = 1'b0;
     error_second_due = 1'b0;
     last_waits = 0;

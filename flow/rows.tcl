@@ -1,0 +1,3 @@
+# No tap cells in this kit. Rows are cut under each macro and its halo, so no cell can be placed there.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y

@@ -1,3 +1,5 @@
-# After global placement: scan chains, then supplies for the cells that the placer's repair added
+# After global placement: the hclk domain into the west zone, scan chains, then supplies for the
+# cells that the placer's repair added
+source $::env(FLOW_SCRIPTS)/west_zone.tcl
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 global_connect

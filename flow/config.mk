@@ -44,7 +44,7 @@ export REMOVE_ABC_BUFFERS = 1
 
 # Outline: the core is CORE_WIDTH by half of it, on the site and row grid (0.48 by 3.78 um),
 # inside a margin for the pins
-export CORE_WIDTH ?= 3850
+export CORE_WIDTH ?= 3987
 CORE_OUTLINE := $(shell python3 -c "w = $(CORE_WIDTH) // 0.48 * 0.48; h = $(CORE_WIDTH) / 2 // 3.78 * 3.78; \
 	print(f'{w:.2f} {h:.2f} {w + 24:.2f} {h + 30.24:.2f} {w + 12:.2f} {h + 15.12:.2f}')")
 export DIE_AREA := 0 0 $(word 3,$(CORE_OUTLINE)) $(word 4,$(CORE_OUTLINE))

@@ -11,7 +11,7 @@ FLOW_OPTIONS ?=
 DESIGN_JSON ?= design.json
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(FLOW_WORK) NUM_CORES=4 OPENROAD_EXE=$(shell command -v openroad) \
+	WORK_HOME=$(FLOW_WORK) NUM_CORES=8 OPENROAD_EXE=$(shell command -v openroad) \
 	YOSYS_EXE=$(shell command -v yosys) DESIGN_JSON=$(abspath $(DESIGN_JSON)) $(FLOW_OPTIONS)
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
@@ -20,21 +20,32 @@ SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) constraints/crozon_fep.sdc flow/confi
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc constraints/crozon_fep.sdc flow/config.mk flow/tracks.tcl \
 	flow/route_layers.tcl flow/scan_replace.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/config.mk flow/after_global_place.tcl \
-	flow/scan_stitch.tcl
+	flow/west_zone.tcl flow/scan_stitch.tcl
 
 # A stage runs again only when the content of its inputs, or the options, changed since its
-# last good run. Arguments: stage, inputs, ORFS targets, result.
+# last good run. Arguments: stage, inputs, ORFS targets, result and, from the clock tree on, the
+# ORFS command with the later stages' settings.
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
 	@hash=$$( (echo "$(FLOW_OPTIONS) $(DESIGN_JSON)"; sha256sum $(2)) | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(4) ] && [ "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then \
 	  echo "$(1): inputs unchanged, $(4) kept"; \
 	else \
-	  rm -f $(FLOW_STAMPS)/$(1) && $(ORFS) $(3) && echo $$hash > $(FLOW_STAMPS)/$(1); \
+	  rm -f $(FLOW_STAMPS)/$(1) && $(if $(5),$(5),$(ORFS)) $(3) && echo $$hash > $(FLOW_STAMPS)/$(1); \
 	fi
 endef
 
-.PHONY: synth floorplan place global-place flow-ci place-report place-picture check-floorplan check-floorplan-bad
+ORFS_BACKEND = $(subst flow/config.mk,flow/backend.mk,$(ORFS))
+
+BACKEND_SETTINGS = flow/config.mk flow/backend.mk
+CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(BACKEND_SETTINGS) constraints/crozon_fep.sdc \
+	flow/cts_pre.tcl flow/cts_post.tcl flow/clock_arrivals.tcl
+GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(BACKEND_SETTINGS) flow/route_layers.tcl
+ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(BACKEND_SETTINGS)
+FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(BACKEND_SETTINGS)
+
+.PHONY: synth floorplan place global-place flow-ci place-report place-picture check-floorplan check-floorplan-bad check-final-floorplan \
+	cts grt route final gds
 
 synth:
 	$(call flow_stage,synth,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_RESULTS)/1_synth.odb)
@@ -47,6 +58,21 @@ global-place: floorplan
 
 place: global-place
 	$(call flow_stage,place,$(FLOW_RESULTS)/3_3_place_gp.odb $(PLACE_INPUTS) flow/after_resize.tcl,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(FLOW_RESULTS)/3_place.odb)
+
+cts: place
+	$(call flow_stage,cts,$(CTS_INPUTS),do-4_1_cts do-4_cts,$(FLOW_RESULTS)/4_cts.odb,$(ORFS_BACKEND))
+
+grt: cts
+	$(call flow_stage,grt,$(GRT_INPUTS),do-5_1_grt,$(FLOW_RESULTS)/5_1_grt.odb,$(ORFS_BACKEND))
+
+route: grt
+	$(call flow_stage,route,$(ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_RESULTS)/5_route.odb,$(ORFS_BACKEND))
+
+final: route
+	$(call flow_stage,final,$(FINAL_INPUTS),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,$(FLOW_RESULTS)/6_final.odb,$(ORFS_BACKEND))
+
+gds: final
+	$(call flow_stage,gds,$(FLOW_RESULTS)/6_final.odb $(BACKEND_SETTINGS),do-gds,$(FLOW_RESULTS)/6_final.gds,$(ORFS_BACKEND))
 
 # The CI flow ends at global placement and fails on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro or an unconnected supply.
@@ -69,6 +95,10 @@ place-picture: place
 
 check-floorplan: place
 	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_CONFIG=flow/config.mk \
+		openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+
+check-final-floorplan: final
+	CHECK_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_CONFIG=flow/config.mk \
 		openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 
 # The damaged copy and the bad settings must fail, and for the reasons that were planted.

@@ -4,7 +4,7 @@
 
 # Targets from the specification's Floorplan and scan sections
 set utilization_target 53.0
-set utilization_tolerance 5.0
+set utilization_tolerance 3.0
 set halo_target 40.0
 set north_row {u_symbuf.u_sbuf0_lo.u_macro u_symbuf.u_sbuf0_hi.u_macro u_twiddle.u_table.u_macro u_deint.u_dint_lo.u_macro}
 set south_row {u_symbuf.u_sbuf1_lo.u_macro u_symbuf.u_sbuf1_hi.u_macro u_pilot.u_cpilot.u_macro u_deint.u_dint_hi.u_macro}
@@ -58,7 +58,7 @@ proc unhier {name} {
   string map {/ . \\ {}} $name
 }
 
-# Utilization, macros counted
+# Utilization, macros counted, fill left out
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -71,7 +71,9 @@ foreach inst [$block getInsts] {
       miss placement "[$inst getName] is not placed"
     }
   }
-  set cell_area [expr {$cell_area + $area}]
+  if {[$master getType] ne "CORE_SPACER"} {
+    set cell_area [expr {$cell_area + $area}]
+  }
 }
 set core_area [expr {[$core dx] * double([$core dy]) / ($microns * $microns)}]
 set utilization [expr {100.0 * $cell_area / $core_area}]

@@ -2,9 +2,14 @@ include = "signoff/crozon_fep.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's stage to judge: 6_final for sign-off; an earlier database (-D stage=4_cts) for the
+# netlist checks while routing runs
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/crozon_fep/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/crozon_fep/base/6_final.odb"
+odb = "build/flow/results/ihp-sg13g2/crozon_fep/base/$stage.odb"
 gds = "build/flow/results/ihp-sg13g2/crozon_fep/base/6_final.gds"
 
 [[macro]]
@@ -52,3 +57,36 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; the RTL ties the chain outputs low"
+
+# Clock-domain crossings (specification, Clocks and resets)
+# Each raw reset reaches only its own two-stage synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-stage reset synchronizer of each clock"
+
+# Scan bypasses both reset synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "with scan_mode high the tester drives both resets from the pins, held steady while it shifts"
+
+# Bus handshake levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req$*", "u_regs.ack$*", "u_regs.core_ready$*"]
+reason = "four-phase request and acknowledge between hclk and clk, and the core's ready level"
+
+# Request address, write flag and data
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.hold_*"]
+reason = "held from before the request rises until the acknowledge returns"
+
+# Response read data and error flag
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.resp_*"]
+reason = "held from before the acknowledge rises until the request falls"

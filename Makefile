@@ -3,11 +3,12 @@
 SIGNOFF = signoff run signoff/crozon_fep.toml
 PYTHON ?= python3
 
-.PHONY: all cases test-model bench mutants entries entries-bad early ci clean
+.PHONY: all cases test-model bench mutants entries entries-bad early ci signoff own-checks clean
 
 all: place
 
 include flow/flow.mk
+include scripts/sims.mk
 
 cases:
 	$(PYTHON) -m model.gen_cases
@@ -19,7 +20,7 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	$(SIGNOFF) --only lock,design,bench,mutants -j 8 --out build/signoff/mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/mutants
 
 # The same testbench on builds with 8 and 32 operand entries
 entries:
@@ -34,6 +35,16 @@ early: place
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
 ci: test-model mutants entries entries-bad flow-ci place early check-floorplan check-floorplan-bad
+
+# From a clean checkout to GDS, then the whole sign-off and the project's own checks. Both
+# always run; the target fails if either does.
+signoff: gds
+	$(SIGNOFF) -j 8 --record --out build/signoff/crozon_fep; echo $$? > build/signoff/crozon_fep.status
+	$(MAKE) -k own-checks; echo $$? > build/signoff/own_checks.status
+	@echo "signoff exit $$(cat build/signoff/crozon_fep.status), own checks exit $$(cat build/signoff/own_checks.status)"
+	test "$$(cat build/signoff/crozon_fep.status)" = 0 -a "$$(cat build/signoff/own_checks.status)" = 0
+
+own-checks: check-final-floorplan scan-shift reset-sim hold-buffers clock-report
 
 clean:
 	rm -rf build/*

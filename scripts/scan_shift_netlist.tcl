@@ -1,0 +1,3 @@
+# Netlist of a placed database, with every buffer kept
+read_db $::env(NETLIST_ODB)
+write_verilog $::env(NETLIST_OUT)

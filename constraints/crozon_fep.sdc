@@ -157,15 +157,23 @@ if {$mode eq "shift"} {
 }
 set_input_delay {*}$core_reference -max $reset_input [get_ports rst_n]
 set_input_delay {*}$core_reference -min 0.0 [get_ports rst_n]
-set_input_delay {*}$bus_reference -max $reset_input [get_ports hresetn]
-set_input_delay {*}$bus_reference -min 0.0 [get_ports hresetn]
 if {$mode ne "shift"} {
-  # Both resets assert asynchronously and, outside scan, reach only their two-stage
-  # synchronizers. The bound keeps the assertion within one core cycle, and there is no hold
-  # relation to keep.
-  set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {rst_n hresetn}]
-  set_false_path -hold -from [get_ports {rst_n hresetn}]
+  # rst_n asserts asynchronously and, outside scan, reaches only its two-stage synchronizer.
+  # The bound keeps the assertion within one core cycle, and there is no hold relation to keep.
+  set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
 }
+
+# hresetn is released in step with hclk, as AMBA requires, and the bus state machine takes it
+# directly so that it serves a transfer in the first cycle after the reset. Its recovery and
+# removal are timed like any AHB input.
+if {$mode eq "shift"} {
+  set bus_reset_input $reset_input
+} else {
+  set bus_reset_input $ahb_input
+}
+set_input_delay {*}$bus_reference -max $bus_reset_input [get_ports hresetn]
+set_input_delay {*}$bus_reference -min 0.0 [get_ports hresetn]
 
 # Crossings between clk and hclk. An empty list would widen an exception to every path, so a
 # pattern that finds no register stops the reading.

@@ -384,7 +384,10 @@ bus state only and never changes the core's configuration. A write that a fabric
 intact or not done, because the address and data holding registers have no reset and change only for a new
 transfer.
 
-Both resets are asserted asynchronously and released through a two-stage synchronizer in their own domain. The AHB
+``rst_n`` is asserted asynchronously and released through a two-stage synchronizer in ``clk``. ``hresetn`` is
+released in step with ``hclk``, as AMBA requires, so the bus state machine takes it directly and serves a transfer in
+the first cycle after it, and its recovery and removal are timed like an AHB input. The handshake flops of the AHB
+side take a copy through a two-stage synchronizer in ``hclk``, which in scan mode is bypassed like the core's. The AHB
 side withdraws a request as soon as its synchronized view of the core reset is active, and the core acts only on a
 rising request. Each reset must therefore last long enough for the other side to see it and return to idle:
 
@@ -501,6 +504,22 @@ Every other path is planned for 9.5 ns of logic after clock-to-output, setup, sc
 complex multipliers take two pipeline stages. ``cell_ready`` arrives 7.2 ns into the cycle and leaves about 3.5 ns
 for the FIFO read pointer and the enables of about 50 output flops.
 
+Clock trees
+-----------
+
+The flow's tree builder makes the ``clk`` register tree with the sixteen macro clock pins (``A_CLK`` and
+``A_BIST_CLK``) taken off the net, with leaves of at most 8 sinks, the kit's fanout limit. The early branch is our
+own and taps the ``clk`` port ahead of that tree: a root buffer beside the pin, repeaters at most 700 um apart along
+the central channel to its middle, two mid-level buffers and one buffer for each macro column, which drives the four
+clock pins of its column. The branch is balanced by construction, since every column buffer sits the same wire
+distance from the middle. The hook then measures the lead of the register tree (its mean arrival) over the latest
+macro pin at the slow corner. If it is under 1.40 ns, delay cells go in at the register tree's root until it is not.
+Port budgets count from the register tree's mean arrival, so a root delay costs the ports nothing.
+
+``hclk`` clocks only the AHB slave, whose cells are moved into the west zone after global placement, so its tree
+stays there. The two clock gates sit in the ``clk`` register tree and gate their branches. After the trees the SDC
+is read again, so that the port budgets follow the tree, and setup and hold are repaired at both corners.
+
 Floorplan
 ---------
 
@@ -511,13 +530,19 @@ Item                     Size
 1024x32 macro            416.64 x 336.46 um
 256x48 macro             596.48 x 118.78 um
 Macro area               3.16 mm2
-Core (first estimate)    3,850 x 1,925 um, about 2:1, 53% utilization with macros counted
+Core                     3,986.88 x 1,992.06 um (die 4,010.88 x 2,022.30 um), 2:1, 53% utilization
+                         with macros counted
 =======================  =============================================================================
+
+The outline was fixed at RTL freeze from the placed cell area of the frozen RTL in run place-2, 1.05 mm2 of standard
+cells (scan flops and ties included) and 3.16 mm2 of macros, which give 7.95 mm2 of core at 53%. The rows are 3.78 um
+and the sites 0.48 um, so the core is 3,986.88 x 1,992.06 um with a 12 um margin for the pins at each side and 15.12 um
+at top and bottom.
 
 The macros block Metal1 to Metal4 and have every pin on one edge, so each faces the central channel. The north row
 (pins facing south, R0) holds ``sbuf0_lo``, ``sbuf0_hi``, ``twiddle`` and ``dint_lo`` from west to east; the south row
 (pins facing north, MX) holds ``sbuf1_lo``, ``sbuf1_hi``, ``cpilot`` and ``dint_hi``. Rows sit flush with the core edge
-with a halo of 40 um. The two rows take 2 x 626.7 um of the 1,925 um height, which leaves a channel of about 590 um
+with a halo of 40 um. The two rows take 2 x 626.7 um of the 1,992 um height, which leaves a channel of about 660 um
 inside the halos. The north row is 2,770 um long and the south row 2,950 um, which leaves a west zone of about 400 um
 for capture, AHB, registers, synchronizers, BIST and the clock and reset entry.
 

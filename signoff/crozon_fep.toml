@@ -59,12 +59,13 @@ stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; the RTL ties the chain outputs low"
 
 # Clock-domain crossings (specification, Clocks and resets)
-# Each raw reset reaches only its own two-stage synchronizer
+# The core reset reaches only its two-stage synchronizer; hresetn is released in step with hclk
+# and is timed as an AHB input
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous assertion, release through the two-stage reset synchronizer of each clock"
+reason = "asynchronous assertion, release through the two-stage reset synchronizer of clk"
 
 # Scan bypasses both reset synchronizers
 [[crossing]]
@@ -90,3 +91,9 @@ reason = "held from before the request rises until the acknowledge returns"
 scheme = "qualified"
 from = ["u_regs.resp_*"]
 reason = "held from before the acknowledge rises until the request falls"
+
+# AHB-Lite inputs that a register slave does not need (interface, Ports)
+[[allow]]
+what = "unread_input"
+names = ["ahb_burst", "ahb_prot", "ahb_trans[0]"]
+reason = "HBURST and HPROT are ignored, and HTRANS[0] only tells SEQ from NONSEQ, which a slave that serves single words treats alike"

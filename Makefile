@@ -3,7 +3,7 @@
 SIGNOFF = signoff run signoff/crozon_fep.toml
 PYTHON ?= python3
 
-.PHONY: all cases test-model bench mutants entries entries-bad early ci signoff own-checks clean
+.PHONY: all cases test-model bench mutants entries entries-bad early ci ci-sims signoff own-checks clean
 
 all: place
 
@@ -34,7 +34,11 @@ entries-bad:
 early: place
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
-ci: test-model mutants entries entries-bad flow-ci place early check-floorplan check-floorplan-bad
+# Scan shift and reset simulations with their planted failures, on the placed netlist
+ci-sims: place
+	$(MAKE) SIM_NETLIST=$(FLOW_RESULTS)/3_place.odb SIM_OUT=build/sims/place scan-shift scan-shift-bad reset-sim reset-sim-bad
+
+ci: test-model mutants entries entries-bad flow-ci place early check-floorplan check-floorplan-bad ci-sims
 
 # From a clean checkout to GDS, then the whole sign-off and the project's own checks. Both
 # always run; the target fails if either does.

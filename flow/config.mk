@@ -13,8 +13,8 @@ SRAMS = RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHP
 export TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 export SC_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
-export GDS_FILES = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)
+export GDS_FILES = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
 
 export SLOW_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
@@ -41,6 +41,7 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 11111
 export SYNTH_HIERARCHICAL = 0
 export REMOVE_ABC_BUFFERS = 1
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_registers.tcl
 
 # Outline: the core is CORE_WIDTH by half of it, on the site and row grid (0.48 by 3.78 um),
 # inside a margin for the pins

@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) constraints/crozon_fep.sdc flow/config.mk
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) constraints/crozon_fep.sdc flow/config.mk flow/synth_registers.tcl
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc constraints/crozon_fep.sdc flow/config.mk flow/tracks.tcl \
 	flow/route_layers.tcl flow/scan_replace.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/config.mk flow/after_global_place.tcl \
@@ -44,7 +44,7 @@ GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(BACKEND_SETTI
 ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(BACKEND_SETTINGS)
 FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(BACKEND_SETTINGS)
 
-.PHONY: synth floorplan place global-place flow-ci place-report place-picture check-floorplan check-floorplan-bad check-final-floorplan \
+.PHONY: synth floorplan place global-place flow-ci place-report place-picture check-floorplan check-floorplan-bad check-final-floorplan final-picture \
 	cts grt route final gds
 
 synth:
@@ -92,6 +92,10 @@ place-picture: place
 	PICTURE_ODB=$(FLOW_RESULTS)/3_place.odb PICTURE_DEF=build/flow/placed.def \
 		openroad -exit -no_init flow/picture.tcl
 	klayout -zz -rd layout=build/flow/placed.def -rd lefs=$(PICTURE_LEFS) -rd png=build/flow/placed.png -r flow/picture.py
+
+final-picture: gds
+	klayout -zz -rd gds=$(FLOW_RESULTS)/6_final.gds -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+		-rd png=build/flow/final.png -r flow/picture_gds.py
 
 check-floorplan: place
 	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_CONFIG=flow/config.mk \

@@ -249,7 +249,7 @@ proc clock_root {pin} {
   return ""
 }
 
-# The next scan flop (or the scan output) fed by a net, through buffers and inverter pairs
+# The next scan flop (or the scan output) fed by a net, through buffers, hold delay cells and inverter pairs
 proc next_in_chain {net scan_masters} {
   set pending [list $net]
   while {[llength $pending]} {
@@ -268,8 +268,11 @@ proc next_in_chain {net scan_masters} {
       if {[[$inst getMaster] getName] in $scan_masters && $pin eq "SCD"} {
         return [list flop $inst]
       }
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_inv_* [[$inst getMaster] getName]]} {
-        lappend pending [[$inst findITerm [expr {[string match *buf* [[$inst getMaster] getName]] ? "X" : "Y"}]] getNet]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        lappend pending [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_inv_* $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
       }
     }
   }

@@ -9,6 +9,7 @@ all: place
 
 include flow/flow.mk
 include scripts/sims.mk
+include scripts/phys.mk
 
 cases:
 	$(PYTHON) -m model.gen_cases
@@ -42,13 +43,19 @@ ci: test-model mutants entries entries-bad flow-ci place early check-floorplan c
 
 # From a clean checkout to GDS, then the whole sign-off and the project's own checks. Both
 # always run; the target fails if either does.
-signoff: gds
+signoff: eco-gds
 	$(SIGNOFF) -j 8 --record --out build/signoff/crozon_fep; echo $$? > build/signoff/crozon_fep.status
 	$(MAKE) -k own-checks; echo $$? > build/signoff/own_checks.status
 	@echo "signoff exit $$(cat build/signoff/crozon_fep.status), own checks exit $$(cat build/signoff/own_checks.status)"
 	test "$$(cat build/signoff/crozon_fep.status)" = 0 -a "$$(cat build/signoff/own_checks.status)" = 0
 
-own-checks: check-final-floorplan scan-shift reset-sim hold-buffers clock-report
+# The project's own checks on the signed-off database: floorplan and scan targets, scan shift,
+# reset, hold-buffer area and clock arrivals, each followed by its planted failure
+SIGNED_OFF = build/flow/results/ihp-sg13g2/crozon_fep/eco
+
+own-checks: check-final-floorplan
+	$(MAKE) -k SIM_NETLIST=$(SIGNED_OFF)/6_final.v SIM_OUT=build/sims/final scan-shift scan-shift-bad reset-sim reset-sim-bad
+	$(MAKE) -k PHYS_ODB=$(SIGNED_OFF)/6_final.odb hold-buffers hold-buffers-bad clock-report clock-report-bad
 
 clean:
 	rm -rf build/*

@@ -45,7 +45,7 @@ ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(BACKEND
 FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(BACKEND_SETTINGS)
 
 .PHONY: synth floorplan place global-place flow-ci place-report place-picture check-floorplan check-floorplan-bad check-final-floorplan final-picture \
-	cts grt route final gds
+	cts grt route final gds eco eco-gds
 
 synth:
 	$(call flow_stage,synth,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_RESULTS)/1_synth.odb)
@@ -74,6 +74,21 @@ final: route
 gds: final
 	$(call flow_stage,gds,$(FLOW_RESULTS)/6_final.odb $(BACKEND_SETTINGS),do-gds,$(FLOW_RESULTS)/6_final.gds,$(ORFS_BACKEND))
 
+# The last fixes, as an incremental round on the routed database in the flow variant 'eco',
+# whose final report and GDS are the ones signed off
+ECO_RESULTS = build/flow/results/ihp-sg13g2/crozon_fep/eco
+ORFS_ECO = $(ORFS_BACKEND) FLOW_VARIANT=eco
+
+eco: gds
+	@mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(call flow_stage,eco,$(FLOW_RESULTS)/6_final.odb $(BACKEND_SETTINGS) constraints/crozon_fep.sdc flow/eco.tcl,run \
+		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_IN=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb \
+		ECO_OUT=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb,$(ECO_RESULTS)/6_1_fill.odb,$(ORFS_ECO))
+
+eco-gds: eco
+	$(call flow_stage,eco-gds,$(ECO_RESULTS)/6_1_fill.odb $(BACKEND_SETTINGS),do-6_report do-gds,$(ECO_RESULTS)/6_final.gds,$(ORFS_ECO))
+
 # The CI flow ends at global placement and fails on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro or an unconnected supply.
 flow-ci: global-place
@@ -93,16 +108,16 @@ place-picture: place
 		openroad -exit -no_init flow/picture.tcl
 	klayout -zz -rd layout=build/flow/placed.def -rd lefs=$(PICTURE_LEFS) -rd png=build/flow/placed.png -r flow/picture.py
 
-final-picture: gds
-	klayout -zz -rd gds=$(FLOW_RESULTS)/6_final.gds -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+final-picture: eco-gds
+	klayout -zz -rd gds=$(ECO_RESULTS)/6_final.gds -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
 		-rd png=build/flow/final.png -r flow/picture_gds.py
 
 check-floorplan: place
 	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_CONFIG=flow/config.mk \
 		openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 
-check-final-floorplan: final
-	CHECK_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_CONFIG=flow/config.mk \
+check-final-floorplan: eco-gds
+	CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_CONFIG=flow/config.mk \
 		openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 
 # The damaged copy and the bad settings must fail, and for the reasons that were planted.

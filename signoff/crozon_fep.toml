@@ -2,15 +2,16 @@ include = "signoff/crozon_fep.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow's stage to judge: 6_final for sign-off; an earlier database (-D stage=4_cts) for the
-# netlist checks while routing runs
+# The database to judge: the final one of the ECO round for sign-off; an earlier one
+# (-D variant=base -D stage=4_cts) for the netlist checks while routing runs
 [vars]
+variant = "eco"
 stage = "6_final"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/crozon_fep/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/crozon_fep/base/$stage.odb"
-gds = "build/flow/results/ihp-sg13g2/crozon_fep/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/crozon_fep/$variant/$stage.odb"
+gds = "build/flow/results/ihp-sg13g2/crozon_fep/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
@@ -44,6 +45,12 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# hresetn is released in step with hclk and timed like an AHB input (interface, AHB-Lite slave)
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 10.0]
 
 # Every port in scan shift: a quarter of the 40 ns shift period
 [[timing.port]]

@@ -1,0 +1,93 @@
+# Last fixes on the routed database, routed again incrementally: an output buffer on each scan
+# output, slew and capacitance repair with a margin for extraction, then hold at both corners.
+# Usage (through the flow's environment): ECO_IN=6_final.odb ECO_OUT=6_1_fill.odb
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_IN)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+
+# Pins of every signal net, to find the nets that the edits touch
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend list [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+remove_fillers
+set before [net_pins]
+
+# The scan outputs leave the last flop of each chain straight to the port, and that flop also
+# drives logic. A buffer next to each port separates them.
+for {set index 0} {$index < 8} {incr index} {
+  set bterm [$block findBTerm "scan_out\[$index\]"]
+  set net [$bterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] scan_out_buffer_$index]
+  set port_net [odb::dbNet_create $block scan_out_port_$index]
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [expr {[[$block getCoreArea] yMin] + 4 * $microns}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm X] connect $port_net
+}
+global_connect
+detailed_placement
+
+# Slew and capacitance with a margin for extraction, then hold. The global router could not
+# rebuild the routed nets' trees (RSZ-0074), so parasitics are estimated from placement.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires and are routed again
+set after [net_pins]
+set rerouted 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+puts "eco.tcl: $rerouted nets to route again"
+global_route
+
+set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 5} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(ECO_OUT)

@@ -49,6 +49,11 @@ for {set index 0} {$index < 8} {incr index} {
   $bterm disconnect
   $bterm connect $port_net
   [$buffer findITerm X] connect $port_net
+
+  # A net named after the port would be read back as the port itself, with two drivers
+  if {[$net getName] eq [$bterm getName]} {
+    $net rename scan_chain_end_$index
+  }
 }
 global_connect
 detailed_placement

@@ -14,7 +14,8 @@ source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 
-# Pins of every signal net, to find the nets that the edits touch
+# Pins of every signal net with their cell and place, to find the nets that the edits touch:
+# a resized cell keeps its place but not its pin shapes
 proc net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
@@ -22,7 +23,7 @@ proc net_pins {} {
     set list {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend list "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]"
+      lappend list "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
     }
     foreach bterm [$net getBTerms] {
       lappend list [$bterm getName]
@@ -68,7 +69,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 
-# Nets whose pins changed or moved lose their wires and are routed again
+# Nets whose pins changed, moved or were resized lose their wires and are routed again
 set after [net_pins]
 set rerouted 0
 dict for {name pins} $after {

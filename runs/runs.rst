@@ -2,8 +2,9 @@ Runs
 ====
 
 One row for each run that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% on-chip variation
-and 0.33 ns setup uncertainty; before the clock tree the clocks are ideal and hold is not meaningful at the macro
-inputs. Area is the standard-cell area without macros.
+and 0.33 ns setup uncertainty, hold at the worse of both corners; before the clock tree the clocks are ideal and hold
+is not meaningful at the macro inputs. Sign-off figures come from its own extraction, flow figures from the flow's.
+Area is the standard-cell area without macros.
 
 .. list-table::
    :header-rows: 1
@@ -38,6 +39,26 @@ inputs. Area is the standard-cell area without macros.
      - not run
      - 1.05e6
      - ``place-2.rst``
+   * - route-1
+     - 419cd75 (flow 5b80b06)
+     - GDS, whole sign-off
+     - +0.51 (flow extraction)
+     - 0.00
+     - -0.017 (sign-off, fast, ``scan_out[7]``)
+     - 0
+     - 0 (main rules)
+     - 1.15e6
+     - ``route-1.rst``
+   * - eco-1
+     - 419cd75 (flow 2c1ad55)
+     - ECO on route-1, whole sign-off
+     - +0.857 (sign-off, slow, ``func``)
+     - 0.00
+     - +0.008 (sign-off, fast)
+     - 0
+     - 0 (main and extra rules)
+     - 1.15e6
+     - ``eco-1.rst``
 
 Function runs
 -------------
@@ -52,6 +73,10 @@ Function runs
      - acfc90c
      - PASS, 10 of 10 bench runs bit-exact; busy_cycles_2k 8,508; lines 98.4%, branches 96.8%; mutants 29 of 30
        and 15 of 20 in control logic
+   * - ``signoff run`` (whole, on eco-1)
+     - 2c1ad55
+     - OPEN, rtl open; bench 10 of 10 and gatesim 20 of 20 on the synthesized and final netlists; busy_cycles_2k
+       8,508; lines 98.4%, branches 96.8%; mutants 29 of 30 and 15 of 20 in control logic
    * - ``scripts/run_entries.sh 8``
      - 419cd75
      - busy_cycles_2k 13,153 (limit 20,318 at 8 entries)

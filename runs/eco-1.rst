@@ -67,7 +67,9 @@ sdc                         22 of 23 items        23 of 23
 ==========================  ====================  ====================
 
 The rtl check fails as on the clock-tree database of route-1 (3,273 of 6,259 registers not shown equal), since this
-netlist comes from the synthesis before ``flow/synth_registers.tcl``. DRC did not check density, which the
+netlist comes from the synthesis before ``flow/synth_registers.tcl``. ``signoff --only rtl`` on the synthesized
+database of the committed flow, which has the hook (the CI build of 5126d14), proved every register and macro input
+in 58 s; that netlist has not been through the back end yet. DRC did not check density, which the
 configuration leaves off, and does not look inside the kit's SRAMs.
 
 Own checks

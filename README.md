@@ -99,8 +99,9 @@ Each failing sign-off check stands in `signoff/pending` with its figure.
 - **rtl.** The signed-off netlist (eco-1) was synthesized before `flow/synth_registers.tcl`. On it the netlist-to-RTL
   comparison does not pair 1,187 RTL registers, because flat synthesis widened register arrays into shared words,
   recoded six state machines and merged registers with equal next states, and 3,273 registers are then not shown
-  equal. The hook maps arrays and flip-flops before synthesis optimizes them; on a synthesized database the comparison
-  then proves every register and macro input, for 354 more flops (+1.2% cell area). The committed flow uses it, and
+  equal. The hook maps arrays and flip-flops before synthesis optimizes them. On the synthesized database of the committed
+  flow (the CI build of 5126d14) the comparison proves every register and macro input in 58 s, for 354 more flops
+  (+1.2% cell area). The committed flow uses it, and
   the next full run is the first to take it through the back end, so `make signoff` at this commit builds that
   netlist, not eco-1's. equiv and gatesim pass on eco-1.
 - The ECO round fixes what the flow left: ports of the scan outputs without a buffer, slew on a reset tree that the

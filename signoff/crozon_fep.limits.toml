@@ -3,7 +3,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# ceiling on synthesized cells, twice the planned 33,000
+# planned cells for the size check, twice the first estimate of 33,000
 cells = 66000
 
 [timing]
@@ -78,3 +78,9 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_busy_cycles_2k"
 max = 12190
+
+# outline fixed at RTL freeze: die 4,010.88 x 2,022.30 um, 2:1, 53% utilization with the macros counted
+[[goal]]
+figure = "die_area_um2"
+min = 8111000
+max = 8111400

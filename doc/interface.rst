@@ -89,11 +89,17 @@ Cells
 
 A cell moves in each cycle in which ``cell_valid`` and ``cell_ready`` are both high. ``cell_valid`` stays high and
 the cell stays unchanged until it has moved. ``cell_ready`` may change in any cycle and may stay low for any time.
-Cells of a symbol leave in order of ``cell_index`` from 0 to ``C - 1``, then the next symbol follows. A skipped window
-shows as a gap in ``cell_symbol``; a new frame starts again at ``cell_symbol`` 0.
+Cells of a symbol leave in order of ``cell_index`` from 0 to ``C - 1``, then the next symbol follows. ``C`` depends
+on the symbol's kind (data, P2 or frame-closing) and is given in the block specification (Carriers and pilots). The
+reserved carriers of a P2 symbol leave on neither port. A skipped window shows as a gap in ``cell_symbol``; a new
+frame starts again at ``cell_symbol`` 0.
 
 While ``cell_ready`` is low the deinterleaver holds its symbol, the output pass of the next symbol waits for it, and
 capture skips every window whose half is still held (``SKIPS`` counts them).
+
+Tone reservation in data symbols is not supported. The block takes the reserved carriers of such a symbol for data
+cells, so its cell count and deinterleaving are wrong and its cells cannot be used, even with indices dropped
+downstream.
 
 Pilots
 ------
@@ -123,18 +129,24 @@ Offset   Name        Access  Fields
                              4 1/8, 5 19/128, 6 1/4); [10:8] PP (0 to 7 for PP1 to PP8)
 0x00C    FRAME       RW      [10:0] LF, symbols in a frame with P2 (0: no limit); [16] CLOSING
 0x010    GAINS       RW      [4:0] CPE_GAIN; [11:8] TIMING_GAIN
-0x014    CP_COUNT    RW      [8:0] continual-pilot table entries in use, 0 to 256
+0x014    CP_COUNT    RW      [8:0] continual pilots, in table words 0 to CP_COUNT - 1, 0 to 256
 0x018    STATUS      RO      [0] ENABLE; [1] BUSY; [2] TWIDDLE_LOADED; [3] CPILOT_LOADED; [4] BIST_RUNNING;
                              [5] BIST_DONE; [6] BIST_FAIL
 0x01C    SKIPS       RW      [15:0] skipped windows, saturating; a write clears it
 0x020    PHASE       RO      [16:0] phase register ``phi``
 0x024    TIMING      RO      [12:0] ``T`` of the last window opened
 0x028    SYMBOL      RO      [10:0] ``l`` of the last window opened
+0x02C    RC_COUNT    RW      [8:0] P2 reserved carriers, in table words CP_COUNT to CP_COUNT + RC_COUNT - 1,
+                             0 to 256
 =======  ==========  ======  =====================================================================================
 
 Unused bits read 0 and are ignored on write. A write to a read-only register is answered OKAY and changes nothing.
 STATUS.BUSY is set from the opening of a capture window until the last cell of that symbol has left the port. A
 write to SKIPS in the same cycle as a skip leaves SKIPS at 1. Every register resets to 0 with ``rst_n``, except ID.
+
+FRAME.CLOSING is followed as written. Software must leave it clear for PP7 at GI 1/128, PP4 at GI 1/32 and PP2 at
+GI 1/16 and 19/256, which have no closing symbol in the standard. The block does not check this, and with CLOSING
+set it handles symbol LF - 1 as a closing symbol.
 
 Tables
 ~~~~~~
@@ -143,11 +155,15 @@ Tables
 Offset           Table        Word
 ===============  ===========  ===================================================================================
 0x1000-0x1FFC    twiddle      1024 words: [15:0] cosine, [31:16] sine (block specification, Twiddle factors)
-0x2000-0x23FC    continual    256 words: [12:0] carrier index; other bits read 0
+0x2000-0x23FC    continual    256 words: [12:0] carrier index; other bits read 0. Words 0 to CP_COUNT - 1 hold
+                              the continual pilots and the next RC_COUNT words the P2 reserved carriers, each
+                              list in ascending carrier order.
 ===============  ===========  ===================================================================================
 
 Writing the last word of a table (0x1FFC, 0x23FC) sets its loaded flag in STATUS. Software writes a whole table in
-ascending order. The pilot field of the continual-pilot table belongs to the engine and is not visible.
+ascending order, so both lists of the continual-pilot table are loaded in one pass, and words past the lists may
+hold any value. The pilot field of the continual-pilot table belongs to the engine and is not visible. The engine
+writes it only in the continual pilots' words, never in the reserved carriers' words.
 
 Refused accesses
 ~~~~~~~~~~~~~~~~
@@ -157,9 +173,10 @@ An access gets ERROR and changes nothing when:
 * its size is not 32 bits or its address is not mapped,
 * the core is in reset (as seen by the AHB side),
 * it writes CTRL with ENABLE set while a table is not loaded or BIST runs,
+* it writes CTRL with ENABLE set while CP_COUNT + RC_COUNT is above 256,
 * it writes MODE with FFT_SIZE 3 or GI 7,
-* it reads or writes a table or CP_COUNT while ENABLE or BUSY is set or BIST runs,
-* it writes CP_COUNT with a value above 256,
+* it reads or writes a table, CP_COUNT or RC_COUNT while ENABLE or BUSY is set or BIST runs,
+* it writes CP_COUNT or RC_COUNT with a value above 256,
 * it writes CTRL with ENABLE set in the same cycle as an accepted ``bist_start``.
 
 Requests that meet

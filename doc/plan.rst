@@ -14,14 +14,16 @@ that the implementation follows. The reference model in ``model/`` is the execut
 Normal operation
 ----------------
 
-Boot software writes the twiddle table and the continual-pilot table over AHB-Lite, sets the mode, frame and gain
-registers, and sets ``ENABLE``. From the next symbol-start strobe on, the block runs by itself:
+Boot software writes the twiddle table and the continual-pilot table (which also holds the P2 reserved carriers) over
+AHB-Lite, sets the mode, frame, gain and count registers, and sets ``ENABLE``. From the next symbol-start strobe on,
+the block runs by itself:
 
 1. ``fep_capture`` counts valid samples from the strobe and opens a capture window of N samples at each window
    position, in the free buffer half. It latches the descriptor of that half when the window opens.
 2. When the window is full, the half is handed over. ``fep_fft_seq`` transforms it in place.
-3. The CPE pass of ``fep_pilot`` reads the continual pilots of the transformed half, correlates them against the
-   previous symbol's pilots held in the pilot table, and updates the phase loop.
+3. In a data symbol, the CPE pass of ``fep_pilot`` reads the continual pilots of the transformed half, correlates
+   them against the previous data symbol's pilots held in the pilot table, and updates the phase loop. P2 and
+   frame-closing symbols have no continual pilots and skip this step.
 4. ``fep_outpass`` walks the carriers in order, derotates each one, sends scattered and edge pilots out on the pilot
    port, accumulates the scattered-pilot phase slope, and writes the data cells into ``fep_deint``.
 5. ``fep_deint`` then reads the symbol out in deinterleaved order through ``fep_cellout`` while the next symbol is
@@ -150,7 +152,7 @@ Carrier ``k`` (0 to K-1) has the signed bin ``b = k - k_c`` and is read from FFT
 
 The symbol index ``l`` counts windows from 0 at each strobe, skipped windows included. Symbol ``l`` is a P2 symbol
 when ``l < N_P2``, a frame-closing symbol when ``FRAME.CLOSING`` is set and ``l = FRAME.LF - 1``, and a data symbol
-otherwise. Each carrier of the symbol falls in the first class that it matches:
+otherwise. Each carrier of the symbol falls in the first class that it matches, in the order of the table:
 
 =============  ====================================================================  ==============================
 Class          Carriers                                                              Use
@@ -158,16 +160,55 @@ Class          Carriers                                                         
 edge           ``k = 0`` and ``k = K - 1``                                           pilot port
 scattered      data symbol: ``k mod (Dx*Dy) = Dx * (l mod Dy)``;                      pilot port, timing slope
                P2 symbol: ``k mod 3 = 0``; closing symbol: ``k mod Dx = 0``           (data symbols only)
-continual      the first ``CP_COUNT`` carrier indices of the continual-pilot table    CPE pass only
+continual      data symbols only: the carriers in table words 0 to ``CP_COUNT - 1``  CPE pass only
+reserved       P2 symbols only: the carriers in table words ``CP_COUNT`` to          none
+               ``CP_COUNT + RC_COUNT - 1``
 data           all other carriers                                                    deinterleaver, in order of k
 =============  ====================================================================  ==============================
 
 The pilot patterns are PP1 to PP8 with (Dx, Dy) of (3, 4), (6, 2), (6, 4), (12, 2), (12, 4), (24, 2), (24, 4) and
-(6, 16). A continual pilot that also falls on a scattered position leaves as a scattered pilot and is still used by
-the CPE pass. The continual-pilot table must hold distinct carrier indices in ascending order.
+(6, 16). A closing symbol therefore has only edge, scattered and data carriers.
+
+The continual-pilot table holds two lists of carrier indices: the continual pilots of the data symbols in words 0 to
+``CP_COUNT - 1``, and the reserved carriers of the P2 symbols in the next ``RC_COUNT`` words. Each list must hold
+distinct carrier indices in ascending order. A continual pilot that also falls on a scattered position leaves as a
+scattered pilot and is still used by the CPE pass. A reserved carrier is neither a pilot nor a cell and leaves on no
+port. A listed reserved carrier that falls on an edge or P2 scattered position stays a pilot. Software must not list
+one, and the standard's lists contain none.
 
 The number of data cells ``C`` of a symbol follows from this classification. It is counted before the output pass,
-because the odd-symbol permutation needs it (see Frequency deinterleaver).
+because the odd-symbol permutation needs it (see Frequency deinterleaver). The count walk and the output pass step
+through the list of the symbol's kind alongside ``k``: the continual list in a data symbol, the reserved list in a P2
+symbol, and no list in a closing symbol. ``C`` is then:
+
+* data symbol: ``K`` less the edge, scattered and continual carriers,
+* P2 symbol: ``K`` less the edge, scattered (``k mod 3 = 0``) and reserved carriers,
+* closing symbol: ``K`` less the edge and scattered (``k mod Dx = 0``) carriers.
+
+``K - 1`` is a multiple of 24 at every size, so both edge carriers lie on the scattered positions of P2 and closing
+symbols, and ``(K - 1) / Dx + 1`` carriers have ``k mod Dx = 0``. With the standard's 18, 36 and 72 reserved carriers
+this gives its cell counts for SISO:
+
+======  ======  ============================  ==================================================================
+Size    K       P2 symbol                     Closing symbol, PP1 / PP2 and PP3 / PP4 and PP5 / PP7
+======  ======  ============================  ==================================================================
+2K      1705    1705 - 569 - 18 = 1,118       1,136 / 1,420 / 1,562 / 1,633
+4K      3409    3409 - 1137 - 36 = 2,236      2,272 / 2,840 / 3,124 / 3,266
+8K      6817    6817 - 2273 - 72 = 4,472      4,544 / 5,680 / 6,248 / 6,532
+======  ======  ============================  ==================================================================
+
+The standard lists 1,632 for the 2K PP7 closing symbol (Open items). The cell count of a data symbol depends on the
+continual-pilot list of the mode and pattern, which the table supplies.
+
+``FRAME.CLOSING`` is taken as written. The standard has no closing symbol for PP7 at GI 1/128, PP4 at GI 1/32 and
+PP2 at GI 1/16 and 19/256, and software must leave ``CLOSING`` clear for those combinations. The block does not check
+it: with ``CLOSING`` set, symbol ``LF - 1`` is handled as a closing symbol, and its pilots and cells will not match
+the transmitted data symbol.
+
+Tone reservation in data symbols is not supported. The block handles a data symbol with reserved carriers like any
+other, so its reserved carriers count as data cells and ``C`` exceeds the transmitter's by 18, 36 or 72. The
+permutation then skips at the wrong bound and every carrier after the first reserved one is shifted in carrier
+order, so most cells of such a symbol leave at the wrong index, and dropping indices downstream cannot repair them.
 
 Reference sequence
 ~~~~~~~~~~~~~~~~~~
@@ -180,8 +221,9 @@ The frame-level sign of the standard's pilots is left in the pilot value, for th
 Common phase error
 ------------------
 
-The CPE pass runs once per symbol after the FFT. The continual-pilot table keeps, beside each carrier index, the
-previous symbol's pilot (32 bits, ramp-corrected, see below). For each entry n = 0 to ``CP_COUNT - 1``:
+The CPE pass runs after the FFT of every data symbol. The continual-pilot table keeps, beside each continual pilot's
+carrier index, that pilot as it was in the last data symbol (32 bits, ramp-corrected, see below). For each entry
+n = 0 to ``CP_COUNT - 1``:
 
 1. ``v = X[f(k_n)]`` from the buffer.
 2. ``u = v * W(e_r)`` with the ramp angle ``e_r = (b * T * 8192 / N) mod 8192``, where ``T`` is the descriptor's
@@ -190,14 +232,39 @@ previous symbol's pilot (32 bits, ramp-corrected, see below). For each entry n =
    ``conj(p) * u``).
 4. ``u`` is written back in place of ``p``.
 
-Then, unless the symbol is the first after a chain restart, ``a = angle(Cr, Ci)`` (CORDIC below) and the increment
-``d`` is ``a`` folded modulo 180 degrees into -2048 to 2047 (``a - 4096`` when ``a >= 2048``, ``a + 4096`` when
-``a < -2048``). The fold removes the frame-level sign, which inverts all pilots of some symbols. After a chain
-restart ``d = 0``, so the phase loop is left unchanged, but the table is still written.
+The correlation means something only if the table holds the pilots of the data symbol just before. The pilot unit
+keeps a flag for this, set at the end of every data symbol's pass and cleared by every P2 or closing symbol. A
+restart window (Chain restart) reads the flag as clear, and ``rst_n`` clears it. Symbols are handled in the order
+in which they were captured, and for each one:
+
+* Data symbol with the flag set: ``a = angle(Cr, Ci)`` (CORDIC below), and the increment ``d`` is ``a`` folded
+  modulo 180 degrees into -2048 to 2047 (``a - 4096`` when ``a >= 2048``, ``a + 4096`` when ``a < -2048``). The fold
+  removes the frame-level sign, which inverts all pilots of some symbols.
+* Data symbol with the flag clear: ``d = 0``, so the phase loop is left unchanged, but the pass runs and writes the
+  table, so that the next data symbol has pilots to correlate against.
+* P2 or closing symbol: no CPE pass. The table is neither read nor written, and ``d = 0``.
 
 The phase ``phi`` is a 17-bit register in units of 1/16 of 2*pi/8192. It is updated before the output pass of the
 same symbol: ``phi = (phi + d * CPE_GAIN) mod 2**17``. The symbol is derotated by ``e_c = ((phi + 8) >> 4) mod
-8192``. The phase is cleared by reset only.
+8192``, in P2 and closing symbols too, where ``phi`` is unchanged. The phase is cleared by reset only.
+
+For example, at 2K with ``FRAME.CLOSING`` set the end of one frame and the start of the next go as follows (P1 is
+not captured):
+
+============================  ==================  ===============  =====================================
+Symbol                        Flag at the start   Table            ``d``
+============================  ==================  ===============  =====================================
+data, ``l = LF - 2``          set                 read, written    from the correlation
+closing, ``l = LF - 1``       set                 not used         0
+P2, ``l = 0`` (restart)       clear               not used         0
+P2, ``l = 1`` to 7            clear               not used         0
+data, ``l = 8``               clear               written          0
+data, ``l = 9``               set                 read, written    from the correlation
+============================  ==================  ===============  =====================================
+
+A strobe in mid-frame abandons the window in progress and starts again at ``l = 0``, a P2 symbol and a restart, so
+the same sequence follows from there. After a skipped window, the next data symbol is a restart window and gives
+``d = 0`` while writing the table, and the data symbol after it correlates again.
 
 Angle (CORDIC)
 ~~~~~~~~~~~~~~
@@ -220,7 +287,8 @@ The output pass walks k = 0 to K - 1 once, one carrier a cycle when nothing stal
 buffer and derotated by ``W(e_k)`` with ``e_k = (e_c + b * T * 8192 / N) mod 8192``, a single twiddle lookup for the
 CPE and the ramp together. The derotated carrier ``d_k`` then goes by its class: an edge or scattered pilot leaves
 on the pilot port as ``d_k`` or ``-d_k`` (reference sequence) with ``pilot_index = k``; a data carrier goes to the
-deinterleaver as cell ``y[p]``, with ``p`` counting the data carriers from 0.
+deinterleaver as cell ``y[p]``, with ``p`` counting the data carriers from 0. Continual and reserved carriers take
+their cycle and are dropped.
 
 Timing loop
 ~~~~~~~~~~~
@@ -267,16 +335,18 @@ therefore sees no phase ramp from the block's own moves, and the CPE correlation
 Chain restart
 -------------
 
-The state carried from one symbol to the next is the previous symbol's pilots, ``phi``, ``acc``, pending moves and
-``T``. A chain restart marks the window that first breaks this chain:
+The state carried from one symbol to the next is the last data symbol's pilots with the flag that says whether they
+belong to the symbol just before (Common phase error), ``phi``, ``acc``, pending moves and ``T``. A chain restart
+marks the window that first breaks this chain:
 
 * the first window after ``ENABLE`` is set (and so after every reset),
 * the first window of every frame (window 0 after each strobe),
 * the first window after one or more skipped windows,
 * a window whose FFT size, guard interval, pilot pattern or closing flag differs from the previous window's.
 
-In the restart window ``T = 0``, ``acc = 0``, pending moves are dropped, and the CPE gives ``d = 0``. Nothing else
-changes: the deinterleaver holds each symbol whole (see below), so no symbol is lost or sent twice at a restart.
+In the restart window ``T = 0``, ``acc = 0``, pending moves are dropped, and the CPE reads its flag as clear, so it
+gives ``d = 0`` (and writes the table if the window is a data symbol). Nothing else changes: the deinterleaver holds
+each symbol whole (see below), so no symbol is lost or sent twice at a restart.
 
 Capture and windows
 -------------------
@@ -318,8 +388,9 @@ Frequency deinterleaver
 -----------------------
 
 The standard's frequency interleaver writes ``y[H0(q)] = x[q]`` in even symbols and ``y[q] = x[H1(q)]`` in odd
-symbols, for q = 0 to C - 1, where ``y`` is in carrier order. The deinterleaver undoes it with one memory used in
-two phases for each symbol:
+symbols, for q = 0 to C - 1, where ``y`` is in carrier order and ``C`` is the symbol's own cell count (Carriers and
+pilots), for example 1,118 in a 2K P2 symbol. The deinterleaver undoes it with one memory used in two phases for
+each symbol:
 
 * even: write ``y[p]`` at address ``p``, then read address ``H0(q)`` for q = 0, 1, ...
 * odd: write ``y[p]`` at address ``H1(p)``, then read address ``q`` for q = 0, 1, ...
@@ -355,7 +426,7 @@ Size  Feedback into R'[Nr-2]
 Wiring     R bit driven by R' bits Nr-2 ... 0
 =========  ==========================================
 2K, H0     0 7 5 1 8 2 6 9 3 4
-2K, H1     4 8 3 2 9 0 1 5 6 7
+2K, H1     3 2 7 0 1 5 8 4 9 6
 4K, H0     7 10 5 8 1 2 4 9 0 3 6
 4K, H1     6 2 7 10 8 0 3 4 1 9 5
 8K, H0     5 11 3 0 10 8 6 9 2 4 1 7
@@ -363,8 +434,7 @@ Wiring     R bit driven by R' bits Nr-2 ... 0
 =========  ==========================================
 
 For i = 0 to N - 1, ``H = (i mod 2) * 2**(Nr-1) + R``; a value ``H < C`` is the next ``H(q)``, others are skipped.
-These wirings were entered from recollection of the standard's frequency-interleaver tables, with no copy of the
-standard here to check them against, so they are an open item (Open items).
+The bound is the ``C`` of the symbol's kind, so a P2 or closing symbol skips at its own count.
 
 Cell output
 -----------
@@ -441,8 +511,9 @@ entries at most five cycles after the first stage read its operands. Each buffer
 bank, and a group of stride two or more uses one lane of it.
 
 The measured figures, from the testbench's ``workload`` run on builds of each size (``scripts/run_entries.sh`` and
-``scripts/run_bench.sh``), are below. The FFT takes most of the time; the CPE pass takes about ``3 * CP_COUNT + 41``
-cycles (176 for the 45 continual pilots of the 2K workload) and the output pass about K + 17 cycles (1,722 at 2K).
+``scripts/run_bench.sh``), are below. The FFT takes most of the time. The CPE pass takes about ``3 * CP_COUNT + 41``
+cycles in a data symbol (176 for the 45 continual pilots of the 2K workload) and none in a P2 or closing symbol, so
+the largest figure comes from a data symbol. The output pass takes about K + 17 cycles (1,722 at 2K) in every symbol.
 The count walk that gives the cell count for the odd-symbol permutation runs during the FFT.
 
 ==================  ==============  ==============  ==============
@@ -558,4 +629,15 @@ to the chip.
 Open items
 ----------
 
-* The deinterleaver wirings and the continual-pilot carrier lists have not been compared with an independent source.
+* The six deinterleaver wirings and the first twelve generator values of 2K ``H0`` and ``H1`` are held to the
+  standard's figures by a model test. The rest of each sequence follows from the wiring and the feedback taps and has
+  not been compared with an independent source.
+* The continual-pilot and reserved-carrier lists that software loads have not been compared with an independent
+  source.
+* The standard gives 1,632 cells for the 2K PP7 closing symbol, where the rule of Carriers and pilots (every carrier
+  less those with ``k mod 24 = 0``) gives 1,633. The same rule gives every other published closing count, 3,266 and
+  6,532 for PP7 at 4K and 8K included. No cause for the difference has been found, so the block follows the rule
+  and sends 1,633 cells.
+* Tone reservation in data symbols is not supported (Carriers and pilots). A stream that uses it cannot be
+  received, since the reserved carriers of its data symbols are counted as cells and the permutation bound is wrong.
+* ``FRAME.CLOSING`` is not checked against the combinations that have no closing symbol.

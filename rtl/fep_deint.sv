@@ -45,7 +45,7 @@ module fep_deint (
     function automatic logic [11:0] wiring(input logic [1:0] size, input logic odd, input logic [11:0] r);
         case ({size, odd})
             3'b000:  wiring = {2'b00, r[2], r[5], r[8], r[3], r[7], r[0], r[1], r[4], r[6], r[9]};
-            3'b001:  wiring = {2'b00, r[5], r[8], r[0], r[1], r[2], r[9], r[7], r[6], r[3], r[4]};
+            3'b001:  wiring = {2'b00, r[1], r[3], r[7], r[0], r[4], r[2], r[9], r[8], r[5], r[6]};
             3'b010:  wiring = {1'b0, r[9], r[3], r[7], r[10], r[0], r[8], r[4], r[1], r[5], r[6], r[2]};
             3'b011:  wiring = {1'b0, r[7], r[1], r[6], r[8], r[10], r[0], r[3], r[4], r[9], r[2], r[5]};
             3'b100:  wiring = {r[10], r[7], r[4], r[6], r[0], r[5], r[11], r[2], r[9], r[3], r[1], r[8]};

@@ -12,6 +12,7 @@ export PROJECT_SDC = $(SDC_FILE)
 export MACRO_LEAD_NS = 1.40
 
 # Routing and antennas
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/after_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

@@ -76,7 +76,14 @@ export SCAN_CHAINS_HCLK = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# Repair margins
+# Repair margins. Every repair_design keeps 20% of the slew and capacitance limits in hand: the
+# resize step right after the hclk domain moves, and the repair at global route ahead of antenna
+# repair. Extraction at the slow corner read a third above the global-route estimate on the
+# reset tree that the move stretched. With 50 ps of hold margin the routed design kept only 8 ps
+# at the fast corner, on hclk shift paths whose delay chains cover the 0.6 ns uncertainty, so
+# hold gets 0.1 ns.
 export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS = 0

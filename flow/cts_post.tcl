@@ -144,7 +144,8 @@ while {[dict get $lead slow] < $lead_target} {
 }
 set ::macro_lead_after_tree $lead
 
-# Timing repair at both corners with the tree's latencies in the port budgets
+# Timing repair at both corners with the tree's latencies in the port budgets, hold with the
+# margin of config.mk (HOLD_SLACK_MARGIN)
 source $::env(PROJECT_SDC)
 estimate_parasitics -placement
 repair_timing_helper

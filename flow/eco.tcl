@@ -1,5 +1,7 @@
-# Last fixes on the routed database, routed again incrementally: an output buffer on each scan
-# output, slew and capacitance repair with a margin for extraction, then hold at both corners.
+# Last fixes on the routed database, routed again incrementally: an output buffer on any scan
+# output still without one, slew and capacitance repair with a margin for extraction, then hold
+# at both corners. The flow leaves little of this, and a round that changes nothing keeps the
+# routing.
 # Usage (through the flow's environment): ECO_IN=6_final.odb ECO_OUT=6_1_fill.odb
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -36,12 +38,25 @@ proc net_pins {} {
 remove_fillers
 set before [net_pins]
 
-# The scan outputs leave the last flop of each chain straight to the port, and that flop also
-# drives logic. A buffer next to each port separates them.
+# Each scan output needs a buffer of its own beside its pin (scan_stitch.tcl places one). A port
+# that the last flop of its chain still drives gets one here.
+proc port_buffered {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    return 0
+  }
+  set master [[[lindex [$net getITerms] 0] getInst] getMaster]
+  expr {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]}
+}
+
+set buffered 0
 for {set index 0} {$index < 8} {incr index} {
   set bterm [$block findBTerm "scan_out\[$index\]"]
+  if {[port_buffered $bterm]} {
+    continue
+  }
   set net [$bterm getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] scan_out_buffer_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] scan_out_eco_buffer_$index]
   set port_net [odb::dbNet_create $block scan_out_port_$index]
   set box [$bterm getBBox]
   $buffer setLocation [$box xMin] [expr {[[$block getCoreArea] yMin] + 4 * $microns}]
@@ -55,7 +70,9 @@ for {set index 0} {$index < 8} {incr index} {
   if {[$net getName] eq [$bterm getName]} {
     $net rename scan_chain_end_$index
   }
+  incr buffered
 }
+puts "eco.tcl: $buffered scan outputs buffered"
 global_connect
 detailed_placement
 
@@ -82,15 +99,19 @@ dict for {name pins} $after {
   }
 }
 puts "eco.tcl: $rerouted nets to route again"
-global_route
 
-set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt]
-detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < 5} {
-  repair_antennas
+# With nothing touched the routing stands as it is.
+if {$rerouted > 0} {
+  global_route
+
+  set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt]
   detailed_route {*}$route_args
-  incr rounds
+  set rounds 0
+  while {[check_antennas] && $rounds < 5} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
 }
 
 filler_placement $::env(FILL_CELLS)

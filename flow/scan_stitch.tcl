@@ -1,6 +1,7 @@
 # Scan chains stitched by location after global placement: seven in clk and one in hclk, on
 # scan_in[i] and scan_out[i], hclk on the last. Each chain begins and ends next to its ports,
-# because its ends keep the tester's 10 ns budget at the functional clock. A synchronizer's
+# because its ends keep the tester's 10 ns budget at the functional clock, and each scan_out
+# has a buffer beside its pin. A synchronizer's
 # first stage (meta_q) is always followed by the stage it feeds, so no chain ends on one and
 # its output drives nothing but the next flop.
 
@@ -128,8 +129,8 @@ proc chain_units {flops} {
 }
 
 # Stitch one chain from its scan input to its scan output
-proc stitch {block order scan_in scan_out} {
-  set previous [[$block findBTerm $scan_in] getNet]
+proc stitch {block order index} {
+  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
   foreach inst $order {
     [$inst findITerm SCD] connect $previous
     set previous [[$inst findITerm Q] getNet]
@@ -140,14 +141,33 @@ proc stitch {block order scan_in scan_out} {
   }
 
   # The output was tied low until now.
-  set output [$block findBTerm $scan_out]
+  set output [$block findBTerm "scan_out\[$index\]"]
   set tied [$output getNet]
   $output disconnect
-  $output connect $previous
   if {$tied ne "NULL" && [llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
     odb::dbInst_destroy [[lindex [$tied getITerms] 0] getInst]
     odb::dbNet_destroy $tied
   }
+
+  # Output buffer beside the pin. The last flop also drives its own logic, and the port needs
+  # a driver of its own that hold repair can delay.
+  set port_net [odb::dbNet_create $block [$output getName]]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block scan_out_port_$index]
+  }
+  $output connect $port_net
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set buffer [odb::dbInst_create $block $master scan_out_buffer_$index]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm X] connect $port_net
+  set core [$block getCoreArea]
+  set pin [[lindex [$output getBPins] 0] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 
 set chain 0
@@ -200,9 +220,7 @@ dict for {clock count} $chain_counts {
       {*}[serpentine $west $positions $band_height north] \
       {*}[serpentine $east $positions $band_height south] \
       [lindex $tails $index]]
-    set scan_in "scan_in\[[expr {$chain + $index}]\]"
-    set scan_out "scan_out\[[expr {$chain + $index}]\]"
-    stitch $block $order $scan_in $scan_out
+    stitch $block $order [expr {$chain + $index}]
     puts "Scan chain [expr {$chain + $index}] on $clock: [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
   }
   incr chain $count

@@ -61,26 +61,31 @@ class Block:
         size = descriptor.size
         spectrum_real, spectrum_imag = spectrum(real, imag)
 
-        # Common phase error
+        # Common phase error, in data symbols only
+        kind = symbol_kind(size, descriptor.symbol, descriptor.closing_flag, descriptor.frame_length)
         continual = registers.continual
-        count = continual.size
-        correlation_real, correlation_imag, u_real, u_imag = cpe_pass(
-            spectrum_real,
-            spectrum_imag,
-            size,
-            continual,
-            self.stored_real[:count],
-            self.stored_imag[:count],
-            descriptor.timing,
-        )
-        self.stored_real[:count] = u_real
-        self.stored_imag[:count] = u_imag
-        increment = self.phase_loop.update(correlation_real, correlation_imag, registers.cpe_gain, descriptor.restart)
+        if kind.data:
+            count = continual.size
+            correlation_real, correlation_imag, u_real, u_imag = cpe_pass(
+                spectrum_real,
+                spectrum_imag,
+                size,
+                continual,
+                self.stored_real[:count],
+                self.stored_imag[:count],
+                descriptor.timing,
+            )
+            self.stored_real[:count] = u_real
+            self.stored_imag[:count] = u_imag
+            increment = self.phase_loop.update(
+                correlation_real, correlation_imag, registers.cpe_gain, descriptor.restart
+            )
+        else:
+            increment = self.phase_loop.skip()
         registers.phase = self.phase_loop.phase
 
         # Output pass
-        kind = symbol_kind(size, descriptor.symbol, descriptor.closing_flag, descriptor.frame_length)
-        classes = classify(size, descriptor.pattern, descriptor.symbol, kind, continual)
+        classes = classify(size, descriptor.pattern, descriptor.symbol, kind, continual, registers.reserved)
         passed = output_pass(
             spectrum_real, spectrum_imag, size, classes, self.phase_loop.derotation(), descriptor.timing
         )

@@ -20,6 +20,7 @@ DATA = 0
 CONTINUAL = 1
 SCATTERED = 2
 EDGE = 3
+RESERVED = 4
 
 
 def guard_length(size, guard_code):
@@ -63,15 +64,19 @@ def reference_sequence(carrier_count):
     return sequence
 
 
-def classify(size, pattern, symbol, kind, continual):
-    """Class of every carrier k: DATA, CONTINUAL, SCATTERED or EDGE."""
+def classify(size, pattern, symbol, kind, continual, reserved):
+    """Class of every carrier k; continual pilots exist in data symbols only, reserved carriers in P2 symbols only."""
     dx, dy = PILOT_PATTERNS[pattern]
     count = CARRIERS[size]
     k = np.arange(count, dtype=np.int64)
     classes = np.full(count, DATA, dtype=np.int64)
 
-    continual = np.asarray(continual, dtype=np.int64)
-    classes[continual[continual < count]] = CONTINUAL
+    if kind.data:
+        listed = np.asarray(continual, dtype=np.int64)
+        classes[listed[listed < count]] = CONTINUAL
+    elif kind.p2:
+        listed = np.asarray(reserved, dtype=np.int64)
+        classes[listed[listed < count]] = RESERVED
 
     if kind.p2:
         scattered = k % 3 == 0

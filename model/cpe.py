@@ -36,11 +36,22 @@ def fold(value):
 class PhaseLoop:
     def __init__(self):
         self.phase = 0
+        self.pilots_current = False
 
     def update(self, correlation_real, correlation_imag, gain, restart):
-        increment = 0 if restart else fold(angle(correlation_real, correlation_imag))
+        """Data symbol. The stored pilots count only if they come from the data symbol just before."""
+        if self.pilots_current and not restart:
+            increment = fold(angle(correlation_real, correlation_imag))
+        else:
+            increment = 0
         self.phase = (self.phase + increment * gain) % PHASE_MODULUS
+        self.pilots_current = True
         return increment
+
+    def skip(self):
+        """P2 or closing symbol: no CPE pass, and the stored pilots are no longer those of the symbol before."""
+        self.pilots_current = False
+        return 0
 
     def derotation(self):
         return ((self.phase + 8) >> 4) % FULL_CIRCLE

@@ -13,7 +13,7 @@ import numpy as np
 from model import regs
 from model.block import OPCODE_WAIT, Block
 from model.carriers import SIZE_CODES, guard_length
-from model.signal import Channel, continual_carriers, error_vector_db, receive, transmit_symbol
+from model.signal import Channel, continual_carriers, error_vector_db, receive, reserved_carriers, transmit_symbol
 from model.twiddle import table_words
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -41,10 +41,11 @@ PP7 = 6
 
 
 # Register program pieces
-def table_loads(continual):
+def table_loads(continual, reserved):
     steps = [("write", regs.TWIDDLE_BASE + 4 * i, int(word)) for i, word in enumerate(table_words())]
     words = np.zeros(regs.CPILOT_WORDS, dtype=np.int64)
     words[: continual.size] = continual
+    words[continual.size : continual.size + reserved.size] = reserved
     steps += [("write", regs.CPILOT_BASE + 4 * i, int(word)) for i, word in enumerate(words)]
     return steps
 
@@ -53,12 +54,13 @@ def mode_word(size_code, guard_code, pattern):
     return size_code | guard_code << 4 | pattern << 8
 
 
-def configuration(size_code, guard_code, pattern, frame_length, closing, cpe_gain, timing_gain, cp_count):
+def configuration(size_code, guard_code, pattern, frame_length, closing, cpe_gain, timing_gain, cp_count, rc_count):
     return [
         ("write", regs.MODE, mode_word(size_code, guard_code, pattern)),
         ("write", regs.FRAME, frame_length | int(closing) << 16),
         ("write", regs.GAINS, cpe_gain | timing_gain << 8),
         ("write", regs.CP_COUNT, cp_count),
+        ("write", regs.RC_COUNT, rc_count),
     ]
 
 
@@ -67,11 +69,11 @@ def end_reads(samples):
 
 
 # Signals
-def make_frame(rng, size_code, guard_code, pattern, count, frame_length, closing, continual):
+def make_frame(rng, size_code, guard_code, pattern, count, frame_length, closing, continual, reserved):
     size = SIZE_CODES[size_code]
     guard = guard_length(size, guard_code)
     return [
-        transmit_symbol(rng, size, guard, pattern, l, closing, frame_length, continual, 4 if l < 8 else 16)
+        transmit_symbol(rng, size, guard, pattern, l, closing, frame_length, continual, reserved, 4 if l < 8 else 16)
         for l in range(count)
     ]
 
@@ -133,12 +135,13 @@ def workload():
     case = Case("workload", "Sustained 2K frame, GI 1/128, PP3, 8 P2 and 4 data symbols, both loops on.")
     rng = np.random.default_rng(101)
     continual = continual_carriers(2048)
+    reserved = reserved_carriers(2048)
     frame_length = 12
-    frames = [make_frame(rng, SIZE_2K, GI_1_128, PP3, frame_length, frame_length, False, continual)]
+    frames = [make_frame(rng, SIZE_2K, GI_1_128, PP3, frame_length, frame_length, False, continual, reserved)]
     case.stream(rng, frames, Channel(phase=0.7, frequency=3 / 360 / 2064, drift=40e-6, offset=0.3, strobe_error=-1))
     case.program = (
-        table_loads(continual)
-        + configuration(SIZE_2K, GI_1_128, PP3, frame_length, False, 16, 4, continual.size)
+        table_loads(continual, reserved)
+        + configuration(SIZE_2K, GI_1_128, PP3, frame_length, False, 16, 4, continual.size, reserved.size)
         + [("write", regs.CTRL, 1)]
         + end_reads(case.sample_i.size)
     )
@@ -149,12 +152,13 @@ def size4k():
     case = Case("size4k", "4K frame, GI 1/32, PP2, 4 P2 and 2 data symbols, both loops on.")
     rng = np.random.default_rng(102)
     continual = continual_carriers(4096)
+    reserved = reserved_carriers(4096)
     frame_length = 6
-    frames = [make_frame(rng, SIZE_4K, GI_1_32, PP2, frame_length, frame_length, False, continual)]
+    frames = [make_frame(rng, SIZE_4K, GI_1_32, PP2, frame_length, frame_length, False, continual, reserved)]
     case.stream(rng, frames, Channel(phase=-1.9, frequency=-2 / 360 / 4224, offset=0.6, strobe_error=3))
     case.program = (
-        table_loads(continual)
-        + configuration(SIZE_4K, GI_1_32, PP2, frame_length, False, 16, 4, continual.size)
+        table_loads(continual, reserved)
+        + configuration(SIZE_4K, GI_1_32, PP2, frame_length, False, 16, 4, continual.size, reserved.size)
         + [("write", regs.CTRL, 1)]
         + end_reads(case.sample_i.size)
     )
@@ -169,8 +173,9 @@ def size8k():
     )
     rng = np.random.default_rng(103)
     continual = continual_carriers(8192)
+    reserved = reserved_carriers(8192)
     frame_length = 3
-    frames = [make_frame(rng, SIZE_8K, GI_1_128, PP7, frame_length, frame_length, False, continual)]
+    frames = [make_frame(rng, SIZE_8K, GI_1_128, PP7, frame_length, frame_length, False, continual, reserved)]
     case.stream(rng, frames, Channel(phase=2.4, frequency=1 / 360 / 8256, strobe_error=0))
 
     symbol_length = 8192 + 64
@@ -193,8 +198,8 @@ def size8k():
     )
 
     case.program = (
-        table_loads(continual)
-        + configuration(SIZE_8K, GI_1_128, PP7, frame_length, False, 16, 4, continual.size)
+        table_loads(continual, reserved)
+        + configuration(SIZE_8K, GI_1_128, PP7, frame_length, False, 16, 4, continual.size, reserved.size)
         + [("write", regs.CTRL, 1)]
         + end_reads(case.sample_i.size)
     )
@@ -205,12 +210,13 @@ def resets():
     case = Case("resets", "Short 2K frame, GI 1/16, PP4, 3 P2 symbols, loops off; the testbench applies resets itself.")
     rng = np.random.default_rng(104)
     continual = continual_carriers(2048)
+    reserved = reserved_carriers(2048)
     frame_length = 3
-    frames = [make_frame(rng, SIZE_2K, GI_1_16, PP4, frame_length, frame_length, False, continual)]
+    frames = [make_frame(rng, SIZE_2K, GI_1_16, PP4, frame_length, frame_length, False, continual, reserved)]
     case.stream(rng, frames, Channel(phase=0.2, offset=0.1, strobe_error=2))
     case.program = (
-        table_loads(continual)
-        + configuration(SIZE_2K, GI_1_16, PP4, frame_length, False, 0, 0, continual.size)
+        table_loads(continual, reserved)
+        + configuration(SIZE_2K, GI_1_16, PP4, frame_length, False, 0, 0, continual.size, reserved.size)
         + [("write", regs.CTRL, 1), ("wait", 1)]
     )
     return case
@@ -224,10 +230,11 @@ def modechange():
     )
     rng = np.random.default_rng(105)
     continual = continual_carriers(2048)
+    reserved = reserved_carriers(2048)
     frames = [
-        make_frame(rng, SIZE_2K, GI_1_128, PP3, 3, 3, False, continual),
-        make_frame(rng, SIZE_4K, GI_1_32, PP2, 3, 0, False, continual),
-        make_frame(rng, SIZE_2K, GI_1_128, PP1, 2, 2, False, continual),
+        make_frame(rng, SIZE_2K, GI_1_128, PP3, 3, 3, False, continual, reserved),
+        make_frame(rng, SIZE_4K, GI_1_32, PP2, 3, 0, False, continual, reserved),
+        make_frame(rng, SIZE_2K, GI_1_128, PP1, 2, 2, False, continual, reserved),
     ]
     case.stream(rng, frames, Channel(phase=1.1, frequency=2 / 360 / 2064, offset=0.5, strobe_error=-1))
     _, strobe_b, strobe_c = case.strobes
@@ -235,8 +242,8 @@ def modechange():
     # Half-way through window 1 of the 4K frame
     disable_at = strobe_b + 64 + (4096 + 128) + 2048
     case.program = (
-        table_loads(continual)
-        + configuration(SIZE_2K, GI_1_128, PP3, 3, False, 16, 4, continual.size)
+        table_loads(continual, reserved)
+        + configuration(SIZE_2K, GI_1_128, PP3, 3, False, 16, 4, continual.size, reserved.size)
         + [("write", regs.CTRL, 1)]
         + [("wait", strobe_b - 1000), ("write", regs.MODE, mode_word(SIZE_4K, GI_1_32, PP2)), ("write", regs.FRAME, 0)]
         + [("wait", disable_at), ("write", regs.CTRL, 0)]
@@ -255,12 +262,13 @@ def stalls():
     case = Case("stalls", "2K frame, GI 1/128, PP5, 6 symbols, both loop gains 0 so that symbols are independent.")
     rng = np.random.default_rng(106)
     continual = continual_carriers(2048)
+    reserved = reserved_carriers(2048)
     frame_length = 6
-    frames = [make_frame(rng, SIZE_2K, GI_1_128, PP5, frame_length, frame_length, False, continual)]
+    frames = [make_frame(rng, SIZE_2K, GI_1_128, PP5, frame_length, frame_length, False, continual, reserved)]
     case.stream(rng, frames, Channel(phase=-0.4, frequency=2 / 360 / 2064, offset=0.2, strobe_error=0))
     case.program = (
-        table_loads(continual)
-        + configuration(SIZE_2K, GI_1_128, PP5, frame_length, False, 0, 0, continual.size)
+        table_loads(continual, reserved)
+        + configuration(SIZE_2K, GI_1_128, PP5, frame_length, False, 0, 0, continual.size, reserved.size)
         + [("write", regs.CTRL, 1), ("wait", 1)]
     )
     return case
@@ -273,12 +281,64 @@ def frames_case():
     )
     rng = np.random.default_rng(107)
     continual = continual_carriers(2048)
+    reserved = reserved_carriers(2048)
     frame_length = 11
-    frames = [make_frame(rng, SIZE_2K, GI_1_32, PP1, frame_length, frame_length, True, continual) for _ in range(2)]
+    frames = [
+        make_frame(rng, SIZE_2K, GI_1_32, PP1, frame_length, frame_length, True, continual, reserved) for _ in range(2)
+    ]
     case.stream(rng, frames, Channel(phase=0.9, frequency=4 / 360 / 2112, drift=30e-6, offset=0.7, strobe_error=1))
     case.program = (
-        table_loads(continual)
-        + configuration(SIZE_2K, GI_1_32, PP1, frame_length, True, 16, 4, continual.size)
+        table_loads(continual, reserved)
+        + configuration(SIZE_2K, GI_1_32, PP1, frame_length, True, 16, 4, continual.size, reserved.size)
+        + [("write", regs.CTRL, 1)]
+        + end_reads(case.sample_i.size)
+    )
+    return case
+
+
+def p2frames():
+    case = Case(
+        "p2frames",
+        "Two 2K frames with a P1 gap, GI 1/32, PP7, 8 P2, 2 data and 1 closing symbol each, 18 reserved carriers "
+        "in the P2 symbols, both loops on.",
+    )
+    rng = np.random.default_rng(109)
+    continual = continual_carriers(2048)
+    reserved = reserved_carriers(2048)
+    frame_length = 11
+    frames = [
+        make_frame(rng, SIZE_2K, GI_1_32, PP7, frame_length, frame_length, True, continual, reserved) for _ in range(2)
+    ]
+    case.stream(rng, frames, Channel(phase=-1.3, frequency=3 / 360 / 2112, drift=20e-6, offset=0.4, strobe_error=0))
+    case.program = (
+        table_loads(continual, reserved)
+        + configuration(SIZE_2K, GI_1_32, PP7, frame_length, True, 16, 4, continual.size, reserved.size)
+        + [("write", regs.CTRL, 1)]
+        + end_reads(case.sample_i.size)
+    )
+    case.notes.append(
+        "The closing symbols have 1,633 cells by the rule of the block specification, where the standard lists 1,632."
+    )
+    return case
+
+
+def p2frames8k():
+    case = Case(
+        "p2frames8k",
+        "Two 8K frames with a P1 gap, GI 1/16, PP4, 2 P2, 2 data and 1 closing symbol each, 72 reserved carriers "
+        "in the P2 symbols, both loops on.",
+    )
+    rng = np.random.default_rng(110)
+    continual = continual_carriers(8192)
+    reserved = reserved_carriers(8192)
+    frame_length = 5
+    frames = [
+        make_frame(rng, SIZE_8K, GI_1_16, PP4, frame_length, frame_length, True, continual, reserved) for _ in range(2)
+    ]
+    case.stream(rng, frames, Channel(phase=0.5, frequency=-2 / 360 / 8704, offset=0.8, strobe_error=2))
+    case.program = (
+        table_loads(continual, reserved)
+        + configuration(SIZE_8K, GI_1_16, PP4, frame_length, True, 16, 4, continual.size, reserved.size)
         + [("write", regs.CTRL, 1)]
         + end_reads(case.sample_i.size)
     )
@@ -291,12 +351,13 @@ def timing():
     )
     rng = np.random.default_rng(108)
     continual = continual_carriers(2048)
+    reserved = reserved_carriers(2048)
     frame_length = 16
-    frames = [make_frame(rng, SIZE_2K, GI_1_128, PP3, frame_length, frame_length, False, continual)]
+    frames = [make_frame(rng, SIZE_2K, GI_1_128, PP3, frame_length, frame_length, False, continual, reserved)]
     case.stream(rng, frames, Channel(phase=-2.2, frequency=1 / 360 / 2064, drift=80e-6, offset=0.4, strobe_error=-3))
     case.program = (
-        table_loads(continual)
-        + configuration(SIZE_2K, GI_1_128, PP3, frame_length, False, 16, 12, continual.size)
+        table_loads(continual, reserved)
+        + configuration(SIZE_2K, GI_1_128, PP3, frame_length, False, 16, 12, continual.size, reserved.size)
         + [("write", regs.CTRL, 1)]
         + end_reads(case.sample_i.size)
     )
@@ -306,8 +367,9 @@ def timing():
 def ahb():
     case = Case("ahb", "Register and table access with no samples: reset values, masks, refusals and table loads.")
     continual = continual_carriers(2048)
+    reserved = reserved_carriers(2048)
     every = [regs.ID, regs.CTRL, regs.MODE, regs.FRAME, regs.GAINS, regs.CP_COUNT, regs.STATUS, regs.SKIPS]
-    every += [regs.PHASE, regs.TIMING, regs.SYMBOL]
+    every += [regs.PHASE, regs.TIMING, regs.SYMBOL, regs.RC_COUNT]
     program = [("read", address) for address in every]
 
     # Refused before tables
@@ -320,17 +382,19 @@ def ahb():
     program += [("write", regs.GAINS, 0xFFFFFFFF), ("read", regs.GAINS)]
     program += [("write", regs.CP_COUNT, 0xFFFFFE00 | 0xAB), ("read", regs.CP_COUNT)]
     program += [("write", regs.CP_COUNT, 0x101), ("write", regs.CP_COUNT, 0x1FF), ("read", regs.CP_COUNT)]
+    program += [("write", regs.RC_COUNT, 0xFFFFFE00 | 0x100), ("read", regs.RC_COUNT)]
+    program += [("write", regs.RC_COUNT, 0x101), ("write", regs.RC_COUNT, 0x1FF), ("read", regs.RC_COUNT)]
     program += [("write", regs.SKIPS, 0xFFFF), ("read", regs.SKIPS)]
 
     # Unmapped
-    for address in (0x02C, 0x030, 0x0FFC, 0x0800, 0x2400, 0x3FFC):
+    for address in (0x030, 0x034, 0x0FFC, 0x0800, 0x2400, 0x3FFC):
         program += [("read", address), ("write", address, 0x12345678)]
 
     # Read-only registers
     program += [("write", regs.ID, 0), ("read", regs.ID), ("write", regs.STATUS, 0xFFFFFFFF), ("read", regs.STATUS)]
 
     # Twiddle table alone
-    loads = table_loads(continual)
+    loads = table_loads(continual, reserved)
     program += loads[:1024]
     program += [("read", regs.STATUS), ("write", regs.CTRL, 1), ("read", regs.CTRL)]
     program += [("read", regs.TWIDDLE_BASE + 4 * word) for word in (0, 6, 7, 511, 1022, 1023)]
@@ -340,17 +404,28 @@ def ahb():
     program += [("write", regs.CPILOT_BASE + 4 * 255, 0xFFFFE000 | 0x1ABC), ("read", regs.CPILOT_BASE + 4 * 255)]
     program += [("read", regs.CPILOT_BASE), ("read", regs.CPILOT_BASE + 4 * (continual.size - 1))]
     program += [("read", regs.STATUS)]
-    program += [("write", regs.CP_COUNT, continual.size), ("write", regs.MODE, mode_word(SIZE_2K, GI_1_128, PP3))]
+    program += [("write", regs.MODE, mode_word(SIZE_2K, GI_1_128, PP3))]
 
-    # Enabled: tables and CP_COUNT refused
+    # Both lists together may not pass the end of the table
+    program += [("write", regs.CP_COUNT, 256 - reserved.size + 1), ("write", regs.RC_COUNT, reserved.size)]
+    program += [("write", regs.CTRL, 1), ("read", regs.CTRL)]
+    program += [("write", regs.CP_COUNT, 256), ("write", regs.RC_COUNT, 1), ("write", regs.CTRL, 1)]
+    program += [("write", regs.CP_COUNT, 256 - reserved.size), ("write", regs.RC_COUNT, reserved.size)]
+    program += [("write", regs.CTRL, 1), ("write", regs.CTRL, 0)]
+    program += [("write", regs.CP_COUNT, continual.size)]
+
+    # Enabled: tables, CP_COUNT and RC_COUNT refused
     program += [("write", regs.CTRL, 1), ("read", regs.STATUS)]
     program += [("write", regs.TWIDDLE_BASE, 0), ("read", regs.TWIDDLE_BASE + 4 * 100)]
     program += [("write", regs.CPILOT_BASE + 4, 7), ("read", regs.CPILOT_BASE + 4)]
     program += [("write", regs.CP_COUNT, 10), ("read", regs.CP_COUNT)]
+    program += [("write", regs.RC_COUNT, 10), ("read", regs.RC_COUNT)]
     program += [("write", regs.MODE, 0x3), ("write", regs.MODE, mode_word(SIZE_4K, GI_1_32, PP2)), ("read", regs.MODE)]
 
     # Disabled again
-    program += [("write", regs.CTRL, 0), ("read", regs.STATUS), ("read", regs.CP_COUNT), ("read", regs.CPILOT_BASE + 4)]
+    program += [("write", regs.CTRL, 0), ("read", regs.STATUS), ("read", regs.CP_COUNT), ("read", regs.RC_COUNT)]
+    last_reserved = regs.CPILOT_BASE + 4 * (continual.size + reserved.size - 1)
+    program += [("read", regs.CPILOT_BASE + 4), ("read", last_reserved)]
     case.program = program
     case.notes.append(
         "Transfers of other sizes than 32 bits are not in the program; the testbench adds its own. "
@@ -362,9 +437,10 @@ def ahb():
 def bist():
     case = Case("bist", "Tables loaded and the engine configured but disabled; the testbench runs BIST by its pins.")
     continual = continual_carriers(2048)
+    reserved = reserved_carriers(2048)
     case.program = (
-        table_loads(continual)
-        + configuration(SIZE_2K, GI_1_128, PP3, 12, False, 16, 4, continual.size)
+        table_loads(continual, reserved)
+        + configuration(SIZE_2K, GI_1_128, PP3, 12, False, 16, 4, continual.size, reserved.size)
         + [("read", regs.STATUS), ("write", regs.CTRL, 1), ("read", regs.STATUS), ("write", regs.CTRL, 0)]
         + [("read", regs.STATUS)]
     )
@@ -372,7 +448,7 @@ def bist():
     after.run_bist()
     reloaded = regs.Registers()
     reloaded.run_bist()
-    for step in table_loads(continual):
+    for step in table_loads(continual, reserved):
         reloaded.write(step[1], step[2])
     case.notes += [
         f"After a passing BIST, STATUS reads 0x{after.status():08X} and a write of ENABLE is refused with ERROR.",
@@ -445,8 +521,8 @@ def info(case, cycles):
             f"RMS {channel.rms} of 2048."
         )
         lines.append(
-            "The continual-pilot carrier lists (45 for 2K, 89 for 4K, 177 for 8K) and the pilot sign of each symbol "
-            "are this project's own choice, not the standard's."
+            "The continual-pilot carrier lists (45 for 2K, 89 for 4K, 177 for 8K), the P2 reserved-carrier lists "
+            "(18, 36 and 72) and the pilot sign of each symbol are this project's own choice, not the standard's."
         )
         lines.append("EVM is that of the model's cells against the sent cells, less one gain and one phase ramp.")
         lines += [""] + symbol_table(case)
@@ -478,7 +554,7 @@ def case_files(case):
     }, cycles
 
 
-MAKERS = (workload, size4k, size8k, resets, modechange, stalls, frames_case, timing, ahb, bist)
+MAKERS = (workload, size4k, size8k, resets, modechange, stalls, frames_case, timing, ahb, bist, p2frames, p2frames8k)
 
 
 def main():

@@ -17,12 +17,13 @@ SKIPS = 0x01C
 PHASE = 0x020
 TIMING = 0x024
 SYMBOL = 0x028
+RC_COUNT = 0x02C
 
 TWIDDLE_BASE = 0x1000
 CPILOT_BASE = 0x2000
 CPILOT_WORDS = 256
 
-WRITE_MASKS = {CTRL: 0x1, MODE: 0x773, FRAME: 0x107FF, GAINS: 0xF1F, CP_COUNT: 0x1FF}
+WRITE_MASKS = {CTRL: 0x1, MODE: 0x773, FRAME: 0x107FF, GAINS: 0xF1F, CP_COUNT: 0x1FF, RC_COUNT: 0x1FF}
 READ_ONLY = (ID, STATUS, PHASE, TIMING, SYMBOL)
 
 
@@ -30,7 +31,7 @@ class Registers:
     """Register state in the clk domain; BUSY is taken as clear, since the model has no cycle timing."""
 
     def __init__(self):
-        self.values = {CTRL: 0, MODE: 0, FRAME: 0, GAINS: 0, CP_COUNT: 0}
+        self.values = {CTRL: 0, MODE: 0, FRAME: 0, GAINS: 0, CP_COUNT: 0, RC_COUNT: 0}
         self.twiddle = np.zeros(TWIDDLE_WORDS, dtype=np.int64)
         self.cpilot = np.zeros(CPILOT_WORDS, dtype=np.int64)
         self.twiddle_loaded = False
@@ -80,6 +81,11 @@ class Registers:
     def continual(self):
         return self.cpilot[: self.values[CP_COUNT]].copy()
 
+    @property
+    def reserved(self):
+        first = self.values[CP_COUNT]
+        return self.cpilot[first : first + self.values[RC_COUNT]].copy()
+
     def status(self):
         return (
             int(self.enable)
@@ -102,7 +108,7 @@ class Registers:
     def mapped(self, address):
         if address & 3:
             return False
-        return address <= SYMBOL or self.table_of(address) is not None
+        return address <= RC_COUNT or self.table_of(address) is not None
 
     def engine_locked(self):
         return self.enable or self.bist_running
@@ -112,7 +118,7 @@ class Registers:
         if not self.mapped(address):
             return False, 0
         table = self.table_of(address)
-        if table is not None or address == CP_COUNT:
+        if table is not None or address in (CP_COUNT, RC_COUNT):
             if self.engine_locked():
                 return False, 0
         if table == "twiddle":
@@ -136,7 +142,7 @@ class Registers:
         if not self.mapped(address):
             return False
         table = self.table_of(address)
-        if table is not None or address == CP_COUNT:
+        if table is not None or address in (CP_COUNT, RC_COUNT):
             if self.engine_locked():
                 return False
 
@@ -156,10 +162,12 @@ class Registers:
         if address == CTRL and data & 1:
             if not (self.twiddle_loaded and self.cpilot_loaded) or self.bist_running:
                 return False
+            if self.values[CP_COUNT] + self.values[RC_COUNT] > CPILOT_WORDS:
+                return False
         if address == MODE:
             if data & 3 == 3 or (data >> 4) & 7 == 7:
                 return False
-        if address == CP_COUNT and data & 0x1FF > 256:
+        if address in (CP_COUNT, RC_COUNT) and data & 0x1FF > CPILOT_WORDS:
             return False
         if address == SKIPS:
             self.skips = 0

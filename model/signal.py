@@ -4,10 +4,11 @@ from dataclasses import dataclass
 
 import numpy as np
 
-from model.carriers import CARRIERS, CENTRE, DATA, classify, reference_sequence, symbol_kind
+from model.carriers import CARRIERS, CENTRE, DATA, RESERVED, classify, reference_sequence, symbol_kind
 from model.deint import permutation
 
 CONTINUAL_COUNTS = {2048: 45, 4096: 89, 8192: 177}
+RESERVED_COUNTS = {2048: 18, 4096: 36, 8192: 72}
 PILOT_AMPLITUDE = 4 / 3
 GOLDEN = 0.6180339887498949
 
@@ -19,6 +20,16 @@ def continual_carriers(size):
     n = np.arange(count)
     offset = 0.15 + 0.7 * ((n * GOLDEN) % 1.0)
     return (1 + np.floor((n + offset) * slot)).astype(np.int64)
+
+
+def reserved_carriers(size):
+    """This project's own P2 reserved-carrier list, in equal slots like the continual list and off k mod 3 = 0."""
+    count = RESERVED_COUNTS[size]
+    slot = (CARRIERS[size] - 2) / count
+    n = np.arange(count)
+    offset = 0.2 + 0.6 * ((n * GOLDEN + 0.5) % 1.0)
+    carriers = (1 + np.floor((n + offset) * slot)).astype(np.int64)
+    return carriers + (carriers % 3 == 0)
 
 
 def frame_sign(symbol):
@@ -44,10 +55,10 @@ class TransmitSymbol:
     cell_carriers: np.ndarray
 
 
-def transmit_symbol(rng, size, guard, pattern, symbol, closing_flag, frame_length, continual, order):
+def transmit_symbol(rng, size, guard, pattern, symbol, closing_flag, frame_length, continual, reserved, order):
     """Carrier values of one symbol; data cells go through the transmitter's frequency interleaver."""
     kind = symbol_kind(size, symbol, closing_flag, frame_length)
-    classes = classify(size, pattern, symbol, kind, continual)
+    classes = classify(size, pattern, symbol, kind, continual, reserved)
     data_carriers = np.flatnonzero(classes == DATA)
     count = data_carriers.size
     cells = constellation(rng, count, order)
@@ -65,7 +76,8 @@ def transmit_symbol(rng, size, guard, pattern, symbol, closing_flag, frame_lengt
 
     carriers = np.zeros(CARRIERS[size], dtype=complex)
     carriers[data_carriers] = interleaved
-    pilot = classes != DATA
+    # Reserved carriers are sent empty
+    pilot = (classes != DATA) & (classes != RESERVED)
     sign = reference_sequence(CARRIERS[size]) ^ frame_sign(symbol)
     carriers[pilot] = PILOT_AMPLITUDE * (1 - 2 * sign[pilot])
     return TransmitSymbol(size=size, guard=guard, carriers=carriers, cells=cells, cell_carriers=cell_carriers)

@@ -5,6 +5,7 @@ from model import regs
 from model.block import Block
 from model.gen_cases import configuration, table_loads
 from model.signal import PILOT_AMPLITUDE, Channel, continual_carriers, error_vector_db, frame_sign, receive
+from model.signal import reserved_carriers
 from model.signal import transmit_symbol
 
 FRAME_LENGTH = 10
@@ -16,13 +17,15 @@ PHASE_STEP = 3.0
 def run():
     rng = np.random.default_rng(11)
     continual = continual_carriers(2048)
+    reserved = reserved_carriers(2048)
     sent = [
-        transmit_symbol(rng, 2048, GUARD, 2, l, False, FRAME_LENGTH, continual, 4 if l < 8 else 16)
+        transmit_symbol(rng, 2048, GUARD, 2, l, False, FRAME_LENGTH, continual, reserved, 4 if l < 8 else 16)
         for l in range(FRAME_LENGTH)
     ]
     channel = Channel(phase=1.0, frequency=PHASE_STEP / 360 / (2048 + GUARD), offset=0.25, strobe_error=-2)
     sample_i, sample_q, strobe = receive(rng, [sent], 2048, 4000, channel)
-    program = table_loads(continual) + configuration(0, 1, 2, FRAME_LENGTH, False, 16, 4, continual.size)
+    program = table_loads(continual, reserved)
+    program += configuration(0, 1, 2, FRAME_LENGTH, False, 16, 4, continual.size, reserved.size)
     program += [("write", regs.CTRL, 1), ("wait", sample_i.size), ("read", regs.PHASE), ("read", regs.SYMBOL)]
     block = Block()
     result = block.run(sample_i, sample_q, strobe, program)
@@ -55,9 +58,11 @@ def test_cells_and_pilots(run):
 
 def test_phase_and_timing_loops(run):
     sent, strobe, block, result = run
+    # Only the second data symbol has a data symbol just before it
     step = PHASE_STEP * 8192 / 360
-    increments = [r.increment for r in result.symbols[1:]]
-    assert all(abs(d - step) < 20 for d in increments)
+    increments = [r.increment for r in result.symbols]
+    assert increments[:9] == [0] * 9
+    assert abs(increments[9] - step) < 20
     assert [op[2] for op in result.ops[-2:]] == [result.symbols[-1].phase, FRAME_LENGTH - 1]
 
     # Window 0 opens Ng/2 plus the strobe error early; the loop aims at Ng/2, so only the strobe error remains

@@ -2,9 +2,12 @@ Crozon-FEP design review
 ========================
 
 The plan was reviewed twice by readers who had only the requirements and the plan, each working concrete cases
-through it. Every fault they could show is listed here with the change it caused and the test or run that covers it.
-Rows R1 to R11 come from the first review and R12 to R17 from the second. Test names are the testbench runs
-(``+test=NAME``); a status of "open" means that the covering run has not passed yet (see the runs table).
+through it, and a third review covered the change that took continual pilots out of P2 and frame-closing symbols.
+Every fault they could show is listed here with the change it caused and the test or run that covers it. Rows R1 to
+R11 come from the first review and R12 to R17 from the second. R18 and R19 are the faults that the P2 and closing
+change fixed, and R20 to R32 come from the third review. A row covered by "specification text" states a rule that no
+test can hold. Test names are the testbench runs (``+test=NAME``); a status of "open" means that the covering run
+has not passed yet (see the runs table).
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +125,102 @@ Rows R1 to R11 come from the first review and R12 to R17 from the second. Test n
      - The contents are specified exactly (round half to even, then saturate to 32767) in the specification, the model
        and the boot data.
      - Model self-test of the table rule; ``size8k`` uses every table word.
+   * - R18
+     - P2 and frame-closing symbols carried continual pilots and no reserved carriers, against the standard's cell
+       counts, so ``C``, the deinterleaver skip and every cell of those symbols were wrong, and the CPE pass
+       correlated data cells there.
+     - high
+     - A reserved class for the P2 reserved carriers, held after the continual list in the same table
+       (``RC_COUNT``); each symbol kind walks its own list; the CPE pass runs only in data symbols, with a flag that
+       says whether the table holds the previous data symbol's pilots.
+     - Model test of the P2 and closing cell counts against the standard's figures; ``p2frames``: P2, data and
+       closing symbols at 2K and 8K, bit-exact. Status: open.
+   * - R19
+     - The 2K odd-symbol wiring was 4 8 3 2 9 0 1 5 6 7 in both the model and the RTL, so the bench agreed with
+       itself. The standard gives 3 2 7 0 1 5 8 4 9 6.
+     - high
+     - Wiring set to the standard's in the plan, the model and the RTL.
+     - Model test holding the six wirings and the first twelve 2K ``H0`` and ``H1`` values to the standard's
+       figures.
+   * - R20
+     - Even and odd symbols were never defined: after a skipped window or a strobe in mid-frame, alternating
+       symbols and symbols taken by ``l`` differ.
+     - high
+     - A symbol is even when ``l mod 2 = 0``, skipped windows counted, as the design already did.
+     - ``stalls`` and ``frames``, and the model.
+   * - R21
+     - A mode change between frames with ``ENABLE`` set keeps the old mode's lists: from 2K to 8K the 18-entry
+       reserved list stays, and an 8K P2 symbol gives 4,526 cells instead of 4,472.
+     - medium
+     - The lists belong to one size and pattern. Software clears ``ENABLE``, waits for ``BUSY`` to clear and reloads
+       the table and the counts. No hardware change.
+     - Specification text.
+   * - R22
+     - The CPE section made the next data symbol after a skip the restart window, against Chain restart, where it
+       is the next captured window of any kind.
+     - medium
+     - The next captured window is the restart. A data symbol there gives ``d = 0`` and writes the table; a P2 or
+       closing symbol there has no CPE pass.
+     - Specification text.
+   * - R23
+     - The reserved list moves with ``CP_COUNT`` and nothing detects a stale table: ``CP_COUNT`` changed from 45 to
+       44 makes words 44 to 61 the reserved list.
+     - medium
+     - The reserved list is read at ``CP_COUNT`` to ``CP_COUNT + RC_COUNT - 1`` as the counts stand, and software
+       rewrites both lists after changing either count; the interface gives a boot sequence. No hardware change.
+     - Specification text.
+   * - R24
+     - ``FRAME.LF = 0`` with ``CLOSING`` set left the closing symbol undefined, and the overflow of ``l`` was not
+       stated.
+     - medium
+     - ``CLOSING`` has no effect while ``LF`` is 0. ``l`` is 11 bits and wraps after 2047, so window 2048 without a
+       strobe is ``l = 0``, a P2 symbol.
+     - Specification text.
+   * - R25
+     - The step through the lists was not defined for entries out of order, repeated or ``K`` and above.
+     - low to medium
+     - One walk rule for the count walk, the output pass and the model: the pointer advances on a match, and an entry
+       that is never matched stops the walk for that symbol.
+     - The list walk rule in the model. Status: open.
+   * - R26
+     - The closing-count table left out PP6 and PP8.
+     - low
+     - Added: 1,633, 3,266 and 6,532 for PP6 and 1,420, 2,840 and 5,680 for PP8.
+     - Specification text.
+   * - R27
+     - The CPE example said that P2 symbols do not use the table, but the count walk and the output pass read the
+       reserved list from the same macro there.
+     - low
+     - The column is now "Pilot field".
+     - Specification text.
+   * - R28
+     - The output pass figure of K + 17 cycles rested on an unstated generator rate.
+     - low
+     - Two candidates a cycle stated. An odd symbol's pass holds K + 17 cycles only while ``C >= N/2``, true for every
+       P2 and closing symbol with the standard's lists, and waits for the generator otherwise.
+     - Specification text.
+   * - R29
+     - MISO was not stated as unsupported.
+     - low
+     - Stated: SISO layouts and counts only.
+     - Specification text.
+   * - R30
+     - With ``LF <= N_P2`` and ``CLOSING`` set, symbol ``LF - 1`` was both a P2 and a closing symbol.
+     - low
+     - A P2 symbol takes precedence.
+     - Specification text.
+   * - R31
+     - A data symbol's ``C`` was said to depend on the continual list alone, but the scattered positions move with
+       ``l mod Dy``.
+     - low
+     - ``C`` of a data symbol stated to depend on ``l`` as well.
+     - Specification text.
+   * - R32
+     - The interface gave no value for ``RC_COUNT`` (at the reset value 0 a 2K P2 symbol gives 1,136 cells) and left
+       the 2K PP7 closing count (1,632 published, 1,633 by the rule) out of its limits.
+     - low
+     - ``RC_COUNT`` of 18, 36 and 72 at 2K, 4K and 8K given with the effect of 0; the PP7 closing count listed.
+     - Specification text.
 
 Not taken up
 ------------

@@ -146,7 +146,14 @@ write to SKIPS in the same cycle as a skip leaves SKIPS at 1. Every register res
 
 FRAME.CLOSING is followed as written. Software must leave it clear for PP7 at GI 1/128, PP4 at GI 1/32 and PP2 at
 GI 1/16 and 19/256, which have no closing symbol in the standard. The block does not check this, and with CLOSING
-set it handles symbol LF - 1 as a closing symbol.
+set it handles symbol LF - 1 as a closing symbol. CLOSING has no effect while LF is 0, and a symbol LF - 1 that is a
+P2 symbol (LF up to N_P2) stays one. SYMBOL and ``cell_symbol`` wrap from 2047 to 0, and without a strobe window 2048
+is a P2 symbol again.
+
+RC_COUNT is 18, 36 or 72 at 2K, 4K and 8K, the lengths of the standard's P2 reserved-carrier lists. At its reset
+value of 0 no carrier is reserved, so a 2K P2 symbol gives 1,136 cells instead of 1,118. Only SISO is supported; the
+block has no MISO pilot layout or cell count. At 2K with PP7 a closing symbol gives 1,633 cells where the standard
+lists 1,632 (block specification, Open items).
 
 Tables
 ~~~~~~
@@ -164,6 +171,21 @@ Writing the last word of a table (0x1FFC, 0x23FC) sets its loaded flag in STATUS
 ascending order, so both lists of the continual-pilot table are loaded in one pass, and words past the lists may
 hold any value. The pilot field of the continual-pilot table belongs to the engine and is not visible. The engine
 writes it only in the continual pilots' words, never in the reserved carriers' words.
+
+The reserved list is read at words CP_COUNT to CP_COUNT + RC_COUNT - 1 as the counts stand, so a change of either
+count moves it (with CP_COUNT changed from 45 to 44, words 44 to 61 become the reserved list). A count write leaves
+CPILOT_LOADED as it is, and nothing detects a table written for other counts, another FFT size or another pilot
+pattern. Software must therefore write both lists again after changing either count. To change the FFT size or pilot
+pattern it clears ENABLE, waits for STATUS.BUSY to clear, and writes MODE, the continual-pilot table and both counts
+before it sets ENABLE again.
+
+A boot at 2K with 45 continual pilots, for example, goes as follows:
+
+1. Write the 1024 twiddle words in ascending order.
+2. Write all 256 words of the continual-pilot table in ascending order: words 0 to 44 with the continual pilots,
+   45 to 62 with the reserved carriers, and the rest with any value.
+3. Write MODE, FRAME and GAINS, then CP_COUNT = 45 and RC_COUNT = 18.
+4. Write CTRL with ENABLE set.
 
 Refused accesses
 ~~~~~~~~~~~~~~~~
@@ -187,7 +209,9 @@ Case                                            Outcome
 ==============================================  =============================================================
 AHB table access and the engine                 Cannot meet: tables are refused while ENABLE or BUSY is set.
 AHB register write and a window opening         The window takes the old or the new value; the order is free.
-                                                Software changes mode between frames to fix it.
+                                                Software changes mode between frames to fix it. A change of
+                                                FFT size or pilot pattern also needs the table reloaded
+                                                with ENABLE clear (Tables).
 AHB table access and BIST                       Refused with ERROR while BIST runs.
 ``bist_start`` and the engine                   ``bist_start`` is ignored while ENABLE or BUSY is set.
 ``bist_start`` and an AHB access                The access that reaches the core first wins: a table access

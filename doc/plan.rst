@@ -150,9 +150,15 @@ Size   N       Carriers   Centre k_c    P2 symbols (N_P2)
 
 Carrier ``k`` (0 to K-1) has the signed bin ``b = k - k_c`` and is read from FFT output ``f = b mod N``.
 
-The symbol index ``l`` counts windows from 0 at each strobe, skipped windows included. Symbol ``l`` is a P2 symbol
-when ``l < N_P2``, a frame-closing symbol when ``FRAME.CLOSING`` is set and ``l = FRAME.LF - 1``, and a data symbol
-otherwise. Each carrier of the symbol falls in the first class that it matches, in the order of the table:
+The symbol index ``l`` counts windows from 0 at each strobe, skipped windows included. It is 11 bits wide and wraps
+after 2047, so without a strobe window 2048 is ``l = 0`` again, a P2 symbol. Symbol ``l`` is even when ``l mod 2 = 0``
+and odd otherwise. Captured symbols therefore do not always alternate: after a skipped window or a strobe in
+mid-frame, two captured symbols in a row can have the same parity, and the deinterleaver follows ``l``.
+
+Symbol ``l`` is a P2 symbol when ``l < N_P2``, a frame-closing symbol when ``FRAME.CLOSING`` is set, ``FRAME.LF`` is
+not 0 and ``l = FRAME.LF - 1``, and a data symbol otherwise. A P2 symbol takes precedence, so with ``LF <= N_P2``
+symbol ``LF - 1`` stays a P2 symbol, and with ``LF = 0`` ``CLOSING`` has no effect. Each carrier of the symbol
+falls in the first class that it matches, in the order of the table:
 
 =============  ====================================================================  ==============================
 Class          Carriers                                                              Use
@@ -176,10 +182,23 @@ scattered pilot and is still used by the CPE pass. A reserved carrier is neither
 port. A listed reserved carrier that falls on an edge or P2 scattered position stays a pilot. Software must not list
 one, and the standard's lists contain none.
 
+The reserved list is read at words ``CP_COUNT`` to ``CP_COUNT + RC_COUNT - 1`` as the counts stand, so a change of
+either count moves it. For example, with a 2K table written for ``CP_COUNT = 45`` and ``RC_COUNT = 18``, a change of
+``CP_COUNT`` to 44 makes words 44 to 61 the reserved list. The lists belong to one FFT size and pilot pattern, and the
+block uses whatever the table and counts hold. It detects neither a table written for other counts nor one written
+for another size or pattern, so software reloads the table and both counts after changing any of them (Crozon-FEP
+interface, Tables).
+
 The number of data cells ``C`` of a symbol follows from this classification. It is counted before the output pass,
 because the odd-symbol permutation needs it (see Frequency deinterleaver). The count walk and the output pass step
 through the list of the symbol's kind alongside ``k``: the continual list in a data symbol, the reserved list in a P2
-symbol, and no list in a closing symbol. ``C`` is then:
+symbol, and no list in a closing symbol. Both walks and the model use the same rule. A pointer starts at the list's
+first word. At each ``k``, if the pointer is inside the list and the entry at the pointer equals ``k``, the carrier is
+in the list and the pointer advances by one. An entry that ``k`` never equals (out of order, repeated, or ``K`` or
+above) stops the walk there, and the rest of the list is not reached in that symbol. An empty list matches nothing.
+For example, the list 10, 30, 20, 40 marks carriers 10 and 30 only, and the list 10, 10, 20 marks carrier 10 only.
+
+``C`` is then:
 
 * data symbol: ``K`` less the edge, scattered and continual carriers,
 * P2 symbol: ``K`` less the edge, scattered (``k mod 3 = 0``) and reserved carriers,
@@ -187,10 +206,10 @@ symbol, and no list in a closing symbol. ``C`` is then:
 
 ``K - 1`` is a multiple of 24 at every size, so both edge carriers lie on the scattered positions of P2 and closing
 symbols, and ``(K - 1) / Dx + 1`` carriers have ``k mod Dx = 0``. With the standard's 18, 36 and 72 reserved carriers
-this gives its cell counts for SISO:
+this gives its cell counts for SISO. MISO is not supported, and the block has only the SISO layouts and counts.
 
 ======  ======  ============================  ==================================================================
-Size    K       P2 symbol                     Closing symbol, PP1 / PP2 and PP3 / PP4 and PP5 / PP7
+Size    K       P2 symbol                     Closing symbol, PP1 / PP2, PP3, PP8 / PP4, PP5 / PP6, PP7
 ======  ======  ============================  ==================================================================
 2K      1705    1705 - 569 - 18 = 1,118       1,136 / 1,420 / 1,562 / 1,633
 4K      3409    3409 - 1137 - 36 = 2,236      2,272 / 2,840 / 3,124 / 3,266
@@ -198,7 +217,8 @@ Size    K       P2 symbol                     Closing symbol, PP1 / PP2 and PP3 
 ======  ======  ============================  ==================================================================
 
 The standard lists 1,632 for the 2K PP7 closing symbol (Open items). The cell count of a data symbol depends on the
-continual-pilot list of the mode and pattern, which the table supplies.
+continual-pilot list, which the table supplies, and on ``l``, because the scattered positions move with ``l mod Dy``
+and a continual pilot that falls on one of them is counted once.
 
 ``FRAME.CLOSING`` is taken as written. The standard has no closing symbol for PP7 at GI 1/128, PP4 at GI 1/32 and
 PP2 at GI 1/16 and 19/256, and software must leave ``CLOSING`` clear for those combinations. The block does not check
@@ -252,7 +272,7 @@ For example, at 2K with ``FRAME.CLOSING`` set the end of one frame and the start
 not captured):
 
 ============================  ==================  ===============  =====================================
-Symbol                        Flag at the start   Table            ``d``
+Symbol                        Flag at the start   Pilot field      ``d``
 ============================  ==================  ===============  =====================================
 data, ``l = LF - 2``          set                 read, written    from the correlation
 closing, ``l = LF - 1``       set                 not used         0
@@ -263,8 +283,10 @@ data, ``l = 9``               set                 read, written    from the corr
 ============================  ==================  ===============  =====================================
 
 A strobe in mid-frame abandons the window in progress and starts again at ``l = 0``, a P2 symbol and a restart, so
-the same sequence follows from there. After a skipped window, the next data symbol is a restart window and gives
-``d = 0`` while writing the table, and the data symbol after it correlates again.
+the same sequence follows from there. After a skipped window the next captured window, of any kind, is a restart
+window (Chain restart). A data symbol there gives ``d = 0`` and writes the table, and the data symbol after it
+correlates again. A P2 or closing symbol there has no CPE pass and clears the flag, so the first data symbol after it
+gives ``d = 0``.
 
 Angle (CORDIC)
 ~~~~~~~~~~~~~~
@@ -388,9 +410,9 @@ Frequency deinterleaver
 -----------------------
 
 The standard's frequency interleaver writes ``y[H0(q)] = x[q]`` in even symbols and ``y[q] = x[H1(q)]`` in odd
-symbols, for q = 0 to C - 1, where ``y`` is in carrier order and ``C`` is the symbol's own cell count (Carriers and
-pilots), for example 1,118 in a 2K P2 symbol. The deinterleaver undoes it with one memory used in two phases for
-each symbol:
+symbols (parity of ``l``), for q = 0 to C - 1, where ``y`` is in carrier order and ``C`` is the symbol's own cell
+count (Carriers and pilots), for example 1,118 in a 2K P2 symbol. The deinterleaver undoes it with one memory used
+in two phases for each symbol:
 
 * even: write ``y[p]`` at address ``p``, then read address ``H0(q)`` for q = 0, 1, ...
 * odd: write ``y[p]`` at address ``H1(p)``, then read address ``q`` for q = 0, 1, ...
@@ -513,8 +535,12 @@ bank, and a group of stride two or more uses one lane of it.
 The measured figures, from the testbench's ``workload`` run on builds of each size (``scripts/run_entries.sh`` and
 ``scripts/run_bench.sh``), are below. The FFT takes most of the time. The CPE pass takes about ``3 * CP_COUNT + 41``
 cycles in a data symbol (176 for the 45 continual pilots of the 2K workload) and none in a P2 or closing symbol, so
-the largest figure comes from a data symbol. The output pass takes about K + 17 cycles (1,722 at 2K) in every symbol.
-The count walk that gives the cell count for the odd-symbol permutation runs during the FFT.
+the largest figure comes from a data symbol. The output pass takes about K + 17 cycles (1,722 at 2K) in every symbol
+while the permutation generator keeps up. The generator gives two candidates a cycle, and the output pass of an odd
+symbol writes through ``H1``, so it holds K + 17 cycles only while ``C >= N/2``. That is true for every P2 and
+closing symbol with the standard's lists (1,118 against 1,024 in a 2K P2 symbol, for example). With a smaller ``C``
+the pass waits for the generator. The count walk that gives the cell count for the odd-symbol permutation runs
+during the FFT.
 
 ==================  ==============  ==============  ==============
 2K, GI 1/128        8 entries       16 entries      32 entries

@@ -64,6 +64,17 @@ def reference_sequence(carrier_count):
     return sequence
 
 
+def walk(entries, count):
+    """Carriers that a list marks: the pointer advances on a match, and an entry that k never meets ends the walk."""
+    marked = []
+    pointer = 0
+    for k in range(count):
+        if pointer < len(entries) and entries[pointer] == k:
+            marked.append(k)
+            pointer += 1
+    return np.array(marked, dtype=np.int64)
+
+
 def classify(size, pattern, symbol, kind, continual, reserved):
     """Class of every carrier k; continual pilots exist in data symbols only, reserved carriers in P2 symbols only."""
     dx, dy = PILOT_PATTERNS[pattern]
@@ -72,11 +83,9 @@ def classify(size, pattern, symbol, kind, continual, reserved):
     classes = np.full(count, DATA, dtype=np.int64)
 
     if kind.data:
-        listed = np.asarray(continual, dtype=np.int64)
-        classes[listed[listed < count]] = CONTINUAL
+        classes[walk(continual, count)] = CONTINUAL
     elif kind.p2:
-        listed = np.asarray(reserved, dtype=np.int64)
-        classes[listed[listed < count]] = RESERVED
+        classes[walk(reserved, count)] = RESERVED
 
     if kind.p2:
         scattered = k % 3 == 0

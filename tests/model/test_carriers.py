@@ -14,6 +14,7 @@ from model.carriers import (
     classify,
     reference_sequence,
     symbol_kind,
+    walk,
 )
 from model.signal import continual_carriers, reserved_carriers
 
@@ -73,6 +74,16 @@ def test_continual_lists():
         assert carriers.size == count
         assert np.all(np.diff(carriers) > 0)
         assert carriers[0] > 0 and carriers[-1] < {2048: 1704, 4096: 3408, 8192: 6816}[size]
+
+
+def test_list_walk():
+    assert walk([10, 30, 20, 40], 1705).tolist() == [10, 30]
+    assert walk([10, 10, 20], 1705).tolist() == [10]
+    assert walk([5, 1705, 1700], 1705).tolist() == [5]
+    assert walk([], 1705).tolist() == []
+    reserved = [4, 7, 2, 10]
+    p2 = classify(2048, 0, 0, symbol_kind(2048, 0, False, 0), [], reserved)
+    assert np.flatnonzero(p2 == RESERVED).tolist() == [4, 7]
 
 
 def test_reserved_lists():

@@ -6,6 +6,9 @@ import numpy as np
 
 from model.carriers import SIZE_CODES, guard_length
 
+# l is 11 bits wide
+SYMBOL_WRAP = 2048
+
 
 @dataclass
 class Descriptor:
@@ -40,6 +43,7 @@ class Capture:
         self.running = False
         self.count = 0
         self.symbol = 0
+        self.first = False
         self.frame = -1
         self.next_open = 0
         self.next_move = 0
@@ -56,14 +60,14 @@ class Capture:
     def schedule(self, descriptor, move):
         """A move measured on window w is due for window w + 2; a restart before it drops it."""
         if move:
-            self.moves[descriptor.symbol + 2] = move
+            self.moves[(descriptor.symbol + 2) % SYMBOL_WRAP] = move
 
     def restarts(self, descriptor):
-        return self.symbol == 0 or descriptor.breaks_chain(self.previous)
+        return self.first or descriptor.breaks_chain(self.previous)
 
     def due(self, registers):
         """Sample count at which the next window opens: the grid point, moved unless that window restarts."""
-        if self.next_move == 0 or self.symbol == 0:
+        if self.next_move == 0 or self.first:
             return self.next_open
         size = SIZE_CODES[registers.size_code]
         probe = Descriptor(
@@ -104,11 +108,12 @@ class Capture:
         descriptor.restart = restart
 
         # Next window position; its move, measured two windows back, is applied only if that window keeps the chain
-        self.next_move = self.moves.pop(self.symbol + 1, 0)
+        self.next_move = self.moves.pop((self.symbol + 1) % SYMBOL_WRAP, 0)
         self.next_open = self.count + size + descriptor.guard
 
         self.previous = descriptor
-        self.symbol += 1
+        self.first = False
+        self.symbol = (self.symbol + 1) % SYMBOL_WRAP
         self.window = (descriptor, np.zeros(size, dtype=np.int64), np.zeros(size, dtype=np.int64))
         self.filled = 0
         self.opened.append(descriptor)
@@ -125,6 +130,7 @@ class Capture:
             self.running = True
             self.count = 0
             self.symbol = 0
+            self.first = True
             size = SIZE_CODES[registers.size_code]
             self.next_open = guard_length(size, registers.guard_code) // 2
             self.next_move = 0

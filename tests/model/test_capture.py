@@ -99,3 +99,15 @@ def test_strobe_while_disabled_does_nothing():
     actions = {108 + SYMBOL_2K + 500: disable}
     windows = drive(capture, registers_for(), second + 2 * SYMBOL_2K, strobes=(100, second), actions=actions)
     assert [(w.frame, w.symbol) for w in windows] == [(0, 0), (0, 1)]
+
+
+def test_symbol_wraps_after_2047():
+    capture = Capture()
+    actions = {110: lambda capture, registers: setattr(capture, "symbol", 2046)}
+    windows = drive(capture, registers_for(), 100 + 4 * SYMBOL_2K + 1, strobes=(100,), moves={2046: 1}, actions=actions)
+    assert [w.symbol for w in windows] == [0, 2046, 2047, 0]
+    assert [w.restart for w in windows] == [True, False, False, False]
+
+    # The move measured on l = 2046 reaches the wrapped l = 0
+    assert [w.open_index for w in windows] == [108 + l * SYMBOL_2K for l in range(3)] + [109 + 3 * SYMBOL_2K]
+    assert windows[3].timing == 1

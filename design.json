@@ -67,6 +67,7 @@
       "+test=modechange",
       "+test=stalls",
       "+test=frames",
+      "+test=p2frames",
       "+test=timing",
       "+test=ahb",
       "+test=bist"

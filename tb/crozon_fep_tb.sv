@@ -15,12 +15,13 @@ module crozon_fep_tb;
   localparam logic [13:0] PHASE_ADDRESS = 14'h020;
   localparam logic [13:0] TIMING_ADDRESS = 14'h024;
   localparam logic [13:0] SYMBOL_ADDRESS = 14'h028;
+  localparam logic [13:0] RC_COUNT_ADDRESS = 14'h02C;
   localparam logic [13:0] TWIDDLE_BASE = 14'h1000;
   localparam logic [13:0] TWIDDLE_LAST = 14'h1FFC;
   localparam logic [13:0] CPILOT_BASE = 14'h2000;
   localparam logic [13:0] CPILOT_LAST = 14'h23FC;
   localparam logic [31:0] ID_VALUE = 32'h4645_5001;
-  localparam int REGISTERS = 11;
+  localparam int REGISTERS = 12;
 
   localparam logic [31:0] STATUS_ENABLE = 32'h01;
   localparam logic [31:0] STATUS_TWIDDLE_LOADED = 32'h04;
@@ -975,12 +976,13 @@ module crozon_fep_tb;
       7: return 32'h0000_FFFF;
       8: return 32'h0001_FFFF;
       9: return 32'h0000_1FFF;
-      default: return 32'h0000_07FF;
+      10: return 32'h0000_07FF;
+      default: return 32'h0000_01FF;
     endcase
   endfunction
 
   function automatic bit configuration_slot(input int slot);
-    return slot >= 1 && slot <= 5;
+    return (slot >= 1 && slot <= 5) || slot == 11;
   endfunction
 
   task automatic shadow_reset();
@@ -991,7 +993,7 @@ module crozon_fep_tb;
   task automatic shadow_write(input logic [13:0] address, input logic [31:0] data);
     int slot;
     slot = int'(address[13:2]);
-    if (address < 14'h02C && configuration_slot(slot)) register_shadow[slot] = data & register_mask(slot);
+    if (address < 14'h030 && configuration_slot(slot)) register_shadow[slot] = data & register_mask(slot);
   endtask
 
   task automatic write_register(input logic [13:0] address, input logic [31:0] data, input string what = "");
@@ -999,11 +1001,12 @@ module crozon_fep_tb;
     shadow_write(address, data);
   endtask
 
-  // Configuration registers against what was written; CP_COUNT is refused while enabled
+  // Configuration registers against what was written; CP_COUNT and RC_COUNT are refused while enabled
   task automatic check_configuration(input string what);
     for (int slot = 1; slot <= 5; slot++)
       if (slot != 5 || !register_shadow[1][0])
         read_expect(14'(slot * 4), register_shadow[slot], register_mask(slot), what);
+    if (!register_shadow[1][0]) read_expect(RC_COUNT_ADDRESS, register_shadow[11], register_mask(11), what);
   endtask
 
   // Every register at its reset value, except the ones in skip_mask
@@ -1215,6 +1218,26 @@ module crozon_fep_tb;
     if (frame_restarts == 0) fail("cell_symbol never restarted at 0 for a second frame");
   endtask
 
+  // 2K and 8K frames with P2, data and closing symbols, both domains reset between them
+  task automatic test_p2frames();
+    string names [2];
+    int kinds [3];
+    names = '{"p2frames", "p2frames8k"};
+    for (int n = 0; n < 2; n++) begin
+      if (n > 0) begin
+        pulse_resets(1'b1, 1'b1, RESET_LENGTH);
+        shadow_reset();
+      end
+      case_name = names[n];
+      phase = case_name;
+      test_frames();
+      kinds = '{0, 0, 0};
+      for (int s = 0; s < symbol_count; s++) kinds[symbol_type[s]]++;
+      $display("case %s: %0d data, %0d P2 and %0d closing symbols", case_name, kinds[0], kinds[1], kinds[2]);
+      if (kinds[0] < 4 || kinds[1] == 0 || kinds[2] < 2) malformed("it lacks data, P2 or closing symbols");
+    end
+  endtask
+
   // Long stall, then random ready; every symbol sent is whole, the missing ones are the skipped ones
   task automatic test_stalls();
     logic [31:0] skips;
@@ -1280,6 +1303,12 @@ module crozon_fep_tb;
     read_expect(CP_COUNT_ADDRESS, 32'd256, 32'hFFFF_FFFF, "CP_COUNT 256 with unused bits written");
     write_register(CP_COUNT_ADDRESS, 32'd45);
     read_expect(CP_COUNT_ADDRESS, 32'd45, 32'hFFFF_FFFF, "CP_COUNT");
+    write_register(RC_COUNT_ADDRESS, 32'hFFFF_FE00 | 32'd256);
+    read_expect(RC_COUNT_ADDRESS, 32'd256, 32'hFFFF_FFFF, "RC_COUNT 256 with unused bits written");
+    write_expect(RC_COUNT_ADDRESS, 32'd257, RESULT_ERROR, "RC_COUNT above 256");
+    write_expect(RC_COUNT_ADDRESS, 32'hFFFF_FFFF, RESULT_ERROR, "RC_COUNT 511 with unused bits written");
+    read_expect(RC_COUNT_ADDRESS, 32'd256, 32'hFFFF_FFFF, "RC_COUNT after refused writes");
+    write_register(RC_COUNT_ADDRESS, 32'd18);
     write_expect(SKIPS_ADDRESS, 32'hFFFF_FFFF, RESULT_OKAY, "SKIPS");
     read_expect(SKIPS_ADDRESS, 32'h0, 32'hFFFF_FFFF, "SKIPS after a write");
 
@@ -1289,7 +1318,7 @@ module crozon_fep_tb;
     write_expect(PHASE_ADDRESS, 32'hFFFF_FFFF, RESULT_OKAY, "to read-only PHASE");
     write_expect(TIMING_ADDRESS, 32'hFFFF_FFFF, RESULT_OKAY, "to read-only TIMING");
     write_expect(SYMBOL_ADDRESS, 32'hFFFF_FFFF, RESULT_OKAY, "to read-only SYMBOL");
-    check_reset_values("after writes to read-only registers", 32'h3E);
+    check_reset_values("after writes to read-only registers", 32'h83E);
     check_configuration("after writes to read-only registers");
 
     // Tables
@@ -1327,7 +1356,10 @@ module crozon_fep_tb;
     write_expect(CTRL_ADDRESS, 32'h1, RESULT_ERROR, "ENABLE with the continual-pilot table not loaded");
     write_expect(CPILOT_LAST, 32'h0000_0000, RESULT_OKAY, "continual last word");
     read_expect(STATUS_ADDRESS, STATUS_TWIDDLE_LOADED | STATUS_CPILOT_LOADED, 32'h7F, "after both last words");
-    write_register(CTRL_ADDRESS, 32'h1, "ENABLE with both tables loaded");
+    write_register(RC_COUNT_ADDRESS, 32'd212, "CP_COUNT 45 and RC_COUNT 212");
+    write_expect(CTRL_ADDRESS, 32'h1, RESULT_ERROR, "ENABLE with CP_COUNT + RC_COUNT 257");
+    write_register(RC_COUNT_ADDRESS, 32'd211, "CP_COUNT 45 and RC_COUNT 211");
+    write_register(CTRL_ADDRESS, 32'h1, "ENABLE with both tables loaded and CP_COUNT + RC_COUNT 256");
     read_expect(STATUS_ADDRESS, STATUS_ENABLE | STATUS_TWIDDLE_LOADED | STATUS_CPILOT_LOADED, 32'h7D,
                 "while enabled");
 
@@ -1338,6 +1370,8 @@ module crozon_fep_tb;
     read_refused(CPILOT_BASE, "of the continual table while enabled");
     write_expect(CP_COUNT_ADDRESS, 32'd7, RESULT_ERROR, "to CP_COUNT while enabled");
     read_refused(CP_COUNT_ADDRESS, "of CP_COUNT while enabled");
+    write_expect(RC_COUNT_ADDRESS, 32'd7, RESULT_ERROR, "to RC_COUNT while enabled");
+    read_refused(RC_COUNT_ADDRESS, "of RC_COUNT while enabled");
     write_register(MODE_ADDRESS, 32'h0000_0000, "while enabled");
     write_register(GAINS_ADDRESS, 32'h0000_0000, "while enabled");
     write_register(FRAME_ADDRESS, 32'h0000_0000, "while enabled");
@@ -1377,7 +1411,7 @@ module crozon_fep_tb;
 
   task automatic foreach_unmapped();
     logic [13:0] addresses [10];
-    addresses[0] = 14'h02C;
+    addresses[0] = 14'h034;
     addresses[1] = 14'h030;
     addresses[2] = 14'h3FC;
     addresses[3] = 14'h400;
@@ -1419,12 +1453,15 @@ module crozon_fep_tb;
 
   task automatic busy_refusals();
     write_register(CP_COUNT_ADDRESS, 32'h0, "no continual pilots in a table of test words");
+    write_register(RC_COUNT_ADDRESS, 32'h0, "no reserved carriers in a table of test words");
     mark_tables_loaded();
     write_register(MODE_ADDRESS, 32'h0000_0000, "2K, GI 1/128");
     capture_busy_window(1'b0);
     write_expect(TWIDDLE_BASE + 14'h010, 32'h0, RESULT_ERROR, "to the twiddle table while busy");
     read_refused(CPILOT_BASE + 14'h014, "of the continual table while busy");
     write_expect(CP_COUNT_ADDRESS, 32'd3, RESULT_ERROR, "to CP_COUNT while busy");
+    write_expect(RC_COUNT_ADDRESS, 32'd3, RESULT_ERROR, "to RC_COUNT while busy");
+    read_refused(RC_COUNT_ADDRESS, "of RC_COUNT while busy");
     wait_not_busy(60000, "a busy window");
     read_expect(TWIDDLE_BASE + 14'h010, 32'hA5C3_5A3C, 32'hFFFF_FFFF, "twiddle word 4 after busy refusals");
     output_mode = OUTPUT_NONE;
@@ -1814,6 +1851,8 @@ module crozon_fep_tb;
     read_refused(CPILOT_BASE + 14'h010, "of the continual table during BIST");
     write_expect(CP_COUNT_ADDRESS, 32'd5, RESULT_ERROR, "to CP_COUNT during BIST");
     read_refused(CP_COUNT_ADDRESS, "of CP_COUNT during BIST");
+    write_expect(RC_COUNT_ADDRESS, 32'd5, RESULT_ERROR, "to RC_COUNT during BIST");
+    read_refused(RC_COUNT_ADDRESS, "of RC_COUNT during BIST");
     write_expect(CTRL_ADDRESS, 32'h1, RESULT_ERROR, "ENABLE during BIST");
     write_register(GAINS_ADDRESS, 32'h0000_0102, "during BIST");
     read_expect(GAINS_ADDRESS, 32'h0000_0102, 32'hFFFF_FFFF, "during BIST");
@@ -2030,6 +2069,7 @@ module crozon_fep_tb;
       "size8k": test_stream(READY_RANDOM, 90);
       "modechange": test_stream(READY_RANDOM, 90);
       "frames": test_frames();
+      "p2frames": test_p2frames();
       "timing": test_stream(READY_RANDOM, 85);
       "stalls": test_stalls();
       "resets": test_resets();

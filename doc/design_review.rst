@@ -5,9 +5,9 @@ The plan was reviewed twice by readers who had only the requirements and the pla
 through it, and a third review covered the change that took continual pilots out of P2 and frame-closing symbols.
 Every fault they could show is listed here with the change it caused and the test or run that covers it. Rows R1 to
 R11 come from the first review and R12 to R17 from the second. R18 and R19 are the faults that the P2 and closing
-change fixed, and R20 to R32 come from the third review. A row covered by "specification text" states a rule that no
-test can hold. Test names are the testbench runs (``+test=NAME``); a status of "open" means that the covering run
-has not passed yet (see the runs table).
+change fixed, and R20 to R32 come from the third review. R33 is a fault found later in simulation. A row covered
+by "specification text" states a rule that no test can hold. Test names are the testbench runs (``+test=NAME``); a
+status of "open" means that the covering run has not passed yet (see the runs table).
 
 .. list-table::
    :header-rows: 1
@@ -221,6 +221,16 @@ has not passed yet (see the runs table).
      - low
      - ``RC_COUNT`` of 18, 36 and 72 at 2K, 4K and 8K given with the effect of 0; the PP7 closing count listed.
      - Specification text.
+   * - R33
+     - A core reset in the middle of a march clears ``A_BIST_EN`` together with ``A_BIST_MEN``, so the select changes
+       in the cycle after a macro access, against the macros' rule and the wrappers' guard assertion. The bench
+       reset only in the wait before the march and never saw it.
+     - medium
+     - ``A_BIST_EN`` has no reset. A hold register keeps it high through the first clock edge after ``rst_n`` falls
+       in a march, so it falls at the second edge, a whole cycle after the last access; the other BIST strobes still
+       clear at once. Normal entry and exit are unchanged.
+     - ``bist_reset``: rst_n asserted in every cycle of one march step on each macro kind, wrapper assertion armed.
+       Status: open.
 
 Not taken up
 ------------

@@ -471,7 +471,8 @@ Resets
 ------
 
 ``rst_n`` resets the core: every register in the ``clk`` domain, so ``ENABLE``, the tables-loaded flags, the loops
-and all units are cleared, and the tables must be loaded again. Macro contents are kept. ``hresetn`` resets the AHB
+and all units are cleared, and the tables must be loaded again. Macro contents are kept, except that a reset
+during memory BIST leaves part of a march pattern (see Memory BIST). ``hresetn`` resets the AHB
 bus state only and never changes the core's configuration. A write that a fabric reset interrupts is either done
 intact or not done, because the address and data holding registers have no reset and change only for a new
 transfer.
@@ -504,6 +505,25 @@ rising ``bist_start`` is accepted only while ``ENABLE`` is clear and the engine 
 set by any mismatch. ``A_MEN`` and ``A_BIST_MEN`` are held low for one cycle on each side of every change of
 ``A_BIST_EN``. While BIST runs, table accesses and ``ENABLE`` are refused with ERROR. BIST clears both tables-loaded
 flags, so ``ENABLE`` is refused until both tables have been written again.
+
+A core reset is the only way to stop a test, and it ends the test at once. ``rst_n`` clears ``A_BIST_MEN``,
+``A_BIST_WEN`` and ``A_BIST_REN`` of every macro asynchronously with the rest of the core, but ``A_BIST_EN`` has no
+reset and falls on a rising edge of ``clk``. When ``rst_n`` falls while the controller enters the march (the cycle with
+``A_BIST_EN`` high before the first access) or runs a march element, ``A_BIST_EN`` stays high through the first rising
+edge after the fall and falls at the second. When it falls in the guard cycle after the last element, ``A_BIST_EN``
+falls at the first edge, as it would without the reset, and at any other time it is already low. The same select drives
+all eight macros, so this holds for every macro kind at every address of the march.
+
+The select waits because the macro needs both enables low for a whole cycle on each side of a change of ``A_BIST_EN``. A
+select cleared with the reset would change within the cycle after a macro access, and the first edge after the fall of
+``rst_n`` may still start an access when the fall comes just before it. Such a fall can also move the fall of
+``A_BIST_EN`` to the third edge. The functional enables stay low on the other side of the change, because the core is
+held in reset for at least 9 cycles and released two cycles later.
+
+After the reset ``bist_done``, ``bist_fail`` and STATUS.BIST_RUNNING are low, and the test is not resumed. The macros
+hold part of a march pattern and the tables-loaded flags are clear, so both tables must be loaded again before
+``ENABLE`` is set. A new test needs a rising ``bist_start`` after the reset, and a ``bist_start`` that is still high
+when the reset ends counts as one.
 
 Clocks, gating and scan
 -----------------------

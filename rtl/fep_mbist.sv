@@ -153,7 +153,6 @@ module fep_mbist (
       element   <= 3'd0;
       second_op <= 1'b0;
       addr      <= 11'd0;
-      bist_en   <= 1'b0;
       bist_men  <= 8'd0;
       bist_wen  <= 1'b0;
       bist_ren  <= 1'b0;
@@ -165,13 +164,21 @@ module fep_mbist (
       element   <= element_next;
       second_op <= second_next;
       addr      <= addr_next;
-      bist_en   <= (state_next == S_ENTER) | march_next | (state_next == S_LEAVE);
       bist_men  <= march_next ? {addr_next < 11'd256, addr_next < 11'd1024, 6'b111111} : 8'd0;
       bist_wen  <= march_next & write_next;
       bist_ren  <= march_next & ~write_next;
       bist_addr <= addr_next;
       bist_bg   <= value_next;
     end
+  end
+
+  // BIST select, without reset. A core reset clears the macro enables at once, and select_hold keeps the select
+  // high through the next edge, so the select falls a whole cycle after the last access the macros may have seen.
+  logic select_hold;
+
+  always_ff @(posedge clk) begin
+    select_hold <= (state_next == S_ENTER) | march_next;
+    bist_en     <= (state_next == S_ENTER) | march_next | (state_next == S_LEAVE) | select_hold;
   end
 
   // Read compare, two cycles after the read

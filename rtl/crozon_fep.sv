@@ -115,6 +115,7 @@ module crozon_fep #(
   logic [4:0]  cpe_gain;
   logic [3:0]  timing_gain;
   logic [8:0]  cp_count;
+  logic [8:0]  rc_count;
   logic        busy;
   logic        bist_accept;
   logic        bist_clear;
@@ -155,6 +156,7 @@ module crozon_fep #(
     .cpe_gain      (cpe_gain),
     .timing_gain   (timing_gain),
     .cp_count      (cp_count),
+    .rc_count      (rc_count),
     .busy          (busy),
     .bist_accept   (bist_accept),
     .bist_clear    (bist_clear),
@@ -562,6 +564,7 @@ module crozon_fep #(
     .cpe_desc        (cpe_desc),
     .phase_ec        (phase_ec),
     .cp_count        (cp_count),
+    .rc_count        (rc_count),
     .out_busy        (out_busy),
     .out_half        (out_half),
     .out_rd_valid    (out_rd_valid),

@@ -1,8 +1,9 @@
 // Output pass: walks the carriers of a transformed half in order of k, one a cycle, and sorts each one into edge,
-// scattered, continual or data by the pilot pattern and the continual-pilot table. During the FFT the same walk runs
-// without buffer reads to count the data cells C, which the deinterleaver needs before the first cell. After the CPE
-// pass every carrier is derotated, pilots leave on the pilot port with the reference sequence removed, the
-// scattered-pilot slope is summed, and data cells go to the deinterleaver.
+// scattered, listed or data by the pilot pattern and the list of the symbol's kind in the continual-pilot table (the
+// continual pilots in a data symbol, the reserved carriers in a P2 symbol, none in a closing symbol). During the FFT
+// the same walk runs without buffer reads to count the data cells C, which the deinterleaver needs before the first
+// cell. After the CPE pass every carrier is derotated, pilots leave on the pilot port with the reference sequence
+// removed, the scattered-pilot slope is summed, and data cells go to the deinterleaver.
 module fep_outpass (
     input  logic               clk,
     input  logic               rst_n,
@@ -14,6 +15,7 @@ module fep_outpass (
     input  logic [34:0]        cpe_desc,
     input  logic [12:0]        phase_ec,
     input  logic [8:0]         cp_count,
+    input  logic [8:0]         rc_count,
     output logic               out_busy,
     output logic               out_half,
 
@@ -88,7 +90,7 @@ module fep_outpass (
     endfunction
 
     localparam logic [1:0] CLASS_DATA = 2'd0;
-    localparam logic [1:0] CLASS_CONTINUAL = 2'd1;
+    localparam logic [1:0] CLASS_LISTED = 2'd1;
     localparam logic [1:0] CLASS_SCATTERED = 2'd2;
     localparam logic [1:0] CLASS_EDGE = 2'd3;
 
@@ -121,7 +123,7 @@ module fep_outpass (
     logic [10:0] prbs_q;
     logic [12:0] ramp_q;
 
-    // Continual-pilot prefetch queue
+    // List prefetch queue
     logic [12:0] cp_entry_q [4];
     logic [1:0]  cp_head_q;
     logic [1:0]  cp_tail_q;
@@ -130,6 +132,7 @@ module fep_outpass (
     logic [3:0]  cp_shift_q;
     logic [8:0]  cp_issued_q;
     logic [8:0]  cp_popped_q;
+    logic [8:0]  cp_end_q;
 
     logic        walk_begin;
     logic [34:0] walk_desc;
@@ -137,7 +140,7 @@ module fep_outpass (
     logic        cp_push;
     logic        cp_pop;
     logic        cp_known;
-    logic        is_continual;
+    logic        is_listed;
     logic        is_edge;
     logic        is_scattered;
     logic [1:0]  carrier_class;
@@ -156,6 +159,8 @@ module fep_outpass (
     logic [3:0]  symbol_phase;
     logic [12:0] begin_ramp;
     logic [6:0]  begin_target;
+    logic [8:0]  begin_list;
+    logic [8:0]  begin_end;
 
     assign walk_begin = ((state_q == OUT_IDLE) && fft_start) || ((state_q == OUT_WAIT) && cpe_seen_q && dw_idle);
     assign walk_desc = (state_q == OUT_IDLE) ? fft_desc : desc_q;
@@ -190,6 +195,22 @@ module fep_outpass (
 
         begin_target = pattern_dx * symbol_phase;
 
+        // List of the kind: table words 0 to CP_COUNT - 1 in a data symbol, the next RC_COUNT words in a P2 symbol
+        case (begin_type)
+            2'd0: begin
+                begin_list = '0;
+                begin_end = cp_count;
+            end
+            2'd1: begin
+                begin_list = cp_count;
+                begin_end = cp_count + rc_count;
+            end
+            default: begin
+                begin_list = '0;
+                begin_end = '0;
+            end
+        endcase
+
         // Ramp b*T*8192/N at k = 0, where b = -k_c and k_c*8192/N = 3408 at every size
         begin_ramp = -((begin_timing << 11) + (begin_timing << 10) + (begin_timing << 8) + (begin_timing << 6)
                        + (begin_timing << 4));
@@ -197,23 +218,23 @@ module fep_outpass (
 
     // Prefetch and class of carrier k
     always_comb begin
-        cp_issue = walk_run_q && (cp_issued_q != cp_count) && ((cp_fill_q + cp_pending_q) < 3'd4);
+        cp_issue = walk_run_q && (cp_issued_q != cp_end_q) && ((cp_fill_q + cp_pending_q) < 3'd4);
         cp_push = cp_shift_q[3];
-        cp_known = (cp_fill_q != '0) || (cp_popped_q == cp_count);
-        is_continual = (cp_fill_q != '0) && (cp_entry_q[cp_head_q] == k_q);
+        cp_known = (cp_fill_q != '0) || (cp_popped_q == cp_end_q);
+        is_listed = (cp_fill_q != '0) && (cp_entry_q[cp_head_q] == k_q);
         is_edge = (k_q == '0) || (k_q == last_k_q);
         is_scattered = (phase_q == target_q);
         if (is_edge) begin
             carrier_class = CLASS_EDGE;
         end else if (is_scattered) begin
             carrier_class = CLASS_SCATTERED;
-        end else if (is_continual) begin
-            carrier_class = CLASS_CONTINUAL;
+        end else if (is_listed) begin
+            carrier_class = CLASS_LISTED;
         end else begin
             carrier_class = CLASS_DATA;
         end
         advance = walk_run_q && cp_known && (!walk_output_q || dw_ready);
-        cp_pop = advance && is_continual;
+        cp_pop = advance && is_listed;
         walk_end = !walk_run_q && (cp_pending_q == '0);
     end
 
@@ -280,8 +301,9 @@ module fep_outpass (
             prbs_q <= '1;
             cp_head_q <= '0;
             cp_tail_q <= '0;
-            cp_issued_q <= '0;
-            cp_popped_q <= '0;
+            cp_issued_q <= begin_list;
+            cp_popped_q <= begin_list;
+            cp_end_q <= begin_end;
         end else begin
             if (advance) begin
                 k_q <= k_q + 13'd1;
@@ -317,7 +339,7 @@ module fep_outpass (
         if (!rst_n) begin
             walk_valid_q <= 1'b0;
         end else begin
-            walk_valid_q <= advance && walk_output_q && (carrier_class != CLASS_CONTINUAL);
+            walk_valid_q <= advance && walk_output_q && (carrier_class != CLASS_LISTED);
         end
     end
 

@@ -1,8 +1,9 @@
-// Pilot tracking: the common phase error pass after each FFT, the phase loop and the timing loop.
+// Pilot tracking: the common phase error pass after the FFT of each data symbol, the phase loop and the timing loop.
 // The CPE pass handles one continual pilot every three cycles: it reads the carrier index from the pilot table, reads
 // the carrier from the buffer, removes the ramp of the window moves, correlates it against the stored pilot of the
-// previous symbol and writes it back in its place. The phase loop then adds the folded correlation angle times the
+// last data symbol and writes it back in its place. The phase loop then adds the folded correlation angle times the
 // gain to the phase, and at the end of each output pass the timing loop turns the scattered-pilot slope into a move.
+// P2 and closing symbols have no continual pilots, so they skip the pass and leave the phase unchanged.
 module fep_pilot (
     input  logic               clk,
     input  logic               mem_clk,
@@ -204,8 +205,10 @@ module fep_pilot (
     logic signed [41:0] corr_im_q;
     logic signed [11:0] increment_q;
     logic [16:0]        phase_q;
+    logic               stored_current_q;
 
     logic               issue;
+    logic               correlate;
     logic [1:0]         size;
     logic [12:0]        timing;
 
@@ -224,6 +227,9 @@ module fep_pilot (
     assign size = cpe_desc[1:0];
     assign timing = cpe_desc[33:21];
     assign issue = (cpe_state_q == CPE_RUN) && (slot_q == 2'd0) && (issue_q != cp_count);
+
+    // The stored pilots belong to the symbol just before only if no P2, closing or restart window came between
+    assign correlate = stored_current_q && !cpe_desc[34];
 
     // Angle folded modulo 180 degrees, phase update
     always_comb begin
@@ -251,6 +257,7 @@ module fep_pilot (
             issue_q <= '0;
             mark_q <= '0;
             increment_q <= '0;
+            stored_current_q <= 1'b0;
         end else begin
             cpe_done <= 1'b0;
             mark_q <= {mark_q[16:0], issue};
@@ -261,7 +268,12 @@ module fep_pilot (
                         cpe_desc <= cpe_start_desc;
                         slot_q <= '0;
                         issue_q <= '0;
-                        cpe_state_q <= CPE_RUN;
+                        increment_q <= '0;
+                        if (cpe_start_desc[9:8] == 2'd0) begin
+                            cpe_state_q <= CPE_RUN;
+                        end else begin
+                            cpe_state_q <= CPE_UPDATE;
+                        end
                     end
                 end
 
@@ -276,9 +288,7 @@ module fep_pilot (
                 end
 
                 CPE_ANGLE: begin
-                    // The first symbol after a chain restart leaves the phase unchanged
-                    if (cpe_desc[34]) begin
-                        increment_q <= '0;
+                    if (!correlate) begin
                         cpe_state_q <= CPE_UPDATE;
                     end else if (!cordic_busy) begin
                         cpe_state_q <= CPE_WAIT;
@@ -295,6 +305,7 @@ module fep_pilot (
                 CPE_UPDATE: begin
                     phase_q <= phase_next;
                     phase_ec <= phase_rounded[16:4];
+                    stored_current_q <= (cpe_desc[9:8] == 2'd0);
                     cpe_done <= 1'b1;
                     cpe_state_q <= CPE_FINISH;
                 end
@@ -308,7 +319,7 @@ module fep_pilot (
 
     assign cpe_busy = (cpe_state_q != CPE_IDLE);
     assign phase_reg = phase_q;
-    assign cpe_wants_cordic = (cpe_state_q == CPE_ANGLE) && !cpe_desc[34];
+    assign cpe_wants_cordic = (cpe_state_q == CPE_ANGLE) && correlate;
 
     // CPE pipeline: mark_q[j] is set j cycles after the index read of an entry reached the table port. Entries start
     // every third cycle, so the index read, pilot read and pilot write of three different entries fall in different

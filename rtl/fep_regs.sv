@@ -23,6 +23,7 @@ module fep_regs (
   output logic [4:0]  cpe_gain,
   output logic [3:0]  timing_gain,
   output logic [8:0]  cp_count,
+  output logic [8:0]  rc_count,
 
   input  logic        busy,
   input  logic        bist_accept,
@@ -79,7 +80,7 @@ module fep_regs (
   assign is_twiddle = (hold_addr[13:12] == 2'b01);
   assign is_cpilot  = (hold_addr[13:10] == 4'b1000);
   assign reg_index  = hold_addr[5:2];
-  assign reg_mapped = is_reg & (reg_index <= 4'd10);
+  assign reg_mapped = is_reg & (reg_index <= 4'd11);
 
   localparam logic [3:0] R_ID       = 4'd0;
   localparam logic [3:0] R_CTRL     = 4'd1;
@@ -91,6 +92,8 @@ module fep_regs (
   localparam logic [3:0] R_SKIPS    = 4'd7;
   localparam logic [3:0] R_PHASE    = 4'd8;
   localparam logic [3:0] R_TIMING   = 4'd9;
+  localparam logic [3:0] R_SYMBOL   = 4'd10;
+  localparam logic [3:0] R_RC_COUNT = 4'd11;
 
   // Refusals
   logic tables_loaded;
@@ -101,18 +104,31 @@ module fep_regs (
   logic refuse_mode;
   logic refuse_locked;
   logic refuse_count;
+  logic is_count;
+  logic table_overrun;
   logic refused;
 
   assign tables_loaded = twiddle_loaded & cpilot_loaded;
   assign engine_locked = enable | busy | bist_running;
+  assign is_count      = reg_mapped & ((reg_index == R_CP_COUNT) | (reg_index == R_RC_COUNT));
   assign refuse_enable = hold_write & reg_mapped & (reg_index == R_CTRL) & hold_wdata[0]
-                       & (~tables_loaded | bist_running | bist_accept);
+                       & (~tables_loaded | bist_running | bist_accept | table_overrun);
   assign refuse_mode   = hold_write & reg_mapped & (reg_index == R_MODE)
                        & ((hold_wdata[1:0] == 2'd3) | (hold_wdata[6:4] == 3'd7));
-  assign refuse_count  = hold_write & reg_mapped & (reg_index == R_CP_COUNT) & hold_wdata[8] & (|hold_wdata[7:0]);
-  assign refuse_locked = engine_locked & (is_twiddle | is_cpilot | (reg_mapped & (reg_index == R_CP_COUNT)));
+  assign refuse_count  = hold_write & is_count & hold_wdata[8] & (|hold_wdata[7:0]);
+  assign refuse_locked = engine_locked & (is_twiddle | is_cpilot | is_count);
   assign refused       = ~(reg_mapped | is_twiddle | is_cpilot) | refuse_enable | refuse_mode | refuse_locked
                        | refuse_count;
+
+  // The list sum is registered to keep the adder off the request decode. The counts change only by a register
+  // write, and the next request comes many cycles after it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_overrun <= 1'b0;
+    end else begin
+      table_overrun <= (10'(cp_count) + 10'(rc_count)) > 10'd256;
+    end
+  end
 
   // Register read data
   logic [15:0] skips;
@@ -130,7 +146,8 @@ module fep_regs (
       R_SKIPS:    reg_rdata = {16'd0, skips};
       R_PHASE:    reg_rdata = {15'd0, phase};
       R_TIMING:   reg_rdata = {19'd0, last_t};
-      default:    reg_rdata = {21'd0, last_l};  // SYMBOL
+      R_SYMBOL:   reg_rdata = {21'd0, last_l};
+      default:    reg_rdata = {23'd0, rc_count};  // RC_COUNT
     endcase
   end
 
@@ -253,6 +270,7 @@ module fep_regs (
       cpe_gain    <= 5'd0;
       timing_gain <= 4'd0;
       cp_count    <= 9'd0;
+      rc_count    <= 9'd0;
     end else if (reg_write) begin
       case (reg_index)
         R_CTRL: begin
@@ -273,6 +291,9 @@ module fep_regs (
         end
         R_CP_COUNT: begin
           cp_count <= hold_wdata[8:0];
+        end
+        R_RC_COUNT: begin
+          rc_count <= hold_wdata[8:0];
         end
         default: begin
         end

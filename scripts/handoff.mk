@@ -1,0 +1,104 @@
+# Hand-off views for chip integration, from the database that sign-off judges
+
+HANDOFF_DB_DIR ?= $(ECO_RESULTS)
+HANDOFF_OUT ?= build/handoff
+HANDOFF_ODB = $(HANDOFF_DB_DIR)/6_final.odb
+HANDOFF_OPENROAD = openroad -exit -no_init -no_splash -threads 4
+HANDOFF_SRAM_GDS = $(foreach sram,2048x64 1024x32 256x48,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_$(sram)_c2_bm_bist.gds)
+HANDOFF_SCRIPTS = flow/config.mk
+
+# The signed-off database is built first; a copy elsewhere is taken as it is
+HANDOFF_DATABASE = $(if $(filter $(ECO_RESULTS),$(HANDOFF_DB_DIR)),eco-gds)
+
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_OUT)/crozon_fep,.gds .lef _slow.lib _fast.lib .pins .v _pg.v _slow.spef _fast.spef \
+	_integration.sdc)
+HANDOFF_COMMITTED = crozon_fep.lef crozon_fep_slow.lib crozon_fep_fast.lib crozon_fep.pins
+
+.PHONY: handoff handoff-views handoff-bad
+
+handoff: $(HANDOFF_VIEWS)
+
+# Sign-off compares the committed views with these
+signoff: handoff
+
+# GDS with the SRAM layouts, checked against the kit's
+$(HANDOFF_OUT)/crozon_fep.gds: $(HANDOFF_DB_DIR)/6_final.gds scripts/handoff_gds_check.py | $(HANDOFF_DATABASE)
+	@mkdir -p $(HANDOFF_OUT)
+	cp $< $@.part
+	klayout -b -r scripts/handoff_gds_check.py -rd gds=$@.part -rd srams="$(HANDOFF_SRAM_GDS)"
+	mv $@.part $@
+
+# Abstract, checked against the GDS
+$(HANDOFF_OUT)/crozon_fep.lef: $(HANDOFF_ODB) $(HANDOFF_DB_DIR)/6_final.gds scripts/handoff_lef.tcl scripts/handoff_lef_check.py \
+		$(HANDOFF_SCRIPTS) | $(HANDOFF_DATABASE)
+	@mkdir -p $(HANDOFF_OUT)
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_LEF=$@.part $(HANDOFF_OPENROAD) scripts/handoff_lef.tcl
+	klayout -b -r scripts/handoff_lef_check.py -rd gds=$(HANDOFF_DB_DIR)/6_final.gds -rd lef=$@.part
+	mv $@.part $@
+
+# Parasitics: the kit's typical extraction with capacitance 12% up at the slow corner and 12%
+# down at the fast one, the scaling that sign-off applies
+HANDOFF_C_SCALE_slow = 1.12
+HANDOFF_C_SCALE_fast = 0.88
+
+$(HANDOFF_OUT)/crozon_fep_%.spef: $(HANDOFF_ODB) scripts/handoff_spef.tcl | $(HANDOFF_DATABASE)
+	@mkdir -p $(HANDOFF_OUT)
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+		HANDOFF_C_SCALE=$(HANDOFF_C_SCALE_$*) HANDOFF_SPEF=$@.part $(HANDOFF_OPENROAD) scripts/handoff_spef.tcl
+	mv $@.part $@
+
+# Liberty models in mode func, one session for each corner
+$(HANDOFF_OUT)/crozon_fep_%.lib: $(HANDOFF_OUT)/crozon_fep_%.spef $(HANDOFF_ODB) scripts/handoff_timing_model.tcl \
+		constraints/crozon_fep.sdc $(HANDOFF_SCRIPTS)
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_CORNER=$* HANDOFF_SPEF=$< HANDOFF_LIB=$@.part $(HANDOFF_OPENROAD) \
+		scripts/handoff_timing_model.tcl
+	mv $@.part $@
+
+$(HANDOFF_OUT)/crozon_fep.v $(HANDOFF_OUT)/crozon_fep_pg.v &: $(HANDOFF_ODB) scripts/handoff_netlist.tcl | $(HANDOFF_DATABASE)
+	@mkdir -p $(HANDOFF_OUT)
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_NETLIST=$(HANDOFF_OUT)/crozon_fep.v HANDOFF_PG_NETLIST=$(HANDOFF_OUT)/crozon_fep_pg.v \
+		$(HANDOFF_OPENROAD) scripts/handoff_netlist.tcl
+
+# Pin file, and the same pins as flow/pins.tcl places them again on the database: they must agree
+$(HANDOFF_OUT)/crozon_fep.pins: $(HANDOFF_ODB) scripts/handoff_pins.tcl flow/pins.tcl $(HANDOFF_SCRIPTS) | $(HANDOFF_DATABASE)
+	@mkdir -p $(HANDOFF_OUT)
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_PINS=$@.part $(HANDOFF_OPENROAD) scripts/handoff_pins.tcl
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_PINS=$(HANDOFF_OUT)/crozon_fep.pins.replayed HANDOFF_PINS_REPLAY=1 \
+		$(HANDOFF_OPENROAD) scripts/handoff_pins.tcl
+	grep -v '^#' $(HANDOFF_OUT)/crozon_fep.pins.replayed > $(HANDOFF_OUT)/crozon_fep.pins.replayed.body
+	grep -v '^#' $@.part | diff - $(HANDOFF_OUT)/crozon_fep.pins.replayed.body
+	mv $@.part $@
+
+$(HANDOFF_OUT)/crozon_fep_integration.sdc: $(HANDOFF_ODB) scripts/handoff_sdc.tcl constraints/crozon_fep.sdc \
+		$(HANDOFF_SCRIPTS) | $(HANDOFF_DATABASE)
+	@mkdir -p $(HANDOFF_OUT)
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SDC=$@.part $(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl
+	mv $@.part $@
+
+# The committed views and the pin table of the integration notes, from the views just built
+handoff-views: handoff
+	@mkdir -p views
+	cp $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_COMMITTED)) views/
+	python3 scripts/handoff_pin_table.py views/crozon_fep.pins doc/integration_pins.rst
+
+# Planted failures: two pins swapped in the pin file, the Metal2 obstruction between the south
+# pins taken out of the abstract, and an SRAM cell of the GDS missing a part. Each check must fail, for its reason.
+HANDOFF_BAD = $(HANDOFF_OUT)/bad
+
+handoff-bad: $(HANDOFF_OUT)/crozon_fep.pins $(HANDOFF_OUT)/crozon_fep.lef $(HANDOFF_OUT)/crozon_fep.gds
+	@mkdir -p $(HANDOFF_BAD)
+	sed -e 's/^clk /swapped /' -e 's/^hclk /clk /' -e 's/^swapped /hclk /' $(HANDOFF_OUT)/crozon_fep.pins \
+		> $(HANDOFF_BAD)/crozon_fep.pins
+	! grep -v '^#' $(HANDOFF_BAD)/crozon_fep.pins | diff - $(HANDOFF_OUT)/crozon_fep.pins.replayed.body > $(HANDOFF_BAD)/pins.log
+	grep -q '^< hclk  *west  *98 ' $(HANDOFF_BAD)/pins.log
+	awk '/^  OBS/ {obs = 1} obs && /LAYER/ {layer = $$2} !(layer == "Metal2" && / 0\.000 [0-9.]+ 1\.000 ;/)' \
+		$(HANDOFF_OUT)/crozon_fep.lef > $(HANDOFF_BAD)/crozon_fep.lef
+	! klayout -b -r scripts/handoff_lef_check.py -rd gds=$(HANDOFF_DB_DIR)/6_final.gds -rd lef=$(HANDOFF_BAD)/crozon_fep.lef \
+		> $(HANDOFF_BAD)/lef.log
+	grep -q '^FAIL Metal2:' $(HANDOFF_BAD)/lef.log
+	klayout -b -r scripts/handoff_plant_gds.py -rd gds=$(HANDOFF_OUT)/crozon_fep.gds \
+		-rd cell=RM_IHPSG13_1P_256x48_c2_bm_bist -rd out=$(HANDOFF_BAD)/crozon_fep.gds
+	! klayout -b -r scripts/handoff_gds_check.py -rd gds=$(HANDOFF_BAD)/crozon_fep.gds -rd srams="$(HANDOFF_SRAM_GDS)" \
+		> $(HANDOFF_BAD)/gds.log
+	grep -q '^FAIL RM_IHPSG13_1P_256x48_c2_bm_bist:' $(HANDOFF_BAD)/gds.log
+	@echo "the pin comparison, the abstract check and the SRAM check rejected their planted faults, as they must"

@@ -10,6 +10,7 @@ all: place
 include flow/flow.mk
 include scripts/sims.mk
 include scripts/phys.mk
+include scripts/handoff.mk
 
 cases:
 	$(PYTHON) -m model.gen_cases

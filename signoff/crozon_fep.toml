@@ -7,11 +7,29 @@ patience = 4
 [vars]
 variant = "eco"
 stage = "6_final"
+handoff = "build/handoff"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/crozon_fep/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/crozon_fep/$variant/$stage.odb"
 gds = "build/flow/results/ihp-sg13g2/crozon_fep/$variant/6_final.gds"
+
+# Hand-off views committed under views/, built again by make handoff from the database above
+[[rebuilt]]
+committed = "views/crozon_fep.lef"
+built = "$handoff/crozon_fep.lef"
+
+[[rebuilt]]
+committed = "views/crozon_fep_slow.lib"
+built = "$handoff/crozon_fep_slow.lib"
+
+[[rebuilt]]
+committed = "views/crozon_fep_fast.lib"
+built = "$handoff/crozon_fep_fast.lib"
+
+[[rebuilt]]
+committed = "views/crozon_fep.pins"
+built = "$handoff/crozon_fep.pins"
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"

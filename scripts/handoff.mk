@@ -10,6 +10,9 @@ HANDOFF_SCRIPTS = flow/config.mk
 # The signed-off database is built first; a copy elsewhere is taken as it is
 HANDOFF_DATABASE = $(if $(filter $(ECO_RESULTS),$(HANDOFF_DB_DIR)),eco-gds)
 
+# The database's files come from the flow's ECO round
+$(HANDOFF_ODB) $(HANDOFF_DB_DIR)/6_final.gds: | $(HANDOFF_DATABASE) ;
+
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_OUT)/crozon_fep,.gds .lef _slow.lib _fast.lib .pins .v _pg.v _slow.spef _fast.spef \
 	_integration.sdc)
 HANDOFF_COMMITTED = crozon_fep.lef crozon_fep_slow.lib crozon_fep_fast.lib crozon_fep.pins

@@ -16,7 +16,13 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) constraints/crozon_fep.sdc flow/config.mk flow/synth_registers.tcl
+# Synthesis reads only the top, the sources and the include folders of design.json, so a change of
+# its bench settings leaves the flow's stages alone
+DESIGN_SOURCES = build/flow/design_sources.txt
+$(shell mkdir -p build/flow && python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print(d['top'], d['files'], d.get('inc'))" > $(DESIGN_SOURCES).$$$$ \
+	&& (cmp -s $(DESIGN_SOURCES).$$$$ $(DESIGN_SOURCES) || mv $(DESIGN_SOURCES).$$$$ $(DESIGN_SOURCES)); rm -f $(DESIGN_SOURCES).$$$$)
+
+SYNTH_INPUTS = $(DESIGN_SOURCES) $(RTL_FILES) constraints/crozon_fep.sdc flow/config.mk flow/synth_registers.tcl
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc constraints/crozon_fep.sdc flow/config.mk flow/tracks.tcl \
 	flow/route_layers.tcl flow/scan_replace.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/config.mk flow/after_global_place.tcl \

@@ -1,9 +1,4 @@
-# Abstract LEF of the block from its routed database. write_abstract_lef gives the outline, the
-# signal pins and the TopMetal1 supply stripes as VDD and VSS pins, but obstructions that cover
-# the pins and stop short of the top edge. They are redrawn here: Metal1 to Metal5 blocked over the
-# whole outline except the signal pins themselves, which the parent reaches from outside the edge,
-# TopMetal1 left to the supply pins, and TopMetal2 free. Each signal pin gets the gate and diffusion area behind it
-# for the parent's antenna check, which write_abstract_lef leaves out.
+# Abstract LEF of the block from its routed database, with obstructions and antenna areas of our own
 # Usage: HANDOFF_ODB=6_final.odb HANDOFF_LEF=crozon_fep.lef openroad -exit -no_init scripts/handoff_lef.tcl
 
 set root [file normalize [file join [file dirname [info script]] ..]]
@@ -27,7 +22,9 @@ proc known {dictionary args} {
   return 0
 }
 
-# Antenna areas of the cells' pins, from the LEF files that the flow reads
+# Antenna areas of the cells' pins, from the LEF files that the flow reads. write_abstract_lef
+# gives the block's pins none, and the parent's antenna check needs the gate and diffusion area
+# behind each pin.
 set lef_files [exec -ignorestderr env -u MAKEFLAGS -u MAKELEVEL make -s --no-print-directory -f $root/flow/config.mk \
   --eval "lef-files: ; @echo \$(SC_LEF) \$(ADDITIONAL_LEFS)" lef-files]
 set gate_area {}
@@ -94,8 +91,11 @@ proc rect {x1 y1 x2 y2} {
   return "      RECT [um $x1] [um $y1] [um $x2] [um $y2] ;"
 }
 
-# Obstructions. Where a layer has pins on an edge, the strip as deep as the pins is blocked only
-# between them: the wires that reach a pin inside the block run there.
+# Obstructions. write_abstract_lef covers the pins with them and stops short of the top edge, so
+# they are redrawn: Metal1 to Metal5 over the whole outline, TopMetal1 left to the supply pins and
+# TopMetal2 free. Where a layer has pins on an edge, the strip as deep as the pins is blocked only
+# between them, where the block's wires reach the pins, so that the parent reaches each pin from
+# outside the edge.
 set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 set obstructions {"  OBS"}
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

@@ -66,7 +66,8 @@ foreach command {create_clock set_clock_uncertainty set_case_analysis set_input_
 
 proc create_clock {args} {
   lassign [handoff::parse $args {-name -period -waveform}] options positional
-  handoff::record clock [dict get $options -name] [dict get $options -period] [handoff::port_names [lindex $positional 0]]
+  set ports [handoff::port_names [lindex $positional 0]]
+  handoff::record clock [dict get $options -name] [dict get $options -period] $ports
   uplevel 1 [linsert $args 0 handoff::original_create_clock]
 }
 
@@ -115,7 +116,13 @@ proc set_max_delay {args} {
 proc set_false_path {args} {
   lassign [handoff::parse $args {-from -to -through}] options positional
   if {[dict exists $options -from] && [set ports [handoff::port_names [dict get $options -from]]] ne ""} {
-    handoff::record false_path [expr {[dict exists $options -hold] ? "hold" : [dict exists $options -setup] ? "setup" : "all"}] $ports
+    set side all
+    foreach flag {-hold -setup} {
+      if {[dict exists $options $flag]} {
+        set side [string range $flag 1 end]
+      }
+    }
+    handoff::record false_path $side $ports
   }
   uplevel 1 [linsert $args 0 handoff::original_set_false_path]
 }
@@ -283,8 +290,13 @@ proc crozon_fep_clock {name pin period setup hold} {
   set_clock_uncertainty -hold $hold [get_clocks $name]
 }}
 
-set driver [lsort -unique [lmap fact [dict get $handoff::facts func] {expr {[lindex $fact 0] eq "driver" ? [lindex $fact 1] : [continue]}}]]
-set load [lsort -unique [lmap fact [dict get $handoff::facts func] {expr {[lindex $fact 0] eq "load" ? [lindex $fact 1] : [continue]}}]]
+# Driver and load that the block was signed off with
+foreach fact [dict get $handoff::facts func] {
+  switch [lindex $fact 0] {
+    driver {set driver [lindex $fact 1]}
+    load {set load [lindex $fact 1]}
+  }
+}
 
 foreach mode {func shift} {
   lassign [mode_facts $mode] clocks cases budgets exceptions
@@ -295,7 +307,8 @@ foreach mode {func shift} {
   puts $out "  # Clocks at the block's pins"
   dict for {name clock} $clocks {
     set variable [expr {$name eq "clk" ? "crozon_fep_clk" : "crozon_fep_hclk"}]
-    puts $out "  crozon_fep_clock \$$variable [dict get $clock pin] [number [dict get $clock period]] [number [dict get $clock setup]] [number [dict get $clock hold]]"
+    set figures [lmap key {period setup hold} {number [dict get $clock $key]}]
+    puts $out "  crozon_fep_clock \$$variable [dict get $clock pin] [join $figures]"
   }
   puts $out "  set crozon_fep_clocks \[dict create clk \$crozon_fep_clk hclk \$crozon_fep_hclk\]"
 
@@ -324,7 +337,9 @@ foreach mode {func shift} {
   dict for {budget ports} $groups {
     dict for {direction by_clock} $budget {
       dict for {clock sides} $by_clock {
-        puts $out "    {$direction $clock [number [dict get $sides max]] [number [dict get $sides min]] {[join [folded $ports]]}}"
+        set max [number [dict get $sides max]]
+        set min [number [dict get $sides min]]
+        puts $out "    {$direction $clock $max $min {[join [folded $ports]]}}"
       }
     }
   }
@@ -366,10 +381,11 @@ foreach mode {func shift} {
 puts $out {
 # clk and hclk are asynchronous: the block moves data between them only through its own
 # synchronizers and handshake. This takes every path between the two clocks out of timing, the
-# parent's too, so the parent's own crossings between them need synchronizers of their own.
-set_clock_groups -asynchronous -name crozon_fep_clocks -group [get_clocks $crozon_fep_clk] -group [get_clocks $crozon_fep_hclk]}
+# parent's too, so the parent's own crossings between them need synchronizers of their own.}
+puts $out "set_clock_groups -asynchronous -name crozon_fep_clocks \\"
+puts $out {  -group [get_clocks $crozon_fep_clk] -group [get_clocks $crozon_fep_hclk]}
 puts $out ""
-puts $out "# The block was signed off with every input driven by $driver and every output loaded with"
-puts $out "# [expr {round([lindex $load 0] * 1000)}] fF; hresetn must be released in step with hclk, and each reset held for at least 100 ns."
+puts $out "# The block was signed off with every input driven by $driver and every output loaded with [expr {round($load * 1000)}] fF."
+puts $out "# hresetn must be released in step with hclk, and each reset must last at least 100 ns."
 close $out
 puts "handoff_sdc.tcl: $::env(HANDOFF_SDC) written"

@@ -44,7 +44,8 @@ set text [read $in]
 close $in
 file delete $model
 set out [open $::env(HANDOFF_LIB) w]
-puts $out "/* crozon_fep at the $corner corner, mode func, written by scripts/handoff_timing_model.tcl from $::env(HANDOFF_ODB) */"
+set title "crozon_fep at the $corner corner, mode func"
+puts $out "/* $title, written by scripts/handoff_timing_model.tcl from $::env(HANDOFF_ODB) */"
 puts -nonewline $out $text
 close $out
 puts "handoff_timing_model.tcl: $::env(HANDOFF_LIB) written"

@@ -134,7 +134,7 @@ status of "open" means that the covering run has not passed yet (see the runs ta
        (``RC_COUNT``); each symbol kind walks its own list; the CPE pass runs only in data symbols, with a flag that
        says whether the table holds the previous data symbol's pilots.
      - Model test of the P2 and closing cell counts against the standard's figures; ``p2frames``: P2, data and
-       closing symbols at 2K and 8K, bit-exact. Status: open.
+       closing symbols at 2K and 8K, bit-exact (passes on the RTL of commit 82b0581).
    * - R19
      - The 2K odd-symbol wiring was 4 8 3 2 9 0 1 5 6 7 in both the model and the RTL, so the bench agreed with
        itself. The standard gives 3 2 7 0 1 5 8 4 9 6.
@@ -181,7 +181,7 @@ status of "open" means that the covering run has not passed yet (see the runs ta
      - low to medium
      - One walk rule for the count walk, the output pass and the model: the pointer advances on a match, and an entry
        that is never matched stops the walk for that symbol.
-     - The list walk rule in the model. Status: open.
+     - The list walk rule in the model and its test of the specification's examples.
    * - R26
      - The closing-count table left out PP6 and PP8.
      - low

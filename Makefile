@@ -21,8 +21,10 @@ test-model:
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
+MUTANT_JOBS ?= 8
+
 mutants:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(MUTANT_JOBS) --out build/signoff/mutants
 
 # The same testbench on builds with 8 and 32 operand entries
 entries:
@@ -36,11 +38,42 @@ entries-bad:
 early: place
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
-# Scan shift and reset simulations with their planted failures, on the placed netlist
+# Scan shift and reset simulations with their planted failures, on the placed netlist, side by side
 ci-sims: place
-	$(MAKE) SIM_NETLIST=$(FLOW_RESULTS)/3_place.odb SIM_OUT=build/sims/place scan-shift scan-shift-bad reset-sim reset-sim-bad
+	$(MAKE) -j 4 -O SIM_NETLIST=$(FLOW_RESULTS)/3_place.odb SIM_OUT=build/sims/place scan-shift scan-shift-bad reset-sim reset-sim-bad
 
-ci: test-model mutants entries entries-bad flow-ci place early check-floorplan check-floorplan-bad ci-sims
+# CI runs its parts side by side, each one a serial make of one target (the flow's stages must
+# run in order) with its log in build/ci. The flow keeps its 8 threads and the sign-off run gets 6,
+# which with the benches' builds keeps the machine's 15 cores about full. Each part's log is
+# printed when it ends, then the table of times; ci fails when any part fails.
+CI_PARTS = test-model mutants entries entries-bad global-place flow-ci place early check-floorplan \
+	check-floorplan-bad ci-sims
+CI_LOGS = build/ci
+
+.PHONY: $(addprefix ci-part-,$(CI_PARTS))
+
+ci:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS) && date +%s > $(CI_LOGS)/start
+	@$(MAKE) --no-print-directory -k -j 8 -O $(addprefix ci-part-,$(CI_PARTS)); status=$$?; \
+	echo "part                 start s  wall s  exit"; cat $(CI_LOGS)/times; \
+	echo "ci: $$(( $$(date +%s) - $$(cat $(CI_LOGS)/start) )) s, exit $$status"; exit $$status
+
+# Order between the parts
+ci-part-entries-bad: ci-part-entries
+ci-part-flow-ci ci-part-place: ci-part-global-place
+ci-part-early ci-part-check-floorplan ci-part-check-floorplan-bad ci-part-ci-sims: ci-part-place
+
+ci-part-mutants: CI_SETTINGS = MUTANT_JOBS=6
+
+# -j1 keeps the flow's own make serial under the jobserver of ci
+$(addprefix ci-part-,$(CI_PARTS)): ci-part-%:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j1 $(CI_SETTINGS) $* > $(CI_LOGS)/$*.log 2>&1; status=$$?; \
+	end=$$(date +%s); \
+	printf '%-20s %8d %7d %5d\n' $* $$((start - $$(cat $(CI_LOGS)/start))) $$((end - start)) $$status >> $(CI_LOGS)/times; \
+	echo "==== $*: exit $$status after $$((end - start)) s, log $(CI_LOGS)/$*.log"; \
+	cat $(CI_LOGS)/$*.log; \
+	exit $$status
 
 # From a clean checkout to GDS, then the whole sign-off and the project's own checks. Both
 # always run; the target fails if either does.

@@ -70,7 +70,8 @@
       "+test=p2frames",
       "+test=timing",
       "+test=ahb",
-      "+test=bist"
+      "+test=bist",
+      "+test=bist_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Builds the top-level testbench with Verilator and runs the named tests.
 # Usage: scripts/run_bench.sh BUILD_DIR ENTRIES TEST [TEST ...]
-# ENTRIES sets the operand file size of the build; a copy of the top with that default is compiled.
+# ENTRIES sets the operand file size of the build; a copy of the top with that default is compiled, and the bench
+# is told the size so that it holds the busy-cycle figures of that build.
 set -euo pipefail
 out=$1
 entries=$2
@@ -35,7 +36,7 @@ fi
 status=0
 for test in "$@"; do
     log=$out/logs/$test.log
-    "$out/obj_dir/bench" "+test=$test" "+period_ns=11.111" > "$log" 2>&1 || true
+    "$out/obj_dir/bench" "+test=$test" "+operand_entries=$entries" "+period_ns=11.111" > "$log" 2>&1 || true
     # Verilator's own report lines start with "- " and follow the bench's last line
     last=$(grep -v '^- ' "$log" | tail -1)
     if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then

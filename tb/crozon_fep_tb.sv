@@ -56,6 +56,9 @@ module crozon_fep_tb;
   localparam int RESULT_ABORTED = 2;
 
   localparam real DRIVE_DELAY = 1.0;
+
+  // Cycles from an accepted BIST start to bist_done: eight of wait, entry, March C- over 2048 words, exit and drain
+  localparam int BIST_TEST_CYCLES = 20494;
   localparam real RESET_LENGTH = 100.0;
 
   // Ports
@@ -152,6 +155,7 @@ module crozon_fep_tb;
   real hclk_phase;
   int pace_period;
   int pace_step;
+  int operand_entries;
 
   // Failures
   int error_count;
@@ -203,7 +207,10 @@ module crozon_fep_tb;
     void'($value$plusargs("period_ns=%f", clk_period));
     void'($value$plusargs("pace_period=%d", pace_period));
     void'($value$plusargs("pace_step=%d", pace_step));
-    case_name = test_name;
+    // The operand file size of the build under test; the design is built with 16 entries
+    operand_entries = 16;
+    void'($value$plusargs("operand_entries=%d", operand_entries));
+    case_name = test_name == "bist_reset" ? "workload" : test_name;
     void'($value$plusargs("case=%s", case_name));
     test_random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
     if (test_random_state == 0) test_random_state = 32'h1;
@@ -535,6 +542,8 @@ module crozon_fep_tb;
   int symbols_missing;
   int busy_max [3];
   int busy_symbols [3];
+  int busy_data_max [3];
+  int busy_data_symbols [3];
 
   // BIST port history
   bit bist_done_previous;
@@ -543,6 +552,8 @@ module crozon_fep_tb;
   int bist_start_edge_cycle;
   bit bist_march_open;
   int bist_march_start_cycle;
+  int bist_done_fall_cycle;
+  int bist_done_rise_cycle;
 
   task automatic reset_matcher();
     expect_next = 0;
@@ -555,6 +566,8 @@ module crozon_fep_tb;
     for (int n = 0; n < 3; n++) begin
       busy_max[n] = 0;
       busy_symbols[n] = 0;
+      busy_data_max[n] = 0;
+      busy_data_symbols[n] = 0;
     end
   endtask
 
@@ -631,6 +644,10 @@ module crozon_fep_tb;
     busy = segment_end_cycle[head] - sample_taken_cycle[last_sample];
     if (busy > busy_max[size_slot(symbol_size[found])]) busy_max[size_slot(symbol_size[found])] = busy;
     busy_symbols[size_slot(symbol_size[found])]++;
+    if (symbol_type[found] == 0) begin
+      if (busy > busy_data_max[size_slot(symbol_size[found])]) busy_data_max[size_slot(symbol_size[found])] = busy;
+      busy_data_symbols[size_slot(symbol_size[found])]++;
+    end
 
     // The run is used; later pilots open a new one
     if (segment_used == 1) pilot_open = 1'b0;
@@ -761,7 +778,9 @@ module crozon_fep_tb;
       end
       if (bist_done_previous && !bist_done && clk_cycle - bist_start_edge_cycle > 8)
         fail("bist_done fell with no rising bist_start just before");
+      if (bist_done_previous && !bist_done) bist_done_fall_cycle = clk_cycle;
       if (!bist_done_previous && bist_done) begin
+        bist_done_rise_cycle = clk_cycle;
         if (!bist_march_open)
           fail("bist_done rose with no rising bist_start since the last core reset or the last BIST");
         else if (clk_cycle - bist_march_start_cycle < 10 * 2048)
@@ -774,7 +793,8 @@ module crozon_fep_tb;
     end
     bist_done_previous = bist_done;
     bist_fail_previous = bist_fail;
-    bist_start_previous = bist_start;
+    // A start held high through a core reset counts as a rising edge when the reset ends
+    bist_start_previous = bist_start && rst_n;
   end
 
   // ---------------------------------------------------------------------------------------------------------------
@@ -1167,6 +1187,40 @@ module crozon_fep_tb;
       if (busy_symbols[n] > 0)
         $display("busy cycles %s: largest %0d over %0d symbols (window's last sample to pilot K - 1)", names[n],
                  busy_max[n], busy_symbols[n]);
+    for (int n = 0; n < 3; n++)
+      if (busy_data_symbols[n] > 0)
+        $display("busy cycles %s: largest %0d over %0d data symbols, %0d operand entries", names[n], busy_data_max[n],
+                 busy_data_symbols[n], operand_entries);
+  endtask
+
+  // Busy cycles of the slowest data symbol of workload (2K), size4k and size8k, measured on the RTL at 8, 16 and 32
+  // operand entries and held exactly. A scheduling change that costs even one cycle, such as a first-stage operand
+  // that waits for its load instead of taking the write of the same cycle, shows here although every cell stays
+  // bit-exact.
+  function automatic int held_busy(input int slot, input int entries);
+    int figures [3][3];
+    figures = '{'{13152, 8507, 7751},
+                '{28416, 18409, 16888},
+                '{60746, 40758, 37701}};
+    case (entries)
+      8: return figures[slot][0];
+      16: return figures[slot][1];
+      32: return figures[slot][2];
+      default: return -1;
+    endcase
+  endfunction
+
+  task automatic check_held_busy(input int slot);
+    string names [3];
+    names = '{"2K", "4K", "8K"};
+    if (busy_data_symbols[slot] == 0) begin
+      fail($sformatf("no %s data symbol was measured", names[slot]));
+    end else if (held_busy(slot, operand_entries) < 0) begin
+      fail($sformatf("no held busy figure for %0d operand entries", operand_entries));
+    end else if (busy_data_max[slot] != held_busy(slot, operand_entries)) begin
+      fail($sformatf("%s data symbol busy for %0d cycles at %0d operand entries, the held figure is %0d", names[slot],
+                     busy_data_max[slot], operand_entries, held_busy(slot, operand_entries)));
+    end
   endtask
 
   // Whole case at the run's pace, every symbol compared
@@ -1205,6 +1259,7 @@ module crozon_fep_tb;
 
   task automatic test_workload();
     test_stream(READY_HIGH, 100);
+    check_held_busy(0);
     if (busy_symbols[0] == 0) fail("no 2K symbol was measured");
     else $display("FIGURE busy_cycles_2k %0d", busy_max[0]);
 
@@ -1274,6 +1329,7 @@ module crozon_fep_tb;
     write_expect(SKIPS_ADDRESS, 32'hFFFF, RESULT_OKAY, "clearing SKIPS");
     read_expect(SKIPS_ADDRESS, 32'h0, 32'hFFFF_FFFF, "after a write");
   endtask
+
 
   // Register and table access rules
   task automatic test_ahb();
@@ -1835,14 +1891,19 @@ module crozon_fep_tb;
     bist_start = 1'b0;
   endtask
 
-  // Accepted start: done falls at once, rises after the march, fail stays low
+  // Accepted start: done falls at the edge after the one that takes bist_start and rises exactly the test's length
+  // later, fail stays low
   task automatic run_bist(input string what);
     int start;
+    int taken;
     int length;
+    bit done_before;
     logic [31:0] status;
 
     start = clk_cycle;
+    done_before = bist_done;
     pulse_bist_start();
+    taken = bist_start_edge_cycle;
     clk_steps(2);
     if (bist_done) fail($sformatf("bist_done still high 5 cycles after an accepted start (%s)", what));
     read_status(status);
@@ -1861,11 +1922,16 @@ module crozon_fep_tb;
     // A second start during BIST is ignored
     pulse_bist_start();
     while (!bist_done && clk_cycle - start < 13 * 2048) clk_step();
-    length = clk_cycle - start;
-    $display("BIST (%s): bist_done after %0d cycles, bist_fail=%0d", what, length, bist_fail);
-    if (!bist_done) fail($sformatf("bist_done not high %0d cycles after start (%s)", length, what));
-    if (length < 10 * 2048) fail($sformatf("BIST finished after %0d cycles, less than a March C- over 2048 words", length));
-    if (length > 12 * 2048) fail($sformatf("BIST took %0d cycles, more than 12 x 2048", length));
+    // The port monitor sees each edge's outputs at the next edge
+    clk_step();
+    length = bist_done_rise_cycle - taken - 2;
+    $display("BIST (%s): bist_done low for %0d cycles, bist_fail=%0d", what, length, bist_fail);
+    if (!bist_done) fail($sformatf("bist_done not high %0d cycles after start (%s)", clk_cycle - start, what));
+    if (done_before && bist_done_fall_cycle != taken + 2)
+      fail($sformatf("bist_done fell %0d cycles after the edge that took bist_start, expected 1 (%s)",
+                     bist_done_fall_cycle - taken - 1, what));
+    if (length != BIST_TEST_CYCLES)
+      fail($sformatf("BIST took %0d cycles, the test takes %0d (%s)", length, BIST_TEST_CYCLES, what));
     if (bist_fail) fail($sformatf("bist_fail set (%s)", what));
     read_status(status);
     if ((status & 32'h7C) != STATUS_BIST_DONE)
@@ -1907,9 +1973,8 @@ module crozon_fep_tb;
     end
   endtask
 
-  // Core reset after an accepted start: BIST stops and stays idle, the tables serve AHB, a new start runs whole.
-  // The reset falls in the eight cycles the controller waits before the march, because a reset during the march
-  // drops A_BIST_EN in the cycle after a macro access, which the wrappers' guard assertions reject.
+  // Core reset after an accepted start, in the eight cycles the controller waits before the march: BIST stops and
+  // stays idle, the tables serve AHB, a new start runs whole. Resets during the march are the bist_reset run.
   task automatic core_reset_during_bist();
     int wait_cycles;
     logic [31:0] word;
@@ -1989,6 +2054,145 @@ module crozon_fep_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------
+  // Core reset during the BIST march
+
+  // Value that March C- has left in a word after its first 'accesses' accesses, or -1 while element 0 has not
+  // written it. Every macro sees the same address order, the smaller ones only below their own size.
+  function automatic int march_value(input int word, input int accesses);
+    int value;
+    value = -1;
+    if (accesses > word) value = 0;
+    if (accesses > 2048 + 2 * word + 1) value = 1;
+    if (accesses > 6144 + 2 * word + 1) value = 0;
+    if (accesses > 10240 + 2 * (2047 - word) + 1) value = 1;
+    if (accesses > 14336 + 2 * (2047 - word) + 1) value = 0;
+    return value;
+  endfunction
+
+  // A word holds the pattern of the accesses made until the reset; the one under way may or may not have been made
+  task automatic check_march_word(input bit cpilot, input int word, input int accesses, input string what,
+                                  inout int mismatches);
+    int result;
+    logic [31:0] rdata;
+    logic [31:0] ones;
+    int made;
+    int maybe;
+    ones = cpilot ? 32'h0000_1FFF : 32'hFFFF_FFFF;
+    made = march_value(word, accesses);
+    maybe = march_value(word, accesses + 1);
+    ahb_access(1'b0, cpilot ? CPILOT_BASE + 14'(word * 4) : TWIDDLE_BASE + 14'(word * 4), '0, 3'd2, result, rdata);
+    if (result != RESULT_OKAY || !((made >= 0 && rdata == (made == 1 ? ones : 32'h0))
+                                   || (maybe >= 0 && rdata == (maybe == 1 ? ones : 32'h0)))) begin
+      mismatches++;
+      if (mismatches <= 4)
+        fail($sformatf("%s word %0d %s: %s %08h, the march pattern of %0d accesses is %0d (or %0d)",
+                       cpilot ? "continual" : "twiddle", word, what, result_text(result), rdata, accesses, made,
+                       maybe));
+    end
+  endtask
+
+  // Starts BIST and asserts rst_n 'offset' ns into the cycle in which the macros are given march access 'access'
+  // (counted from 0). The reset stops the test for good: status clear, no bist_done without a new start, the
+  // tables refused for ENABLE, and the macros left with the march pattern up to that access.
+  task automatic reset_in_march(input int access, input real offset, input bit whole_tables, input string what);
+    int taken;
+    int mismatches;
+    int low;
+    int high;
+    logic [31:0] status;
+
+    pulse_bist_start();
+    taken = bist_start_edge_cycle;
+    if (bist_done) fail($sformatf("bist_done high after an accepted start (%s)", what));
+
+    // Access n is given in the cycle that starts 10 + n edges after the edge that took bist_start
+    clk_steps(taken + 10 + access - clk_cycle);
+    #(offset - DRIVE_DELAY);
+    output_mode = OUTPUT_NONE;
+    rst_n = 1'b0;
+    #(RESET_LENGTH);
+    if (bist_done || bist_fail)
+      fail($sformatf("bist_done=%0d bist_fail=%0d at the end of a core reset (%s)", bist_done, bist_fail, what));
+    rst_n = 1'b1;
+    shadow_reset();
+
+    // The first access after the reset is served; the test is over and not resumed
+    read_expect(STATUS_ADDRESS, 32'h0, 32'hFFFF_FFFF, $sformatf("after a core reset %s", what));
+    write_expect(CTRL_ADDRESS, 32'h1, RESULT_ERROR, $sformatf("ENABLE after a core reset %s", what));
+
+    // Both tables hold the march pattern up to the reset, in the same address order
+    mismatches = 0;
+    low = whole_tables ? 0 : (access - 2048) / 2 - 2;
+    high = whole_tables ? 1023 : (access - 2048) / 2 + 2;
+    for (int word = low; word <= high; word++)
+      if (word >= 0 && word < 1024) check_march_word(1'b0, word, access, what, mismatches);
+    for (int word = low; word <= high; word++)
+      if (word >= 0 && word < 256) check_march_word(1'b1, word, access, what, mismatches);
+    if (!whole_tables) begin
+      check_march_word(1'b0, 1023, access, what, mismatches);
+      check_march_word(1'b1, 255, access, what, mismatches);
+    end
+    if (bist_done) fail($sformatf("bist_done high after a core reset with no new start (%s)", what));
+    read_expect(STATUS_ADDRESS, 32'h0, 32'hFFFF_FFFF, $sformatf("a while after a core reset %s", what));
+  endtask
+
+  task automatic test_bist_reset();
+    int addresses [3];
+    string kinds [3];
+    int access;
+    real offsets [2];
+    logic [31:0] status;
+
+    load_case();
+    require_tables();
+    set_watchdog(case_cycles() + 14 * 5000 + 4 * 1300 * 24 + 12 * 16 * 24 + 3 * 13 * 2048 + 200000);
+    shadow_reset();
+    output_mode = OUTPUT_NONE;
+
+    // One step of element 1 (up: read 0, write 1) at an address that only the named macros and the larger ones take
+    addresses = '{100, 600, 1500};
+    kinds = '{"256x48", "1024x32", "2048x64"};
+    offsets = '{DRIVE_DELAY, clk_period - 0.5};
+    for (int kind = 0; kind < 3; kind++) begin
+      phase = $sformatf("reset in a march step of the %s macros", kinds[kind]);
+      for (int operation = 0; operation < 2; operation++)
+        for (int edge_offset = 0; edge_offset < 2; edge_offset++) begin
+          access = 2048 + 2 * addresses[kind] + operation;
+          reset_in_march(access, offsets[edge_offset], operation == 0 && edge_offset == 0,
+                         $sformatf("in march access %0d (address %0d, %s), %0.1f ns into the cycle", access,
+                                   addresses[kind], operation == 0 ? "read 0" : "write 1", offsets[edge_offset]));
+        end
+    end
+
+    // A start still high when a reset ends counts as a new start, and that test runs whole
+    phase = "start held through a reset";
+    pulse_bist_start();
+    clk_steps(3000);
+    rst_n = 1'b0;
+    bist_start = 1'b1;
+    #(RESET_LENGTH);
+    rst_n = 1'b1;
+    clk_steps(4);
+    bist_start = 1'b0;
+    read_status(status);
+    if (!status[4]) fail($sformatf("no BIST after a reset that ended with bist_start high: STATUS=%08h", status));
+    while (!bist_done && clk_cycle - bist_march_start_cycle < BIST_TEST_CYCLES + 100) clk_step();
+    if (!bist_done || bist_fail)
+      fail($sformatf("BIST started at the end of a reset: bist_done=%0d bist_fail=%0d after %0d cycles", bist_done,
+                     bist_fail, clk_cycle - bist_march_start_cycle));
+    check_tables_cleared("after a BIST started at the end of a reset");
+
+    // An ordinary test, then both tables loaded again and the case run bit-exact
+    phase = "BIST after the resets";
+    run_bist("after resets in the march");
+    phase = "case after reload";
+    ready_mode = READY_RANDOM;
+    ready_percent = 90;
+    run_case(OUTPUT_STRICT, 1'b0, "case after BIST resets and reload");
+    check_no_skips();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
   // Main sequence and watchdog
 
   initial begin
@@ -2047,6 +2251,8 @@ module crozon_fep_tb;
     bist_start_edge_cycle = -100;
     bist_march_open = 1'b0;
     bist_march_start_cycle = 0;
+    bist_done_fall_cycle = -1;
+    bist_done_rise_cycle = -1;
     in_data_phase = 1'b0;
     error_second_due = 1'b0;
     last_waits = 0;
@@ -2065,8 +2271,14 @@ module crozon_fep_tb;
     phase = test_name;
     case (test_name)
       "workload": test_workload();
-      "size4k": test_stream(READY_RANDOM, 90);
-      "size8k": test_stream(READY_RANDOM, 90);
+      "size4k": begin
+        test_stream(READY_RANDOM, 90);
+        check_held_busy(1);
+      end
+      "size8k": begin
+        test_stream(READY_RANDOM, 90);
+        check_held_busy(2);
+      end
       "modechange": test_stream(READY_RANDOM, 90);
       "frames": test_frames();
       "p2frames": test_p2frames();
@@ -2075,6 +2287,7 @@ module crozon_fep_tb;
       "resets": test_resets();
       "ahb": test_ahb();
       "bist": test_bist();
+      "bist_reset": test_bist_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     clk_steps(20);

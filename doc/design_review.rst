@@ -229,8 +229,9 @@ status of "open" means that the covering run has not passed yet (see the runs ta
      - ``A_BIST_EN`` has no reset. A hold register keeps it high through the first clock edge after ``rst_n`` falls
        in a march, so it falls at the second edge, a whole cycle after the last access; the other BIST strobes still
        clear at once. Normal entry and exit are unchanged.
-     - ``bist_reset``: rst_n asserted in every cycle of one march step on each macro kind, wrapper assertion armed.
-       Status: open.
+     - ``bist_reset``: rst_n asserted in every cycle of one march step on each macro kind, wrapper assertion armed;
+       status, march pattern left in both tables, no resumed test, reload and a bit-exact case after it. It fails on
+       the RTL before the fix (the 2048x64 wrapper's assertion) and passes after it.
 
 Not taken up
 ------------

@@ -562,12 +562,18 @@ closing symbol with the standard's lists (1,118 against 1,024 in a 2K P2 symbol,
 the pass waits for the generator. The count walk that gives the cell count for the odd-symbol permutation runs
 during the FFT.
 
-==================  ==============  ==============  ==============
-2K, GI 1/128        8 entries       16 entries      32 entries
-==================  ==============  ==============  ==============
-busy_cycles_2k      13,153          8,638           7,752
-Requirement         20,318          12,190          20,318
-==================  ==============  ==============  ==============
+====================  ==============  ==============  ==============
+Busy cycles           8 entries       16 entries      32 entries
+====================  ==============  ==============  ==============
+2K (busy_cycles_2k)   13,152          8,507           7,751
+Requirement, 2K       20,318          12,190          20,318
+4K                    28,416          18,409          16,888
+8K                    60,746          40,758          37,701
+====================  ==============  ==============  ==============
+
+The testbench holds each of these figures exactly (``workload``, ``size4k`` and ``size8k``), so a change of the
+engine's schedule shows as a failure and the table is measured again. They were measured on the RTL of commit
+82b0581. The 8K figure is that of the case's one data symbol after the P2 symbols, which takes no angle step.
 
 Cell count and throughput
 -------------------------
@@ -597,7 +603,7 @@ The whole block has 49,627 cells at 8 entries, 53,021 at 16 and 60,437 at 32 (``
 and 35,315). The planned 33,000 cells was an estimate that undercounted the three complex multipliers, which take
 about 7,600 cells each, so the planned size is corrected to about 53,000 cells rather than cutting function. The
 entry count moves the size by only 7% between 8 and 16. Eight entries would be the nearest to the old estimate, but
-its 13,153 cycles miss the 12,190-cycle requirement, so the block is built with ``OPERAND_ENTRIES = 16``.
+its 13,152 cycles miss the 12,190-cycle requirement, so the block is built with ``OPERAND_ENTRIES = 16``.
 
 Timing plan
 -----------

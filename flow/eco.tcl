@@ -100,8 +100,8 @@ dict for {name pins} $after {
 }
 puts "eco.tcl: $rerouted nets to route again"
 
-# With nothing touched the routing stands as it is.
-if {$rerouted > 0} {
+# With nothing touched and no antenna violation left by the flow, the routing stands as it is.
+if {$rerouted > 0 || [check_antennas] > 0} {
   global_route
 
   set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt]

@@ -91,8 +91,13 @@ A cell moves in each cycle in which ``cell_valid`` and ``cell_ready`` are both h
 the cell stays unchanged until it has moved. ``cell_ready`` may change in any cycle and may stay low for any time.
 Cells of a symbol leave in order of ``cell_index`` from 0 to ``C - 1``, then the next symbol follows. ``C`` depends
 on the symbol's kind (data, P2 or frame-closing) and is given in the block specification (Carriers and pilots). The
-reserved carriers of a P2 symbol leave on neither port. A skipped window shows as a gap in ``cell_symbol``; a new
-frame starts again at ``cell_symbol`` 0.
+reserved carriers of a P2 symbol leave on neither port. A skipped window shows as a gap in ``cell_symbol``, and a
+new frame starts again at ``cell_symbol`` 0 when its strobe window is captured.
+
+The ports carry no frame marker. When the strobe window and the windows after it are all skipped, the first symbol
+of the new frame leaves with the ``l`` of its own window, and the receiver cannot tell it from a later symbol of the
+old frame with the same or a higher index. A receiver that lets ``cell_ready`` stay low across a strobe sees the
+loss in ``SKIPS``, and must then find the frame boundary from its own count of strobes.
 
 While ``cell_ready`` is low the deinterleaver holds its symbol, the output pass of the next symbol waits for it, and
 capture skips every window whose half is still held (``SKIPS`` counts them).

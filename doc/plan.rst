@@ -693,3 +693,6 @@ Open items
 * Tone reservation in data symbols is not supported (Carriers and pilots). A stream that uses it cannot be
   received, since the reserved carriers of its data symbols are counted as cells and the permutation bound is wrong.
 * ``FRAME.CLOSING`` is not checked against the combinations that have no closing symbol.
+* The cell ports carry no frame marker. A frame whose strobe window is skipped, together with the windows after it,
+  starts at a ``cell_symbol`` above 0, which a receiver can take for a later symbol of the old frame (interface,
+  Cells). A frame flag on the cell port would close this, and is left for a later revision.

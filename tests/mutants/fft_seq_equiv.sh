@@ -41,8 +41,8 @@ status=0
 
 # Mutants 95 and 107: 'record_active_q[0]' stuck at 0 and '!record_active_q[1]' stuck at 1 in record_free, so a
 # trigger always finds a free record. A mutant then differs only when a trigger would issue with both records
-# active, and PDR proves that this never happens after reset (every register of its cone resets to zero, so a start
-# of zeros is one such start). To keep the state small we cut loose the operand
+# active, and PDR proves that this never happens after reset. Registers without reset start free, and those of the
+# cone with one reset to zero, so a start of zeros is covered. To keep the state small we cut loose the operand
 # readiness, the twiddle queue fill, the twiddle set check and the end of the first-stage stream: each becomes a
 # free input in every cycle, which covers every value the real logic can give. The operand file, butterfly and
 # multipliers are left out as black boxes with free outputs.

@@ -364,6 +364,35 @@ def timing():
     return case
 
 
+def staleframes():
+    case = Case(
+        "staleframes",
+        "4K frame, GI 1/32, PP2, 4 P2 and 1 data symbol, then a 2K frame, GI 1/128, PP3, of 7 P2 symbols, with MODE "
+        "and FRAME written in the P1 gap; strobe 3 samples early, timing gain 12.",
+    )
+    rng = np.random.default_rng(111)
+    continual = continual_carriers(2048)
+    reserved = reserved_carriers(2048)
+    frames = [
+        make_frame(rng, SIZE_4K, GI_1_32, PP2, 5, 5, False, continual, reserved),
+        make_frame(rng, SIZE_2K, GI_1_128, PP3, 7, 7, False, continual, reserved),
+    ]
+    case.stream(rng, frames, Channel(phase=0.6, frequency=1 / 360 / 4224, offset=0.3, strobe_error=-3))
+    _, strobe_b = case.strobes
+    case.program = (
+        table_loads(continual, reserved)
+        + configuration(SIZE_4K, GI_1_32, PP2, 5, False, 16, 12, continual.size, reserved.size)
+        + [("write", regs.CTRL, 1)]
+        + [("wait", strobe_b - 1000), ("write", regs.MODE, mode_word(SIZE_2K, GI_1_128, PP3)), ("write", regs.FRAME, 7)]
+    )
+    case.notes.append(
+        "The continual-pilot table keeps the 2K list through the 4K frame. The move measured on the data symbol of "
+        "the 4K frame belongs to that frame, so no window of the 2K frame moves. The program reads no status at the "
+        "end, since the testbench skips windows of this case on purpose."
+    )
+    return case
+
+
 def ahb():
     case = Case("ahb", "Register and table access with no samples: reset values, masks, refusals and table loads.")
     continual = continual_carriers(2048)
@@ -554,7 +583,21 @@ def case_files(case):
     }, cycles
 
 
-MAKERS = (workload, size4k, size8k, resets, modechange, stalls, frames_case, timing, ahb, bist, p2frames, p2frames8k)
+MAKERS = (
+    workload,
+    size4k,
+    size8k,
+    resets,
+    modechange,
+    stalls,
+    frames_case,
+    timing,
+    ahb,
+    bist,
+    p2frames,
+    p2frames8k,
+    staleframes,
+)
 
 
 def main():

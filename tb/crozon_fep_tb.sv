@@ -449,6 +449,7 @@ module crozon_fep_tb;
   int random_sample_gap;
   int random_strobe_countdown;
   int random_strobe_spacing;
+  int sample_hold_at;
 
   always @(posedge clk) begin
     logic [31:0] draw;
@@ -470,7 +471,10 @@ module crozon_fep_tb;
 
     if (sample_mode == SAMPLES_CASE && samples_go && sample_next < sample_count) begin
       pace_accumulator = pace_accumulator + pace_step;
-      if (pace_accumulator >= pace_period) begin
+      // A held sample goes out at the first edge after its release
+      if (sample_next == sample_hold_at) begin
+        pace_accumulator = pace_period;
+      end else if (pace_accumulator >= pace_period) begin
         pace_accumulator = pace_accumulator - pace_period;
         smp_valid <= 1'b1;
         smp_sym_start <= sample_memory[sample_next][24];
@@ -523,6 +527,7 @@ module crozon_fep_tb;
   bit pilot_open;
   int pilot_last_index;
   int frame_restarts;
+  bit frame_unmarked;
   int last_output_cycle;
   int cells_moved;
   int pilots_seen;
@@ -731,7 +736,9 @@ module crozon_fep_tb;
           fail($sformatf("unexpected cell %s", cell_text(cell_now)));
         if (cell_open && int'(cell_index) == cell_last_index + 1 && int'(cell_symbol) == cell_last_symbol) begin
         end else if (cell_index == 0) begin
-          if (cell_open && !(int'(cell_symbol) > cell_last_symbol || cell_symbol == 0))
+          // A new frame whose first windows were skipped may start at the old frame's last l
+          if (cell_open && !(int'(cell_symbol) > cell_last_symbol || cell_symbol == 0
+                             || (frame_unmarked && int'(cell_symbol) == cell_last_symbol)))
             fail($sformatf("cell_symbol %0d follows %0d", cell_symbol, cell_last_symbol));
           if (cell_open && cell_symbol == 0 && cell_last_symbol > 0) frame_restarts++;
           new_symbol = 1'b1;
@@ -1133,6 +1140,7 @@ module crozon_fep_tb;
     cells_moved = 0;
     pilots_seen = 0;
     frame_restarts = 0;
+    frame_unmarked = 1'b0;
     program_done = 1'b0;
     samples_go = 1'b0;
     sample_next = 0;
@@ -1328,6 +1336,72 @@ module crozon_fep_tb;
     if (symbols_missing == 0) fail("a stall of more than one symbol period skipped no window");
     write_expect(SKIPS_ADDRESS, 32'hFFFF, RESULT_OKAY, "clearing SKIPS");
     read_expect(SKIPS_ADDRESS, 32'h0, 32'hFFFF_FFFF, "after a write");
+
+    // Then moves across a frame boundary, from reset
+    pulse_resets(1'b1, 1'b1, RESET_LENGTH);
+    shadow_reset();
+    case_name = "staleframes";
+    phase = case_name;
+    test_stale_frames();
+  endtask
+
+  // Cycles from seeing the last pilot of a P2 symbol to releasing a held sample, so that the sample reaches capture
+  // in the cycle of the move that ends the symbol's output pass. The figure is the RTL's own latency.
+  localparam int P2_MOVE_AFTER_PILOT = 1;
+
+  // A move measured in one frame never moves a window of the next. Both halves still hold the 4K frame's windows
+  // 3 and 4 at the 2K frame's strobe, so the 2K frame skips windows 0 to 3 and restarts at window 4. The 4K
+  // window 4 sends its move (D = 2) only after that, while the 2K frame's window 5 is the next. The 2K window 4,
+  // a P2 symbol, then sends its own move of zero. We hold window 5's first sample back so that this move arrives
+  // in the very cycle in which window 5 opens: a move pending for window 6 would win in that cycle, so only a
+  // capture that dropped the 4K move leaves window 6 where the case has it.
+  task automatic test_stale_frames();
+    int second;
+    int hold;
+    load_case();
+    second = -1;
+    for (int s = 1; s < symbol_count && second < 0; s++) if (symbol_l[s] == 0) second = s;
+    if (second != 5 || symbol_count != 12 || symbol_size[4] != 4096 || symbol_type[4] != 0 || symbol_size[5] != 2048)
+      malformed("it is not a 4K frame of 5 symbols with a data symbol last, then a 2K frame of 7");
+    set_watchdog(case_cycles() + 20000);
+    hold = symbol_first_sample[second + 5];
+    sample_hold_at = hold;
+    ready_mode = READY_HIGH;
+    start_case_stream(OUTPUT_SKIPS);
+    frame_unmarked = 1'b1;
+    fork
+      run_program(1'b0);
+      begin
+        // Window 2's cells stay in the deinterleaver, so the output passes of windows 3 and 4 wait
+        wait (samples_taken > symbol_first_sample[3]);
+        phase = "both halves held";
+        ready_mode = READY_LOW;
+
+        // After the 2K frame's grid point 3, window 3's output pass frees its half
+        wait (samples_taken > symbol_first_sample[second + 3]);
+        phase = "window 3 released";
+        ready_mode = READY_HIGH;
+        do clk_step(); while (!(cell_valid && cell_ready && cell_symbol == 11'd3));
+        ready_mode = READY_LOW;
+
+        // The 2K window 4 has opened as a restart in that half; the 4K window 4 may now end its output pass
+        wait (samples_taken > symbol_first_sample[second + 4] + 64);
+        phase = "old move";
+        ready_mode = READY_HIGH;
+        do clk_step(); while (!(pilot_valid && int'(pilot_index) == carriers_of(4096) - 1));
+        do clk_step(); while (!(pilot_valid && int'(pilot_index) == carriers_of(2048) - 1));
+        if (sample_next != hold)
+          fail($sformatf("the 2K window 4 ended its output pass before sample %0d was due", hold));
+        clk_steps(P2_MOVE_AFTER_PILOT);
+        sample_hold_at = -1;
+        phase = case_name;
+      end
+    join
+    wait_stream_end(case_name);
+    if (symbols_missing != 4 || symbols_matched != symbol_count - 4)
+      fail($sformatf("%0d case symbols sent and %0d missing, expected all but the 2K windows 0 to 3",
+                     symbols_matched, symbols_missing));
+    read_expect(SKIPS_ADDRESS, 32'd4, 32'hFFFF, "after the 2K windows 0 to 3 were skipped");
   endtask
 
 
@@ -2235,6 +2309,7 @@ module crozon_fep_tb;
     random_sample_gap = 1;
     random_strobe_countdown = 0;
     random_strobe_spacing = 4000;
+    sample_hold_at = -1;
     ready_mode = READY_LOW;
     ready_percent = 100;
     output_mode = OUTPUT_NONE;
@@ -2242,6 +2317,7 @@ module crozon_fep_tb;
     cell_open = 1'b0;
     pilot_open = 1'b0;
     frame_restarts = 0;
+    frame_unmarked = 1'b0;
     last_output_cycle = 0;
     cells_moved = 0;
     pilots_seen = 0;

@@ -3,7 +3,7 @@
 SIGNOFF = signoff run signoff/crozon_fep.toml
 PYTHON ?= python3
 
-.PHONY: all cases test-model bench mutants entries entries-bad early ci ci-sims signoff own-checks clean
+.PHONY: all cases test-model bench mutants mutant-proofs entries entries-bad early ci ci-sims signoff own-checks clean
 
 all: place
 
@@ -26,6 +26,15 @@ MUTANT_JOBS ?= 8
 mutants:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(MUTANT_JOBS) --out build/signoff/mutants
 
+# Proofs that mutants 95, 107 and 101 change no output, then the same proofs on a sequencer that
+# must fail them
+mutant-proofs:
+	tests/mutants/fft_seq_equiv.sh build/mutants/proofs
+	! tests/mutants/fft_seq_equiv.sh --bad build/mutants/proofs-bad > build/mutants/proofs-bad.log 2>&1
+	grep -q '^FAIL record_free_needed' build/mutants/proofs-bad.log
+	grep -q '^FAIL set_fetch_equal' build/mutants/proofs-bad.log
+	@echo "both proofs failed on the changed sequencer, as they must"
+
 # The same testbench on builds with 8 and 32 operand entries
 entries:
 	scripts/run_entries.sh 8 32
@@ -46,7 +55,7 @@ ci-sims: place
 # run in order) with its log in build/ci. The flow keeps its 8 threads and the sign-off run gets 6,
 # which with the benches' builds keeps the machine's 15 cores about full. Each part's log is
 # printed when it ends, then the table of times; ci fails when any part fails.
-CI_PARTS = test-model mutants entries entries-bad global-place flow-ci place early check-floorplan \
+CI_PARTS = test-model mutants mutant-proofs entries entries-bad global-place flow-ci place early check-floorplan \
 	check-floorplan-bad ci-sims
 CI_LOGS = build/ci
 

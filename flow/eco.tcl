@@ -38,6 +38,32 @@ proc net_pins {} {
 remove_fillers
 set before [net_pins]
 
+# Setup, slew and capacitance on the routed wires, extracted and scaled for each corner as
+# sign-off scales them. Placement estimates hid a setup miss of 0.26 ns at the slow corner and
+# eight slew misses on one net, which only the routed capacitance shows.
+# Extraction rewrites the wires it reads, which the router then refuses (DRT-1010), so it runs
+# in sessions of its own on the routed database.
+set root [file normalize [file join [file dirname $::env(RUN_SCRIPT)] ..]]
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set spef($corner) $::env(RESULTS_DIR)/6_0_eco_$corner.spef
+  exec -ignorestderr env HANDOFF_ODB=$::env(ECO_IN) HANDOFF_RULES=$::env(RCX_RULES) HANDOFF_C_SCALE=$scale \
+    HANDOFF_SPEF=$spef($corner) openroad -exit -no_init -no_splash $root/scripts/handoff_spef.tcl \
+    > $::env(LOG_DIR)/6_0_eco_extract_$corner.log
+  read_spef -corner $corner $spef($corner)
+}
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_timing -setup -setup_margin 0.1 -verbose
+detailed_placement
+
+# Shift mode times rst_n from its pin, and its removal at the core reset synchronizer missed by
+# 16 ps at the fast corner. The flow times rst_n without hold, as functional mode does, so a
+# delay cell goes in ahead of the synchronizer here.
+if {[$block findInst rst_n_shift_delay] eq "NULL"} {
+  insert_buffer -load_pins [get_pins {u_rst_sync_clk.meta_q$_DFF_PN0_/RESET_B u_rst_sync_clk.sync_q$_DFF_PN0_/RESET_B}] \
+    -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name rst_n_shift_delay -net_name rst_n_shift_delayed
+  detailed_placement
+}
+
 # Each scan output needs a buffer of its own beside its pin (scan_stitch.tcl places one). A port
 # that the last flop of its chain still drives gets one here.
 proc port_buffered {bterm} {

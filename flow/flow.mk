@@ -88,7 +88,7 @@ ORFS_ECO = $(ORFS_BACKEND) FLOW_VARIANT=eco
 eco: gds
 	@mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(call flow_stage,eco,$(FLOW_RESULTS)/6_final.odb $(BACKEND_SETTINGS) constraints/crozon_fep.sdc flow/eco.tcl,run \
+	$(call flow_stage,eco,$(FLOW_RESULTS)/6_final.odb $(BACKEND_SETTINGS) constraints/crozon_fep.sdc flow/eco.tcl scripts/handoff_spef.tcl,run \
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_IN=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb \
 		ECO_OUT=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb,$(ECO_RESULTS)/6_1_fill.odb,$(ORFS_ECO))
 

@@ -87,30 +87,37 @@ Function runs
 Surviving mutants
 -----------------
 
-From the run at acfc90c. Each was rebuilt into the testbench from sign-off's mutated netlist and run; none changes
-anything seen at the ports in the ten runs and further seeds. The analysis of why is from reading the RTL and was not
-proved.
+The sign-off mutant check on eco-2 (commit 3b98ac5) caught 30 of 30 mutants over all modules and 16 of 20 in control
+logic, with mutant 106 set aside by the tool's own rule. Its four survivors are answered as below. The tool's proof
+gives up on each after about a minute, so it still lists 95, 101 and 107. Mutants 4, 94 and 100, which survived at
+acfc90c, are not among the survivors of this draw. The bench now holds the exact BIST length and the exact busy
+cycles for each entry count, which the earlier analysis named for 94 and 100.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Change
-     - Why no run sees it
-   * - 4
-     - ``fep_mbist.sv``: address bit 9 inverted in the continual-pilot table's enable compare
-     - the march then runs addresses 512 to 767, which reach words 0 to 255 of the 256-word macro in the same order
-   * - 94
-     - ``fep_fft_seq.sv``: load bypass of the first operands never taken
-     - costs 2 cycles on an 8K transform and none on 2K; no stated requirement covers that
+     - Answer
    * - 95, 107
      - ``fep_fft_seq.sv``: a second-stage record slot always taken as free
-     - the booking window never lets a new group meet two active records
-   * - 100
-     - ``fep_fft_seq.sv``: twiddle set state advanced at every index
-     - index 1 always follows index 0 one cycle later, when the set is already fetching
+     - Proved to change no output by ``tests/mutants/fft_seq_equiv.sh`` (``make mutant-proofs``, in CI).
+       ``record_free`` is read only where a trigger would issue with both records active, and PDR (ABC) shows that
+       this never happens after reset, on the sequencer with the operand file, butterfly and multipliers cut out and
+       operand readiness, twiddle fill and stream end free in every cycle. Cover checks reach both records active
+       and a trigger beside an active record, so the proof is not vacuous.
+   * - 101
+     - ``fep_fft_seq.sv``: the twiddle set marked as fetching at every set lookup
+     - Proved by the same script: induction shows the original and the mutant keep every register and output equal,
+       with the set state compared under FETCH at index 2 taken as FREE (6,978 equal signals). Only the lookup of
+       index 1 writes anything new, and at index 2 both states start the same lookup.
    * - 104
      - ``fep_capture.sv``: moves of an earlier frame not marked stale
-     - a stale move can only reach a window that is itself a restart, which drops it anyway
+     - Caught by ``stalls`` since 074767b: a 4K frame, then a 2K frame whose first four windows are skipped, with the
+       4K frame's last move arriving after the 2K restart and the 2K frame's own move meeting the next window's
+       opening. The mutant moves window 6 and fails on its pilots. The case rests on a one-cycle latency of the pilot
+       unit measured on this RTL; if that changes, the run still passes but no longer catches the mutant.
 
-Mutant 99 (BIST state not cleared by reset) survived the run before and is caught since acfc90c.
+Both proofs are seen to fail with ``--bad``, on a sequencer whose records never retire and on a mutation that does
+change behaviour. The mutant check at 074767b, run alone with four jobs, caught 30 of 30 and 17 of 20 in control
+logic, with lines at 98.6% and branches at 97.3%, all twelve runs passing and ``busy_cycles_2k`` 8,507.

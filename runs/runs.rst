@@ -59,6 +59,26 @@ Area is the standard-cell area without macros.
      - 0 (main and extra rules)
      - 1.15e6
      - ``eco-1.rst``
+   * - eco-2
+     - 82b0581 (flow 635c9b5)
+     - GDS with the ECO round, sign-off stopped in DRC
+     - -0.257 (sign-off, slow, ``func``)
+     - -1.05
+     - -0.016 (sign-off, fast, ``shift``, removal at ``rst_n``)
+     - 0
+     - not finished
+     - 1.21e6 (database, taps included)
+     - ``eco-2.rst``
+   * - eco-3
+     - 82b0581 (flow c795365)
+     - second ECO round on eco-2's routed database, whole sign-off
+     - +0.708 (sign-off, slow, ``func``)
+     - 0.00
+     - +0.026 (sign-off, fast, ``hclk``)
+     - 0
+     - 0 (main and extra rules)
+     - 1.21e6
+     - ``eco-3.rst``
 
 Function runs
 -------------
@@ -77,12 +97,19 @@ Function runs
      - 2c1ad55
      - OPEN, rtl open; bench 10 of 10 and gatesim 20 of 20 on the synthesized and final netlists; busy_cycles_2k
        8,508; lines 98.4%, branches 96.8%; mutants 29 of 30 and 15 of 20 in control logic
+   * - ``signoff run`` (whole, on eco-3)
+     - c795365
+     - PASS; bench 12 of 12 and gatesim 24 of 24 items; busy_cycles_2k 8,507; lines 98.6%, branches 97.3%;
+       mutants 30 of 30 and 17 of 20 in control logic
    * - ``scripts/run_entries.sh 8``
      - 419cd75
      - busy_cycles_2k 13,153 (limit 20,318 at 8 entries)
    * - ``scripts/run_bench.sh`` at 32 entries, workload
      - 419cd75
      - busy_cycles_2k 7,752
+   * - ``scripts/run_entries.sh 8 32`` (the bench holds each figure exactly)
+     - 82b0581
+     - busy_cycles_2k 13,152 at 8 entries (limit 20,318) and 7,751 at 32
 
 Surviving mutants
 -----------------

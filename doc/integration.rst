@@ -7,10 +7,9 @@ Metal5, and its supply on vertical TopMetal1 stripes that the chip feeds from it
 registers are specified in the Crozon-FEP interface, and the function behind them in the Crozon-FEP block
 specification.
 
-The block is not signed off yet. Figures below come from run eco-1 (``runs/eco-1.rst``) and from the views that
-``make handoff`` builds from eco-1's database, and each is marked as eco-1's. Eco-1's RTL is that of 419cd75, which
-predates the P2 reserved carriers and ``RC_COUNT``, so its netlist and models do not have them. The figures will be
-replaced by those of the next signed-off run.
+The block is signed off by run eco-3 (``runs/eco-3.rst``), ``make signoff`` at commit c795365, with SIGNOFF PASS in
+modes ``func`` and ``shift`` at the slow, typical and fast corners. Figures below come from that run and from the
+views that ``make handoff`` builds from its database, unless they name another run.
 
 Views
 -----
@@ -41,8 +40,8 @@ TopMetal2, and the pin file must equal the pins that ``flow/pins.tcl`` places ag
 
 The Liberty models are written with ``write_timing_model`` from the routed database and its own extraction at that
 corner, one session per corner. They are written without the SDC's driving cell, since a driver at ``clk`` would add
-its delay to every arc (0.29 ns at the slow corner on eco-1). The SPEF uses the kit's extraction rules, which hold a
-typical corner, with capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one, as sign-off does. The
+its delay to every arc (0.29 ns at the slow corner, measured on run eco-1). The SPEF uses the kit's extraction
+rules, which hold a typical corner, with capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one, as sign-off does. The
 netlist without supply pins leaves out fill and antenna diodes and equals the flow's own. The one with supply pins
 keeps the diodes.
 
@@ -56,9 +55,8 @@ west edge, cell and pilot pins on the east edge, both on Metal3 and within the c
 (y = 684 to 1,338 um). Scan and BIST pins are on the south edge on Metal2, within the west zone (x = 20 to 364 um).
 The north edge has no pin.
 
-The table below is generated from eco-1's pin file, which gives every bit. Order counts from
+The table below is generated from eco-3's pin file, which gives every bit. Order counts from
 1, south to north on the west and east edges and west to east on the south edge, and a bus runs from bit 0 upward.
-``flow/pins.tcl`` and the outline have not changed since eco-1, so the next run gives the same pins.
 
 .. include:: integration_pins.rst
 
@@ -86,12 +84,12 @@ The chip feeds the stripes from its own TopMetal2 grid. Its horizontal TopMetal2
 each net, with TopVia2 cuts at each crossing of the same net, at a pitch of 500 um or less along the stripes (five
 crossings or more over the block's height). The block has no shape on TopMetal2 or TopVia2.
 
-Eco-1's static drop is 0.076% on ``VDD`` (0.91 mV) and 0.063% on ``VSS`` (0.75 mV), at the workload's power below.
+The static drop is 0.064% on ``VDD`` (0.77 mV) and 0.051% on ``VSS`` (0.62 mV), at the workload's power below.
 That figure assumes each stripe held at the supply voltage over its whole length, so it covers the block's own grid
 from TopMetal1 down and nothing of the chip's. The drop along a stripe between TopMetal2 crossings adds to it. At
-36.7 mW each stripe carries about 0.58 mA on average, spread over 1,992 um, and TopMetal1 (0.021 ohm per square)
-gives 9.5 mohm per um of stripe. Crossings 500 um apart then add about 0.09 mV (0.007%), and crossings at the two
-ends only about 1.4 mV (0.11%). The limit is 3% per rail for block and chip together. We take 0.5% for the block,
+41.0 mW each stripe carries about 0.64 mA on average, spread over 1,992 um, and TopMetal1 (0.021 ohm per square)
+gives 9.5 mohm per um of stripe. Crossings 500 um apart then add about 0.10 mV (0.008%), and crossings at the two
+ends only about 1.5 mV (0.13%). The limit is 3% per rail for block and chip together. We take 0.5% for the block,
 measured at the TopMetal2 crossings, which leaves 2.5% (30 mV at 1.2 V) for the chip's grid, bumps and package.
 
 Keep-outs and layers
@@ -118,32 +116,36 @@ Both clocks enter on the west edge. Their trees start at the pins, and the Liber
 in every arc, so the parent times the block from the clock at its pins.
 
 =========================================  =================  =================
-Eco-1, ns                                  Slow (1.08 V)      Fast (1.32 V)
+ns                                         Slow (1.08 V)      Fast (1.32 V)
 =========================================  =================  =================
-``clk`` to the registers, mean             2.92               1.30
-``clk`` to the SRAM clock pins, mean       1.45               0.69
-Lead of the registers over the SRAMs       1.54               0.71
-``hclk`` to the registers, mean            0.65               0.28
-``clk`` pin capacitance                    0.174 pF           0.149 pF
-``hclk`` pin capacitance                   0.041 pF           0.038 pF
+``clk`` to the registers, mean             2.98               1.32
+``clk`` to the SRAM clock pins, mean       1.54               0.75
+Lead of the registers over the SRAMs       1.50               0.66
+``hclk`` to the registers, mean            0.63               0.27
+``clk`` pin capacitance                    0.178 pF           0.153 pF
+``hclk`` pin capacitance                   0.040 pF           0.038 pF
 =========================================  =================  =================
 
-The register means are sign-off's, midway between early and late arrival. The SRAM and lead figures are late arrivals
-from ``scripts/clock_report.tcl``. In the Liberty models the macro branch appears as ``min_clock_tree_path`` (1.06 ns
-slow, 0.48 ns fast) and the register tree as ``max_clock_tree_path`` (2.73 to 2.86 ns slow, 1.30 to 1.36 ns fast).
+Sign-off measures 0.16 ns of skew at the port registers and a clock slew of 78 ps at the typical corner. The
+register means are sign-off's, midway between early and late arrival. The SRAM and lead figures are late arrivals
+from ``scripts/clock_report.tcl``. In the Liberty models the macro branch appears as ``min_clock_tree_path`` (1.15 ns
+slow, 0.53 ns fast) and the register tree as ``max_clock_tree_path`` (2.87 to 2.99 ns slow, 1.34 to 1.40 ns fast).
 
 The SRAMs are clocked from an early branch of the ``clk`` tree, about 1.5 ns ahead of the registers at the slow
 corner. The 2048x64 macro needs about 1.1 ns of hold on its data and mask pins at the slow corner. Data from a
 register reaches a macro input about 0.33 ns after that register's clock, so with 0.25 ns of derate the macro clock
 must lead by at least 1.02 ns. The branch is built for 1.25 ns or more, and the macro's 9.05 ns read access then
-leaves about 2.4 ns before the read register. The parent sees only the two tree paths above. It should balance its own
-tree to the register tree, since every port register of the block is on it, within 0.18 ns of the mean on eco-1.
+leaves about 2.4 ns before the read register. The parent sees only the two tree paths above.
 
 Because the ports' registers are clocked some 2.9 ns after the ``clk`` pin at the slow corner, the models ask for
-hold after the pin edge. For example ``smp_valid`` needs 1.37 ns of hold and ``cell_ready`` 1.77 ns at the slow
-corner, and they may arrive up to 1.13 and 0.26 ns after the next edge. A parent whose tree is balanced to the
-block's register tree meets both with ease. One that clocks its registers well ahead of the block, with an ideal
-clock for example, can miss the hold.
+hold after the pin edge. For example ``smp_valid`` needs 0.96 ns of hold and ``cell_ready`` 1.24 ns at the slow
+corner (0.59 and 0.71 ns at the fast corner). The parent should time the block with the models in its own STA rather
+than balance its tree to the block's register tree. ``make handoff`` reads the integration SDC in OpenSTA with the
+slow model in a small parent that has one register on each pin (``scripts/handoff_parent.tcl``). With the parent's
+registers clocked at the edge at the block's pins, setup and hold are met (+8.73 and +0.29 ns, the hold being the
+parent's own). Clocked 2.9 ns later, as late as the block's register tree, the parent's registers capture the
+block's outputs with up to 0.90 ns of hold missing (``scan_out[7]``, and 0.65 ns at ``cell_index[1]``), since
+OpenSTA takes the earliest output arrival from the model at 2.14 ns after the pin.
 
 ``clk`` and ``hclk`` are asynchronous. The block crosses between them only through its own two-stage synchronizers
 and a four-phase handshake.
@@ -209,8 +211,9 @@ parent's clocks at the two pins. It refuses a parent clock faster than the block
 clock on the pin where none is named, sets the test pins, bounds ``rst_n`` as above, and puts the two clocks in
 asynchronous groups. That last line takes every path between the two clocks out of the parent's timing, so the
 parent's own crossings between them need synchronizers of their own. With ``crozon_fep_black_box`` set to 1, for a
-parent that has no Liberty model of the block yet, the budgets are applied at the block's pins. We read it in
-OpenSTA with the eco-1 models in a small parent, in both modes, with and without the black-box option.
+parent that has no Liberty model of the block yet, the budgets are applied at the block's pins. ``make handoff``
+reads it in the small parent above in both modes, with and without the black-box option, checks that every
+endpoint is constrained, and checks that a parent clock of 10 ns is refused.
 
 Boot sequence
 -------------
@@ -266,36 +269,37 @@ only way to stop a test, and both tables must be loaded again after a test. The 
 Full scan has eight chains, stitched by location. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``.
 
 ============  ==========  ==================
-Chain         Clock       Flops (eco-1)
+Chain         Clock       Flops
 ============  ==========  ==================
-0 to 6        ``clk``     951, 951, 950, 951, 950, 951, 950
-7             ``hclk``    96
+0 to 6        ``clk``     1,005, 1,005, 1,004, 1,005, 1,004, 1,005, 1,004
+7             ``hclk``    93
 ============  ==========  ==================
 
 Shift runs at 25 MHz (40 ns) on both clocks, with ``scan_mode`` and ``scan_en`` high and 10 ns budgets on every port.
 For capture the tester lowers ``scan_en`` and keeps ``scan_mode`` high. Capture is not a mode of its own in sign-off.
 ``scan_mode`` bypasses both reset synchronizers and opens both clock gates, so the tester drives ``rst_n`` and
-``hresetn`` directly. A full load takes 951 shift cycles, 38 us. In functional use ``scan_en`` and ``scan_mode`` are
-tied low. On eco-1, all eight chains shift with exactly their traced lengths in a zero-delay gate-level simulation
+``hresetn`` directly. A full load takes 1,005 shift cycles, 40.2 us. In functional use ``scan_en`` and ``scan_mode`` are
+tied low. All eight chains shift with exactly their traced lengths in a zero-delay gate-level simulation
 (``scripts/scan_shift.sh``). The project has no ATPG patterns, so fault coverage has not been measured.
 
 Power on the 2K workload
 ------------------------
 
-Eco-1's power on the testbench's sustained 2K workload (guard interval 1/128) at 90 MHz, from the final netlist with
+Power on the testbench's sustained 2K workload (guard interval 1/128) at 90 MHz, from the final netlist with
 its parasitics, at the typical corner (1.2 V, 25 C):
 
 ======================  ==========
 Group                   mW
 ======================  ==========
-Clock network           17.56
-Sequential              13.62
-SRAMs                   2.24
-Combinational           3.24
-Total                   36.65
+Clock network           20.64
+Sequential              14.96
+SRAMs                   2.06
+Combinational           3.30
+Total                   40.96
 ======================  ==========
 
-Of the total, 28.14 mW is internal, 8.48 mW switching and 0.03 mW leakage. The clock network alone takes 48%.
+Of the total, 31.65 mW is internal, 9.28 mW switching and 0.03 mW leakage. The clock network alone takes 50%. The
+activity comes from a simulation without cell delays, so glitch power is left out.
 
 Known limits and open items
 ---------------------------
@@ -303,21 +307,21 @@ Known limits and open items
 =================================================================  ==================================================
 Item                                                               Figure, run
 =================================================================  ==================================================
-Not signed off: the final netlist is not proved equal to the RTL   3,273 of 6,259 registers not shown equal, eco-1,
-(its synthesis predates ``flow/synth_registers.tcl``)              the next run is the first with the hook
-Eco-1 predates the P2 reserved carriers and ``RC_COUNT``           views of eco-1 lack them, next run
-Hold margin                                                        +0.008 ns, fast corner, ``hclk`` scan shift path,
-                                                                   eco-1
-IR drop measured with each stripe held ideal over its length       0.076% on ``VDD``, eco-1, chip grid not modelled
-No metal or active fill in the GDS, density not checked            eco-1
-LEF antenna areas leave out the block's wire from pin to cell      eco-1 views
+Hold margin at the fast corner                                     +0.026 ns on an ``hclk`` path in the bus slave,
+                                                                   eco-3
+IR drop measured with each stripe held ideal over its length       0.064% on ``VDD``, eco-3, chip grid not modelled
+No metal or active fill in the GDS, density not checked            eco-3
+LEF antenna areas leave out the block's wire from pin to cell      eco-3 views
 Liberty models for mode ``func`` only                              ``shift`` is given by the SDC budgets
+Output hold at a parent clocked as late as the register tree       up to 0.90 ns missing in OpenSTA, see Clocks
 Tone reservation in data symbols and MISO are not supported        block specification, Open items
 ``FRAME.CLOSING`` is not checked against the mode                  interface, Registers
 2K PP7 closing symbol gives 1,633 cells, the standard lists 1,632  block specification, Open items
+No frame marker on the cell ports                                  interface, Cells
 Deinterleaver wirings and the pilot and reserved lists not         block specification, Open items
 compared with an independent source
+No ATPG patterns, fault coverage not measured                      scan chains shift in simulation only
 =================================================================  ==================================================
 
-The views in ``views/`` and the pin table above are written from the next signed-off run with ``make handoff-views``
-and committed, and ``make signoff`` then proves them equal to what it builds.
+The views in ``views/`` and the pin table above were written from eco-3's database with ``make handoff-views`` and
+committed, and ``make signoff`` proves them equal to what it builds (``rebuilt``).

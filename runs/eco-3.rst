@@ -1,7 +1,7 @@
 eco-3: the signed-off run
 =========================
 
-``make signoff`` in a clean checkout of c795365 on eight threads. Synthesis through the base GDS are eco-2's stages,
+``make signoff`` in a checkout of c795365 on eight threads. Synthesis through the base GDS are eco-2's stages,
 kept because their inputs did not change, and the ECO round of 1b3fefb ran again on eco-2's routed database. The RTL
 is that of 82b0581. The picture is ``eco-3.png``, drawn from the GDS by ``flow/picture_gds.py``.
 

@@ -101,6 +101,10 @@ Function runs
      - c795365
      - PASS; bench 12 of 12 and gatesim 24 of 24 items; busy_cycles_2k 8,507; lines 98.6%, branches 97.3%;
        mutants 30 of 30 and 17 of 20 in control logic
+   * - ``make signoff`` and ``signoff run --release`` (release 1.0)
+     - f0a1504
+     - both PASS on eco-3's database; the release run matched every recorded figure and left out the kit's extra DRC
+       rules, which ``make signoff`` ran
    * - ``scripts/run_entries.sh 8``
      - 419cd75
      - busy_cycles_2k 13,153 (limit 20,318 at 8 entries)

@@ -5,74 +5,85 @@ a memory-based 2K/4K/8K FFT, common-phase and timing tracking from the pilots, a
 an AHB-Lite slave for configuration. It is one flat block, `crozon_fep`, in IHP SG13G2 at 90 MHz, with eight SRAM
 macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Routed block](runs/eco-1.png)
+![Signed-off layout](runs/eco-3.png)
 
-The block is **not signed off**. It has been taken to GDS and through the whole sign-off run in modes `func` and
-`shift` at every corner (run eco-1, `runs/eco-1.rst`): SIGNOFF OPEN, 28 checks passed and one open, rtl, which
-stands in `signoff/pending` and under Open items. `runs/signoff.csv` holds that run's figures, written by
-`signoff run --record`.
+The block is **signed off**. `make signoff` in a checkout of commit c795365 gave SIGNOFF PASS in modes `func` and
+`shift` at the slow, typical and fast corners, and every one of the project's own checks passed (run eco-3,
+`runs/eco-3.rst`). The checkout's flow stages up to the routed database were those built from 635c9b5 in the same
+folder, kept because their inputs were equal in content, and the ECO round ran again. `runs/signoff.csv` holds that run's figures, written by `signoff run --record`. Release 1.0 is
+commit f0a1504, tagged `v1.0`, which adds only that record to c795365. At that commit `make
+signoff` passed again with every own check, and `signoff run signoff/crozon_fep.toml --release` gave SIGNOFF PASS
+(31 checks passed, the recorded figures matched). The release run leaves out the kit's extra DRC rules for a block of
+over 10,000 cells, which `make signoff` runs and passes.
 
-**RTL freeze.** The RTL is frozen at commit 419cd75; `rtl/` has not changed since. Later RTL changes need a reason
-from a report, a review or a failing test. The outline was fixed at freeze: the core is 3,986.88 x 1,992.06 um and the
-die 4,010.88 x 2,022.30 um (8.11 mm2), 2:1, sized for 53% utilization with the macros counted.
+**RTL freeze.** The RTL was frozen at commit 419cd75 and has changed since only for faults found in review, each with
+its reason in the commit and a row in `doc/design_review.rst`: the 2K odd-symbol deinterleaver wiring (047f341),
+a core reset in the middle of a BIST march (7b50b94), and the P2 and frame-closing symbols with their reserved
+carriers (82b0581). The signed-off RTL is that of 82b0581. The outline was fixed at freeze: the core is 3,986.88 x
+1,992.06 um and the die 4,010.88 x 2,022.30 um (8.11 mm2), 2:1, sized for 53% utilization with the macros counted.
 
 ## Targets and results
 
+Every figure is from run eco-3 at commit c795365 unless the row names another run.
+
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 90 MHz at the slow corner, `func` | setup WNS +0.857 ns at 11.111 ns (`cell_ready` to the cell output registers) | eco-1, 2c1ad55 |
-| Hold, both corners, `func` and `shift` | no negative slack | hold WNS +0.008 ns (fast corner, hclk scan shift path) | eco-1, 2c1ad55 |
-| Scan shift | 25 MHz, every chain shifts | setup WNS +4.21 ns in `shift`; all 8 chains shift in gate-level simulation | eco-1 |
-| Port budgets and skew at port registers | the specification's budgets; within 300 ps of the mean | `sdc` and `clocks` pass; port skew 0.18 ns, clock slew 131 ps at typical | eco-1 |
-| Macro clock branch | at least 1.25 ns ahead of the register leaves (slow), about 0.6 ns (fast) | 1.535 ns and 0.705 ns | eco-1, `scripts/clock_report.tcl` |
-| Sustained 2K throughput (`busy_cycles_2k`) | at most 12,190 cycles at 16 entries | 8,508, on the RTL and on the final netlist | eco-1 (bench, gatesim) |
-| Same at 8 entries | at most 20,318 cycles | 13,153 | `scripts/run_entries.sh 8`, 419cd75 |
-| Bit-exact against the model | every cell and pilot | 10 of 10 runs on the RTL; on the synthesized and final netlists from three random starts and from all ones | eco-1 |
-| Coverage | 90% of lines and branches | 98.4% of lines, 96.8% of branches | eco-1 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 96.7% and 75.0% | eco-1 |
-| Equivalence, final netlist to synthesized | proved | `equiv` passes | eco-1 |
-| Final netlist against the RTL | proved | **open**: registers not paired (see Open items) | eco-1 |
-| Cells | about 33,000 planned, corrected to about 53,000 (specification, Cell count and throughput) | 53,021 by unit synthesis; 61,915 logic cells in the flow's netlist (`size` passes) | 419cd75 |
-| Outline and utilization | about 2:1, 53%, macros counted | core 3,986.88 x 1,992.06 um; 53% after placement, 54.3% routed (fill left out) | eco-1 |
-| Hold buffers | under 8% of cell area | 742 cells, 1.05% | eco-1, `scripts/hold_buffers.tcl` |
-| Static IR drop | 3% per rail | 0.08% on VDD, 0.06% on VSS, fed at every TopMetal1 stripe (see Open items) | eco-1 |
-| Power | reported | 36.7 mW on the 2K workload at 90 MHz (clock network 17.6 mW, macros 2.2 mW) | eco-1 |
-| DRC, LVS, antennas, routing | clean | no marker, main and extra rules (density not checked); LVS 12 of 12 items; no antenna or router violation | eco-1 |
-| Crossings, structure | listed schemes; no loop, latch or undriven net | both pass | eco-1 |
-| Reset | no control output unknown after reset | six of six known (four-state, Icarus) | eco-1, `scripts/reset_sim.sh` |
+| Core clock | 90 MHz at the slow corner, `func` | setup WNS +0.708 ns at 11.111 ns (`cell_ready` to the cell output registers) | eco-3, c795365 |
+| Hold, both corners, `func` and `shift` | no negative slack | hold WNS +0.026 ns (fast corner, an `hclk` path in the bus slave) | eco-3 |
+| Scan shift | 25 MHz, every chain shifts | setup WNS +4.24 ns in `shift`; all 8 chains shift in gate-level simulation | eco-3 |
+| Port budgets and skew at port registers | the specification's budgets; within 300 ps of the mean | `sdc` and `clocks` pass; port skew 0.16 ns, clock slew 78 ps at typical | eco-3 |
+| Macro clock branch | at least 1.25 ns ahead of the register leaves (slow), 0.40 to 0.90 ns (fast) | 1.504 ns and 0.662 ns | eco-3, `scripts/clock_report.tcl` |
+| Sustained 2K throughput (`busy_cycles_2k`) | at most 12,190 cycles at 16 entries | 8,507 on the RTL and on both netlists | eco-3 (bench, gatesim) |
+| Same at 8 entries | at most 20,318 cycles | 13,152 | `scripts/run_entries.sh 8`, 82b0581 |
+| Bit-exact against the model | every cell and pilot | 12 of 12 runs on the RTL; 24 of 24 gate-level items on the synthesized and final netlists | eco-3 |
+| Coverage | 90% of lines and branches | 98.6% of lines, 97.3% of branches | eco-3 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 100% and 85%; the three survivors are proved to change no output | eco-3; `make mutant-proofs` |
+| Equivalence and RTL | final netlist equal to the synthesized one and to the RTL | `equiv` and `rtl` pass (every register paired and proved) | eco-3 |
+| Cells | about 33,000 planned, corrected to about 53,000 (specification, Cell count and throughput) | 63,767 logic cells; 132,365 synthesized with buffers (`size` passes) | eco-3 |
+| Outline and utilization | about 2:1, 53%, macros counted | core 3,986.88 x 1,992.06 um; 55.0% routed (fill left out) | eco-3 |
+| Hold buffers | under 8% of cell area | 1,004 cells, 1.36% | eco-3, `scripts/hold_buffers.tcl` |
+| Static IR drop | 3% per rail | 0.064% on VDD, 0.051% on VSS, fed at every TopMetal1 stripe | eco-3 |
+| Power | reported | 40.96 mW on the 2K workload at 90 MHz (clock 20.64 mW, sequential 14.96 mW, macros 2.06 mW) | eco-3 |
+| DRC, LVS, antennas, routing | clean | no marker, main and extra rules (density not checked); LVS 12 of 12 items; no antenna or router violation | eco-3 |
+| Crossings, structure | listed schemes; no loop, latch or undriven net | both pass | eco-3 |
+| Reset | no control output unknown after reset | six of six known (four-state, Icarus) | eco-3, `scripts/reset_sim.sh` |
+| Hand-off views | LEF, Liberty at both corners, pin file equal to the committed ones | `rebuilt` passes, 4 of 4 | eco-3 |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the block specification (`plan.rst`), the interface (`interface.rst`), the design review table |
+| `doc/` | the block specification (`plan.rst`), the interface (`interface.rst`), the integration notes (`integration.rst`), the design review table |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking top-level testbench, gate-level benches for scan shift and reset, and a behavioural model of the kit clock gate |
 | `model/` | the bit-exact reference model (Python, numpy) and the case generator |
 | `tests/cases/` | generated test inputs and expected outputs (regenerate with `make cases`) |
-| `tests/` | self-tests of the model, and the planted faults of the project's own checks |
+| `tests/` | self-tests of the model, the mutant proofs, and the planted faults of the project's own checks |
 | `constraints/` | the SDC for modes `func` and `shift` |
 | `flow/` | ORFS configuration and hooks: synthesis, floorplan, pins, power grid, scan, placement, clock tree, ECO |
 | `scripts/` | bench runner, entry-count runs, cell counts, floorplan check, scan shift and reset simulations, hold-buffer and clock reports |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | the runs table, a record of each run that decided something, and `signoff.csv` |
+| `views/` | the hand-off abstract, timing models at the slow and fast corners and the pin file, written by `make handoff-views` |
 
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts
-(`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with numpy and pytest, and the
-IHP SG13G2 kit in `$PDK_ROOT`.
+(`$FLOW_HOME`), OpenSTA (`sta`), Yosys with `read_slang` and ABC, Verilator, Icarus Verilog, KLayout, Python 3 with
+numpy and pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Commands
 
 The test command, run by CI, is `make ci`: the model's self-tests, `signoff run --only
-lock,design,bench,coverage,mutants`, the testbench on 8- and 32-entry builds (and a planted failure of that script),
-the flow through global placement with its checks, the placed design, the early sign-off run on it, the floorplan
-check, and the scan shift and reset simulations on the placed netlist, each check with its planted failure.
+lock,design,bench,coverage,mutants`, the mutant proofs, the testbench on 8- and 32-entry builds (and a planted failure
+of that script), the flow through global placement with its checks, the placed design, the early sign-off run on it,
+the floorplan check, and the scan shift and reset simulations on the placed netlist, each check with its planted
+failure. The parts run side by side, each with its log in `build/ci/`, and `make ci` prints a table of their times.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, with the ECO round, and runs `signoff run
-signoff/crozon_fep.toml --record` and the project's own checks on the final database. It takes about two and a half
-hours on eight threads.
+`make signoff` rebuilds everything from a clean checkout to GDS, with the ECO round, builds the hand-off views, and
+runs `signoff run signoff/crozon_fep.toml --record` and the project's own checks on the final database. From an empty
+`build/` it takes about two and a quarter hours on eight threads, an hour of it the flow and about an hour sign-off.
+The flow's stages are kept when the content of their inputs has not changed.
 
 | Command | What it does |
 |---|---|
@@ -83,6 +94,10 @@ hours on eight threads.
 | `make eco-gds` | the ECO round on the routed database and its GDS, the database that is signed off |
 | `make signoff` | all of the above, the whole sign-off and `make own-checks` |
 | `make own-checks` | floorplan and scan targets, scan shift, four-state reset, hold-buffer area and clock arrivals on the final database, each followed by its planted failure |
+| `make handoff` | the hand-off views in `build/handoff/`: GDS with the SRAMs merged, abstract LEF, Liberty at the slow and fast corners, netlists with and without supply pins, SPEF at both corners, integration SDC and pin file, each checked as it is built, and the integration SDC read in a small parent |
+| `make handoff-views` | copy the abstract, both timing models and the pin file into `views/` and regenerate the pin table of the integration notes |
+| `make handoff-bad` | the view checks, each shown to fail on a planted fault |
+| `make mutant-proofs` | the proofs that mutants 95, 107 and 101 change no output, and their failing runs on a changed sequencer |
 | `make flow-ci` | the flow through global placement, failing on unconstrained endpoints, unmatched constraints, illegal macros or unconnected supplies |
 | `make early` | `signoff run --early` on the placed database |
 
@@ -91,34 +106,37 @@ The project's own checks cover what sign-off does not measure: the scan shift th
 floorplan and scan targets (`scripts/check_floorplan.tcl`), hold-buffer area against 8% of cell area
 (`scripts/hold_buffers.tcl`), and insertion delay and skew at the port registers and macros with the macro branch's
 lead (`scripts/clock_report.tcl`). Flat timing across a hierarchy does not apply, since the block is one flat level.
+The integration notes (`doc/integration.rst`) give the chip team the outline, pins, supply, clocks, resets, port
+budgets, boot sequence, test access and power.
 
 ## Open items
 
-Each failing sign-off check stands in `signoff/pending` with its figure.
+`signoff/pending` is empty. These are the limits and weaknesses that remain, none of them a sign-off miss.
 
-- **rtl.** The signed-off netlist (eco-1) was synthesized before `flow/synth_registers.tcl`. On it the netlist-to-RTL
-  comparison does not pair 1,187 RTL registers, because flat synthesis widened register arrays into shared words,
-  recoded six state machines and merged registers with equal next states, and 3,273 registers are then not shown
-  equal. The hook maps arrays and flip-flops before synthesis optimizes them. On the synthesized database of the committed
-  flow (the CI build of 5126d14) the comparison proves every register and macro input in 58 s, for 354 more flops
-  (+1.2% cell area). The committed flow uses it, and
-  the next full run is the first to take it through the back end, so `make signoff` at this commit builds that
-  netlist, not eco-1's. equiv and gatesim pass on eco-1.
-- The ECO round fixes what the flow left: ports of the scan outputs without a buffer, slew on a reset tree that the
-  west-zone move stretched, and one hold path at `scan_out[7]`. The next full run should buffer the scan outputs in
-  the scan stitch and repair slew with margin at global route, so that the round has less to do.
-- Six mutants survive (29 of 30 and 15 of 20 caught, both above the bars). Five are in scheduling logic of the FFT
-  engine or in capture and change nothing seen at the ports in the runs we have; one is a BIST address bit that maps
-  the same 256 words in the same order. They are listed with their analysis in `runs/runs.rst`.
-- The deinterleaver wirings were entered from recollection of the standard and not compared with an independent
-  source (block specification, Open items). The continual-pilot lists in the test cases are the project's own.
-- A core reset in the middle of a BIST march drops `A_BIST_EN` one cycle after a macro access, which breaks the
-  macro's guard cycle; the SRAM wrapper's assertion flags it. The testbench resets only in the eight-cycle wait after
-  a start. The specification does not yet settle this case.
+- The shift-mode removal of `rst_n` at the core reset synchronizer is mended by a delay cell in the ECO round
+  (`runs/eco-2.rst`). Its cause is the flow's SDC, which times `rst_n` without hold as functional mode does; the
+  next whole run should keep that hold relation in the flow's mode.
+- Hold at the fast corner has +0.026 ns, on an `hclk` path in the bus slave, with the clock's 0.6 ns hold
+  uncertainty included.
+- The sequencer mutants 95, 107 and 101 survive the sign-off mutant check, whose own proof gives up after a minute.
+  `tests/mutants/fft_seq_equiv.sh` proves that they change no output (`runs/runs.rst`). The test that catches
+  mutant 104 rests on a one-cycle latency of the pilot unit; if that changes, the run still passes but no longer
+  catches the mutant.
+- The six deinterleaver wirings and the first twelve values of 2K `H0` and `H1` are held to the standard's figures by
+  a model test; the rest of each sequence, and the continual-pilot and reserved-carrier lists of the test cases,
+  which are the project's own, have not been compared with an independent source.
+- The 2K PP7 closing symbol gives 1,633 cells by the rule that gives every other published count, where the
+  standard lists 1,632; the cause has not been found. Tone reservation in data symbols and MISO are not supported.
+  `FRAME.CLOSING` is not checked against the combinations that have no closing symbol.
+- The cell ports carry no frame marker, so a frame whose first windows are skipped starts above `cell_symbol` 0
+  (interface, Cells).
 - The reset simulation covers both resets together from an unknown state with one clock phase; each reset alone is
-  covered by the RTL testbench only. The scan shift simulation is zero-delay and two-state.
-- The IR drop (0.08%) is fed at every TopMetal1 stripe, the block's supply pins, so it shows little. The chip's
-  TopMetal2 grid and its feed points are not known to the block and were not modelled.
+  covered by the RTL testbench only. The scan shift simulation is zero-delay and two-state, and there are no ATPG
+  patterns, so fault coverage has not been measured.
+- The IR drop (0.064%) is fed at every TopMetal1 stripe, the block's supply pins, so it shows little. The chip's
+  TopMetal2 grid and its feed points are not known to the block and were not modelled. The GDS has no fill, and DRC
+  did not check density.
 - The clock report judges the lead on late arrivals, as the tree hook measures it; midway between early and late it
-  is 1.440 ns at the slow corner, still above 1.25 ns.
-- The FFT at 16 entries takes 6,601 cycles for 2K against a planned 6,500; the whole chain is well inside its budget.
+  is 1.411 ns at the slow corner, still above 1.25 ns.
+- In OpenSTA, a parent whose registers are clocked as late as the block's register tree misses hold on the block's
+  outputs by up to 0.90 ns with the slow model (integration notes, Clocks).

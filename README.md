@@ -10,9 +10,9 @@ macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
 The block is **signed off**. `make signoff` in a checkout of commit c795365 gave SIGNOFF PASS in modes `func` and
 `shift` at the slow, typical and fast corners, and every one of the project's own checks passed (run eco-3,
 `runs/eco-3.rst`). The checkout's flow stages up to the routed database were those built from 635c9b5 in the same
-folder, kept because their inputs were equal in content, and the ECO round ran again. `runs/signoff.csv` holds that run's figures, written by `signoff run --record`. Release 1.0 is
-commit f0a1504, tagged `v1.0`, which adds only that record to c795365. At that commit `make
-signoff` passed again with every own check, and `signoff run signoff/crozon_fep.toml --release` gave SIGNOFF PASS
+folder, kept because their inputs were equal in content, and the ECO round ran again. `runs/signoff.csv` holds
+that run's figures, written by `signoff run --record`. Release 1.0 is commit f0a1504, tagged `v1.0`, which adds only
+that record to c795365. At that commit `make signoff` passed again with every own check, and `signoff run signoff/crozon_fep.toml --release` gave SIGNOFF PASS
 (31 checks passed, the recorded figures matched). The release run leaves out the kit's extra DRC rules for a block of
 over 10,000 cells, which `make signoff` runs and passes.
 

@@ -84,3 +84,8 @@ max = 12190
 figure = "die_area_um2"
 min = 8111000
 max = 8111400
+
+# release 1.1: power on the sustained 2K workload at 90 MHz, a third below release 1.0's 40.96 mW
+[[goal]]
+figure = "power_mw"
+max = 28.0

@@ -139,6 +139,7 @@ module crozon_fep #(
   fep_regs u_regs (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_mode     (scan_mode),
     .req           (bus_req),
     .hold_addr     (bus_addr),
     .hold_write    (bus_write),
@@ -198,6 +199,7 @@ module crozon_fep #(
   fep_capture u_capture (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_mode     (scan_mode),
     .smp_valid     (smp_valid),
     .smp_i         (smp_i),
     .smp_q         (smp_q),
@@ -264,6 +266,7 @@ module crozon_fep #(
   fep_symbuf u_symbuf (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_mode    (scan_mode),
     .cap_valid    (cap_valid),
     .cap_half     (cap_half),
     .cap_addr     (cap_addr),
@@ -312,6 +315,7 @@ module crozon_fep #(
   fep_twiddle u_twiddle (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_mode    (scan_mode),
     .fft_lk_valid (fft_lk_valid),
     .fft_lk_angle (fft_lk_angle),
     .cpe_lk_valid (cpe_lk_valid),
@@ -424,6 +428,7 @@ module crozon_fep #(
   ) u_fft (
     .clk             (gclk_fft),
     .rst_n           (core_rst_n),
+    .scan_mode       (scan_mode),
     .sym_valid       (sym_valid),
     .sym_half        (sym_half),
     .sym_desc        (sym_desc),
@@ -557,6 +562,7 @@ module crozon_fep #(
   fep_outpass u_outpass (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_mode       (scan_mode),
     .fft_start       (fft_start),
     .fft_desc        (fft_desc),
     .cpe_done        (cpe_done),
@@ -625,6 +631,7 @@ module crozon_fep #(
   fep_deint u_deint (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_mode   (scan_mode),
     .dw_start    (dw_start),
     .dw_desc     (dw_desc),
     .dw_count    (dw_count),
@@ -652,6 +659,7 @@ module crozon_fep #(
   fep_cellout u_cellout (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_mode     (scan_mode),
     .rd_issue      (rd_issue),
     .credit_ok     (credit_ok),
     .cell_wvalid   (cell_wvalid),
@@ -672,6 +680,7 @@ module crozon_fep #(
   fep_mbist u_mbist (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_mode      (scan_mode),
     .bist_start     (bist_start),
     .engine_idle    (~enable & ~busy),
     .bist_accept    (bist_accept),

@@ -5,6 +5,7 @@
 module fep_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
 
   input  logic        smp_valid,
   input  logic [11:0] smp_i,

@@ -4,6 +4,7 @@
 module fep_cellout (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
 
     input  logic        rd_issue,
     output logic        credit_ok,

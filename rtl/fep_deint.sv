@@ -5,6 +5,7 @@
 module fep_deint (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
 
     input  logic        dw_start,
     input  logic [34:0] dw_desc,

@@ -8,6 +8,7 @@ module fep_fft_seq #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
 
     input  logic        sym_valid,
     input  logic        sym_half,

@@ -4,6 +4,7 @@
 module fep_mbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
 
   input  logic        bist_start,
   input  logic        engine_idle,

@@ -7,6 +7,7 @@
 module fep_outpass (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               scan_mode,
 
     input  logic               fft_start,
     input  logic [34:0]        fft_desc,

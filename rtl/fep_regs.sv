@@ -4,6 +4,7 @@
 module fep_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
 
   input  logic        req,
   input  logic [13:2] hold_addr,

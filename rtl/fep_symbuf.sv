@@ -5,6 +5,7 @@
 module fep_symbuf (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
 
     input  logic        cap_valid,
     input  logic        cap_half,

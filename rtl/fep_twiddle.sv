@@ -5,6 +5,7 @@
 module fep_twiddle (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
 
     input  logic        fft_lk_valid,
     input  logic [12:0] fft_lk_angle,

@@ -159,8 +159,12 @@ set_input_delay {*}$core_reference -max $reset_input [get_ports rst_n]
 set_input_delay {*}$core_reference -min 0.0 [get_ports rst_n]
 if {$mode ne "shift"} {
   # rst_n asserts asynchronously and, outside scan, reaches only its two-stage synchronizer.
-  # The bound keeps the assertion within one core cycle, and there is no hold relation to keep.
+  # The bound keeps the assertion within one core cycle.
   set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports rst_n]
+}
+if {$mode eq "func"} {
+  # Functional mode has no hold relation to keep at the synchronizer. The flow keeps the one
+  # that shift mode times from the pin, so that its hold repair covers the removal check.
   set_false_path -hold -from [get_ports rst_n]
 }
 

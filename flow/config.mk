@@ -51,6 +51,9 @@ CORE_OUTLINE := $(shell python3 -c "w = $(CORE_WIDTH) // 0.48 * 0.48; h = $(CORE
 export DIE_AREA := 0 0 $(word 3,$(CORE_OUTLINE)) $(word 4,$(CORE_OUTLINE))
 export CORE_AREA := 12 15.12 $(word 5,$(CORE_OUTLINE)) $(word 6,$(CORE_OUTLINE))
 
+# Wire parasitics, scaled at the slow and fast corners as sign-off scales its extraction
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
+
 # Floorplan
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl

@@ -1,13 +1,13 @@
-# Last fixes on the routed database, routed again incrementally: an output buffer on any scan
-# output still without one, slew and capacitance repair with a margin for extraction, then hold
-# at both corners. The flow leaves little of this, and a round that changes nothing keeps the
+# Last fixes on the routed database, routed again incrementally: slew, capacitance, setup and
+# hold at both corners on the extracted wires, and an output buffer on any scan output still
+# without one. The flow leaves little of this, and a round that changes nothing keeps the
 # routing.
 # Usage (through the flow's environment): ECO_IN=6_final.odb ECO_OUT=6_1_fill.odb
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_IN)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -37,6 +37,10 @@ proc net_pins {} {
 
 remove_fillers
 set before [net_pins]
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 
 # Setup, slew and capacitance on the routed wires, extracted and scaled for each corner as
 # sign-off scales them. Placement estimates hid a setup miss of 0.26 ns at the slow corner and
@@ -53,16 +57,11 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
 }
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0.1 -verbose
-detailed_placement
 
-# Shift mode times rst_n from its pin, and its removal at the core reset synchronizer missed by
-# 16 ps at the fast corner. The flow times rst_n without hold, as functional mode does, so a
-# delay cell goes in ahead of the synchronizer here.
-if {[$block findInst rst_n_shift_delay] eq "NULL"} {
-  insert_buffer -load_pins [get_pins {u_rst_sync_clk.meta_q$_DFF_PN0_/RESET_B u_rst_sync_clk.sync_q$_DFF_PN0_/RESET_B}] \
-    -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name rst_n_shift_delay -net_name rst_n_shift_delayed
-  detailed_placement
-}
+# Hold on the same extracted wires. Repaired on placement estimates instead, a fast-corner hold
+# path kept 26 ps of the 100 ps margin at sign-off.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
 
 # Each scan output needs a buffer of its own beside its pin (scan_stitch.tcl places one). A port
 # that the last flop of its chain still drives gets one here.
@@ -102,15 +101,21 @@ puts "eco.tcl: $buffered scan outputs buffered"
 global_connect
 detailed_placement
 
-# Slew and capacitance with a margin for extraction, then hold. The global router could not
-# rebuild the routed nets' trees (RSZ-0074), so parasitics are estimated from placement.
-estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20 -verbose
-detailed_placement
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-detailed_placement
 check_placement -verbose
+
+# Size of the round
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    incr added
+  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+set removed [expr {[dict size $masters_before] + $added - [llength [$block getInsts]]}]
+puts "eco.tcl: $added cells added, $resized resized, $removed removed"
 
 # Nets whose pins changed, moved or were resized lose their wires and are routed again
 set after [net_pins]

@@ -24,9 +24,9 @@ $(shell mkdir -p build/flow && python3 -c "import json; d = json.load(open('$(DE
 
 SYNTH_INPUTS = $(DESIGN_SOURCES) $(RTL_FILES) constraints/crozon_fep.sdc flow/config.mk flow/synth_registers.tcl
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc constraints/crozon_fep.sdc flow/config.mk flow/tracks.tcl \
-	flow/route_layers.tcl flow/scan_replace.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
+	flow/route_layers.tcl flow/scan_replace.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/layer_rc.tcl
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/config.mk flow/after_global_place.tcl \
-	flow/west_zone.tcl flow/scan_stitch.tcl
+	flow/west_zone.tcl flow/scan_stitch.tcl flow/layer_rc.tcl
 
 # A stage runs again only when the content of its inputs, or the options, changed since its
 # last good run. Arguments: stage, inputs, ORFS targets, result and, from the clock tree on, the
@@ -43,12 +43,13 @@ endef
 
 ORFS_BACKEND = $(subst flow/config.mk,flow/backend.mk,$(ORFS))
 
-BACKEND_SETTINGS = flow/config.mk flow/backend.mk
+BACKEND_SETTINGS = flow/config.mk flow/backend.mk flow/layer_rc.tcl
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(BACKEND_SETTINGS) constraints/crozon_fep.sdc \
 	flow/cts_pre.tcl flow/cts_post.tcl flow/clock_arrivals.tcl
 GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(BACKEND_SETTINGS) flow/route_layers.tcl flow/after_global_route.tcl
 ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(BACKEND_SETTINGS)
-FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(BACKEND_SETTINGS)
+FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(BACKEND_SETTINGS) flow/final_corners.tcl \
+	scripts/handoff_spef.tcl
 
 .PHONY: synth floorplan place global-place flow-ci place-report place-picture check-floorplan check-floorplan-bad check-final-floorplan final-picture \
 	cts grt route final gds eco eco-gds
@@ -93,7 +94,7 @@ eco: gds
 		ECO_OUT=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb,$(ECO_RESULTS)/6_1_fill.odb,$(ORFS_ECO))
 
 eco-gds: eco
-	$(call flow_stage,eco-gds,$(ECO_RESULTS)/6_1_fill.odb $(BACKEND_SETTINGS),do-6_report do-gds,$(ECO_RESULTS)/6_final.gds,$(ORFS_ECO))
+	$(call flow_stage,eco-gds,$(ECO_RESULTS)/6_1_fill.odb $(BACKEND_SETTINGS) flow/final_corners.tcl scripts/handoff_spef.tcl,do-6_report do-gds,$(ECO_RESULTS)/6_final.gds,$(ORFS_ECO))
 
 # The CI flow ends at global placement and fails on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro or an unconnected supply.

@@ -1180,10 +1180,61 @@ module fep_fft_seq #(
         end
     end
 
+    // Entries written in the next cycle. Load and write-back tags move up one stage every cycle, so load
+    // stage 3 and tag stages 4 and 5 give the same writes as the decode above one cycle later. A pass
+    // changes stride_shift_q and group_bits_q only in setup, when the drain has emptied the tags.
+    logic               ahead_a;
+    logic               ahead_b;
+    logic [1:0]         ahead_k;
+    logic [2:0]         ahead_slot;
+    logic               ahead_transposed;
+    logic [3:0]         ahead_element [2];
+    logic [ENTRIES-1:0] write_ahead;
+    logic [ENTRIES-1:0] entry_write_q;
+
+    always_comb begin
+        ahead_a = tag_valid_q[4] && tag_r4_q[4] && !tag_final_stage_q[4];
+        ahead_b = tag_valid_q[5] && tag_r4_q[5] && !tag_final_stage_q[5];
+        if (ahead_a) begin
+            ahead_k = tag_k_q[4];
+            ahead_slot = tag_slot_q[4];
+            ahead_transposed = tag_transposed_q[4];
+        end else begin
+            ahead_k = tag_k_q[5];
+            ahead_slot = tag_slot_q[5];
+            ahead_transposed = tag_transposed_q[5];
+        end
+        write_ahead = '0;
+        for (int bank = 0; bank < 2; bank++) begin
+            if (load_valid_q[3][bank]) begin
+                write_ahead[load_primary_q[3][bank]] = 1'b1;
+                if (load_two_lane_q[3][bank]) begin
+                    write_ahead[load_secondary_q[3][bank]] = 1'b1;
+                end
+            end
+        end
+        for (int side = 0; side < 2; side++) begin
+            ahead_element[side] = {2'b00, ahead_k} + (4'((ahead_b ? 2 : 0) + side) << stride_shift_q);
+            if (ahead_a || ahead_b) begin
+                write_ahead[entry_of(ahead_slot, ahead_transposed, ahead_element[side], group_bits_q)] = 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_write_q <= '0;
+        end else begin
+            entry_write_q <= write_ahead;
+        end
+    end
+
     fep_opfile #(
         .ENTRIES (ENTRIES)
     ) u_opfile (
         .clk      (clk),
+        .scan_mode (scan_mode),
+        .wr_gate  (entry_write_q),
         .wr_en    (write_enable),
         .wr_index (write_index),
         .wr_data  (write_data),
@@ -1398,5 +1449,6 @@ module fep_fft_seq #(
     assert property (@(posedge clk) disable iff (!rst_n) !(writeback_a && writeback_b));
     assert property (@(posedge clk) disable iff (!rst_n) !(store_r2 && (store_pair_a || store_pair_b)));
     assert property (@(posedge clk) disable iff (!rst_n) !(store_pair_a && store_pair_b));
+    assert property (@(posedge clk) disable iff (!rst_n) !(setup && (ahead_a || ahead_b)));
 
 endmodule

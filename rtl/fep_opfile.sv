@@ -1,11 +1,14 @@
 // Operand register file of complex entries, {Q, I} in 32 bits.
 // Four write ports update entries at the clock edge. Four read ports see the registered entries in the
 // same cycle through AND-OR trees selected by one-hot registers, which keeps the read short ahead of the
-// butterfly adders. Two write ports never address one entry in the same cycle.
+// butterfly adders. Two write ports never address one entry in the same cycle. Each entry has its own clock
+// gate, opened by a registered mask of the entries that the sequencer writes in this cycle.
 module fep_opfile #(
     parameter int ENTRIES = 16
 ) (
     input  logic                               clk,
+    input  logic                               scan_mode,
+    input  logic [ENTRIES-1:0]                 wr_gate,
     input  logic [3:0]                         wr_en,
     input  logic [3:0][$clog2(ENTRIES)-1:0]    wr_index,
     input  logic [3:0][31:0]                   wr_data,
@@ -15,12 +18,14 @@ module fep_opfile #(
 
     localparam int INDEX_BITS = $clog2(ENTRIES);
 
-    logic [31:0] entry_q [ENTRIES];
+    logic [31:0] entry_value [ENTRIES];
 
     // Entries
     for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
         logic        write;
         logic [31:0] data;
+        logic        entry_clk;
+        logic [31:0] value_q;
 
         always_comb begin
             write = 1'b0;
@@ -33,11 +38,23 @@ module fep_opfile #(
             end
         end
 
-        always_ff @(posedge clk) begin
+        fep_clock_gate u_cg_entry (
+            .clk       (clk),
+            .enable    (wr_gate[entry]),
+            .scan_mode (scan_mode),
+            .gclk      (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
             if (write) begin
-                entry_q[entry] <= data;
+                value_q <= data;
             end
         end
+
+        assign entry_value[entry] = value_q;
+
+        // Gate open in every write cycle
+        assert property (@(posedge clk) !write || wr_gate[entry]);
     end
 
     // Read trees
@@ -50,7 +67,7 @@ module fep_opfile #(
         always_comb begin
             data = 32'd0;
             for (int entry = 0; entry < ENTRIES; entry++) begin
-                data = data | (entry_q[entry] & {32{select[entry]}});
+                data = data | (entry_value[entry] & {32{select[entry]}});
             end
         end
 

@@ -604,6 +604,11 @@ module fep_fft_seq #(
     end
 
     // Sequencer
+    logic start_go;
+    logic desc_clk;
+
+    assign start_go = (state_q == STATE_IDLE) && sym_valid && chain_idle && !done_q;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state_q <= STATE_IDLE;
@@ -613,8 +618,6 @@ module fep_fft_seq #(
             busy_q <= 1'b0;
             span_q <= 4'd0;
             drain_q <= 4'd0;
-            desc_q <= 35'd0;
-            half_q <= 1'b0;
         end else begin
             start_q <= 1'b0;
             done_q <= 1'b0;
@@ -625,12 +628,10 @@ module fep_fft_seq #(
             end
             case (state_q)
                 STATE_IDLE: begin
-                    if (sym_valid && chain_idle && !done_q) begin
+                    if (start_go) begin
                         start_q <= 1'b1;
                         busy_q <= 1'b1;
                         idle_q <= 1'b0;
-                        desc_q <= sym_desc;
-                        half_q <= sym_half;
                         span_q <= 4'd11 + {2'b00, sym_desc[1:0]};
                         state_q <= STATE_SETUP;
                     end
@@ -664,6 +665,24 @@ module fep_fft_seq #(
         end
     end
 
+    // Descriptor of the symbol in work
+    fep_clock_gate u_cg_desc (
+        .clk       (clk),
+        .enable    (start_go),
+        .scan_mode (scan_mode),
+        .gclk      (desc_clk)
+    );
+
+    always_ff @(posedge desc_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            desc_q <= 35'd0;
+            half_q <= 1'b0;
+        end else if (start_go) begin
+            desc_q <= sym_desc;
+            half_q <= sym_half;
+        end
+    end
+
     assign sym_ready = start_q;
     assign fft_start = start_q;
     assign fft_desc = desc_q;
@@ -674,7 +693,16 @@ module fep_fft_seq #(
     assign fft_busy = busy_q;
 
     // Pass constants
-    always_ff @(posedge clk) begin
+    logic pass_clk;
+
+    fep_clock_gate u_cg_pass (
+        .clk       (clk),
+        .enable    (state_q == STATE_SETUP),
+        .scan_mode (scan_mode),
+        .gclk      (pass_clk)
+    );
+
+    always_ff @(posedge pass_clk) begin
         if (state_q == STATE_SETUP) begin
             shape_q <= shape_next;
             twiddle_shift_q <= 4'd13 - span_q;

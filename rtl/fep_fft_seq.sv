@@ -1045,17 +1045,56 @@ module fep_fft_seq #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (fifo_push) begin
-            fifo_q[fifo_write_q][fifo_item_q] <= {tw_rot, tw_exact, tw_s, tw_c};
-        end
-        for (int set = 0; set < SETS; set++) begin
-            for (int index = 0; index < 3; index++) begin
-                if (lookup_valid_q[5] && lookup_to_set_q[5] && (lookup_index_q[5] == 2'(index)) &&
-                    ((SETS == 1) || (lookup_set_slot_q[5] == 1'(set)))) begin
-                    set_q[set][index] <= {tw_rot, tw_exact, tw_s, tw_c};
+    // Queue items
+    for (genvar triple = 0; triple < TRIPLES; triple++) begin : g_fifo
+        for (genvar index = 0; index < 3; index++) begin : g_item
+            logic        write;
+            logic        item_clk;
+            logic [34:0] value_q;
+
+            assign write = fifo_push && (fifo_write_q == 2'(triple)) && (fifo_item_q == 2'(index));
+
+            fep_clock_gate u_cg_item (
+                .clk       (clk),
+                .enable    (write),
+                .scan_mode (scan_mode),
+                .gclk      (item_clk)
+            );
+
+            always_ff @(posedge item_clk) begin
+                if (write) begin
+                    value_q <= {tw_rot, tw_exact, tw_s, tw_c};
                 end
             end
+
+            assign fifo_q[triple][index] = value_q;
+        end
+    end
+
+    // Set items
+    for (genvar set = 0; set < SETS; set++) begin : g_set
+        for (genvar index = 0; index < 3; index++) begin : g_item
+            logic        write;
+            logic        item_clk;
+            logic [34:0] value_q;
+
+            assign write = lookup_valid_q[5] && lookup_to_set_q[5] && (lookup_index_q[5] == 2'(index)) &&
+                           ((SETS == 1) || (lookup_set_slot_q[5] == 1'(set)));
+
+            fep_clock_gate u_cg_item (
+                .clk       (clk),
+                .enable    (write),
+                .scan_mode (scan_mode),
+                .gclk      (item_clk)
+            );
+
+            always_ff @(posedge item_clk) begin
+                if (write) begin
+                    value_q <= {tw_rot, tw_exact, tw_s, tw_c};
+                end
+            end
+
+            assign set_q[set][index] = value_q;
         end
     end
 

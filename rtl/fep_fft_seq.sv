@@ -604,6 +604,11 @@ module fep_fft_seq #(
     end
 
     // Sequencer
+    logic start_go;
+    logic desc_clk;
+
+    assign start_go = (state_q == STATE_IDLE) && sym_valid && chain_idle && !done_q;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state_q <= STATE_IDLE;
@@ -613,8 +618,6 @@ module fep_fft_seq #(
             busy_q <= 1'b0;
             span_q <= 4'd0;
             drain_q <= 4'd0;
-            desc_q <= 35'd0;
-            half_q <= 1'b0;
         end else begin
             start_q <= 1'b0;
             done_q <= 1'b0;
@@ -625,12 +628,10 @@ module fep_fft_seq #(
             end
             case (state_q)
                 STATE_IDLE: begin
-                    if (sym_valid && chain_idle && !done_q) begin
+                    if (start_go) begin
                         start_q <= 1'b1;
                         busy_q <= 1'b1;
                         idle_q <= 1'b0;
-                        desc_q <= sym_desc;
-                        half_q <= sym_half;
                         span_q <= 4'd11 + {2'b00, sym_desc[1:0]};
                         state_q <= STATE_SETUP;
                     end
@@ -664,6 +665,24 @@ module fep_fft_seq #(
         end
     end
 
+    // Descriptor of the symbol in work
+    fep_clock_gate u_cg_desc (
+        .clk       (clk),
+        .enable    (start_go),
+        .scan_mode (scan_mode),
+        .gclk      (desc_clk)
+    );
+
+    always_ff @(posedge desc_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            desc_q <= 35'd0;
+            half_q <= 1'b0;
+        end else if (start_go) begin
+            desc_q <= sym_desc;
+            half_q <= sym_half;
+        end
+    end
+
     assign sym_ready = start_q;
     assign fft_start = start_q;
     assign fft_desc = desc_q;
@@ -674,7 +693,16 @@ module fep_fft_seq #(
     assign fft_busy = busy_q;
 
     // Pass constants
-    always_ff @(posedge clk) begin
+    logic pass_clk;
+
+    fep_clock_gate u_cg_pass (
+        .clk       (clk),
+        .enable    (state_q == STATE_SETUP),
+        .scan_mode (scan_mode),
+        .gclk      (pass_clk)
+    );
+
+    always_ff @(posedge pass_clk) begin
         if (state_q == STATE_SETUP) begin
             shape_q <= shape_next;
             twiddle_shift_q <= 4'd13 - span_q;
@@ -1017,17 +1045,56 @@ module fep_fft_seq #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (fifo_push) begin
-            fifo_q[fifo_write_q][fifo_item_q] <= {tw_rot, tw_exact, tw_s, tw_c};
-        end
-        for (int set = 0; set < SETS; set++) begin
-            for (int index = 0; index < 3; index++) begin
-                if (lookup_valid_q[5] && lookup_to_set_q[5] && (lookup_index_q[5] == 2'(index)) &&
-                    ((SETS == 1) || (lookup_set_slot_q[5] == 1'(set)))) begin
-                    set_q[set][index] <= {tw_rot, tw_exact, tw_s, tw_c};
+    // Queue items
+    for (genvar triple = 0; triple < TRIPLES; triple++) begin : g_fifo
+        for (genvar index = 0; index < 3; index++) begin : g_item
+            logic        write;
+            logic        item_clk;
+            logic [34:0] value_q;
+
+            assign write = fifo_push && (fifo_write_q == 2'(triple)) && (fifo_item_q == 2'(index));
+
+            fep_clock_gate u_cg_item (
+                .clk       (clk),
+                .enable    (write),
+                .scan_mode (scan_mode),
+                .gclk      (item_clk)
+            );
+
+            always_ff @(posedge item_clk) begin
+                if (write) begin
+                    value_q <= {tw_rot, tw_exact, tw_s, tw_c};
                 end
             end
+
+            assign fifo_q[triple][index] = value_q;
+        end
+    end
+
+    // Set items
+    for (genvar set = 0; set < SETS; set++) begin : g_set
+        for (genvar index = 0; index < 3; index++) begin : g_item
+            logic        write;
+            logic        item_clk;
+            logic [34:0] value_q;
+
+            assign write = lookup_valid_q[5] && lookup_to_set_q[5] && (lookup_index_q[5] == 2'(index)) &&
+                           ((SETS == 1) || (lookup_set_slot_q[5] == 1'(set)));
+
+            fep_clock_gate u_cg_item (
+                .clk       (clk),
+                .enable    (write),
+                .scan_mode (scan_mode),
+                .gclk      (item_clk)
+            );
+
+            always_ff @(posedge item_clk) begin
+                if (write) begin
+                    value_q <= {tw_rot, tw_exact, tw_s, tw_c};
+                end
+            end
+
+            assign set_q[set][index] = value_q;
         end
     end
 
@@ -1180,10 +1247,61 @@ module fep_fft_seq #(
         end
     end
 
+    // Entries written in the next cycle. Load and write-back tags move up one stage every cycle, so load
+    // stage 3 and tag stages 4 and 5 give the same writes as the decode above one cycle later. A pass
+    // changes stride_shift_q and group_bits_q only in setup, when the drain has emptied the tags.
+    logic               ahead_a;
+    logic               ahead_b;
+    logic [1:0]         ahead_k;
+    logic [2:0]         ahead_slot;
+    logic               ahead_transposed;
+    logic [3:0]         ahead_element [2];
+    logic [ENTRIES-1:0] write_ahead;
+    logic [ENTRIES-1:0] entry_write_q;
+
+    always_comb begin
+        ahead_a = tag_valid_q[4] && tag_r4_q[4] && !tag_final_stage_q[4];
+        ahead_b = tag_valid_q[5] && tag_r4_q[5] && !tag_final_stage_q[5];
+        if (ahead_a) begin
+            ahead_k = tag_k_q[4];
+            ahead_slot = tag_slot_q[4];
+            ahead_transposed = tag_transposed_q[4];
+        end else begin
+            ahead_k = tag_k_q[5];
+            ahead_slot = tag_slot_q[5];
+            ahead_transposed = tag_transposed_q[5];
+        end
+        write_ahead = '0;
+        for (int bank = 0; bank < 2; bank++) begin
+            if (load_valid_q[3][bank]) begin
+                write_ahead[load_primary_q[3][bank]] = 1'b1;
+                if (load_two_lane_q[3][bank]) begin
+                    write_ahead[load_secondary_q[3][bank]] = 1'b1;
+                end
+            end
+        end
+        for (int side = 0; side < 2; side++) begin
+            ahead_element[side] = {2'b00, ahead_k} + (4'((ahead_b ? 2 : 0) + side) << stride_shift_q);
+            if (ahead_a || ahead_b) begin
+                write_ahead[entry_of(ahead_slot, ahead_transposed, ahead_element[side], group_bits_q)] = 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_write_q <= '0;
+        end else begin
+            entry_write_q <= write_ahead;
+        end
+    end
+
     fep_opfile #(
         .ENTRIES (ENTRIES)
     ) u_opfile (
         .clk      (clk),
+        .scan_mode (scan_mode),
+        .wr_gate  (entry_write_q),
         .wr_en    (write_enable),
         .wr_index (write_index),
         .wr_data  (write_data),
@@ -1398,5 +1516,6 @@ module fep_fft_seq #(
     assert property (@(posedge clk) disable iff (!rst_n) !(writeback_a && writeback_b));
     assert property (@(posedge clk) disable iff (!rst_n) !(store_r2 && (store_pair_a || store_pair_b)));
     assert property (@(posedge clk) disable iff (!rst_n) !(store_pair_a && store_pair_b));
+    assert property (@(posedge clk) disable iff (!rst_n) !(setup && (ahead_a || ahead_b)));
 
 endmodule

@@ -210,32 +210,36 @@ module fep_capture (
   assign t_new    = restart_now ? 13'd0 : last_t + {{10{move_due[2]}}, move_due};
   assign desc_new = {restart_now, t_new, sym_l, sym_type, pp, gi, size};
 
+  // Clock gate of the sample-paced registers. Apart from taking in a move, every register on gclk_sample can change
+  // only on a valid sample. cap_half, cap_addr and cap_data lose their idle loads with it, which nothing sees because
+  // every reader qualifies them with cap_valid, and cap_valid is only set after a valid sample.
+  logic sample_gate_en;
+  logic gclk_sample;
+
+  assign sample_gate_en = in_valid | move_valid;
+
+  fep_clock_gate u_cg_sample (
+    .clk       (clk),
+    .enable    (sample_gate_en),
+    .scan_mode (scan_mode),
+    .gclk      (gclk_sample)
+  );
+
   // Grid
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       grid_on         <= 1'b0;
-      remain          <= 15'd0;
-      first_window    <= 1'b1;
-      sym_l           <= 11'd0;
       restart_pending <= 1'b1;
       enable_d        <= 1'b0;
     end else begin
       enable_d <= enable;
 
       if (strobe) begin
-        grid_on      <= 1'b1;
-        remain       <= {1'b0, first_open} - 15'd1;
-        first_window <= 1'b1;
-        sym_l        <= 11'd0;
+        grid_on <= 1'b1;
       end else if (at_point) begin
-        grid_on      <= ~frame_end;
-        remain       <= {1'b0, symbol_len} - 15'd1;
-        first_window <= 1'b0;
-        sym_l        <= sym_l + 11'd1;
+        grid_on <= ~frame_end;
       end else if (~enable) begin
         grid_on <= 1'b0;
-      end else if (grid_on & in_valid) begin
-        remain <= remain - 15'd1;
       end
 
       if (enable & ~enable_d) begin
@@ -248,8 +252,28 @@ module fep_capture (
     end
   end
 
+  always_ff @(posedge gclk_sample or negedge rst_n) begin
+    if (!rst_n) begin
+      remain       <= 15'd0;
+      first_window <= 1'b1;
+      sym_l        <= 11'd0;
+    end else begin
+      if (strobe) begin
+        remain       <= {1'b0, first_open} - 15'd1;
+        first_window <= 1'b1;
+        sym_l        <= 11'd0;
+      end else if (at_point) begin
+        remain       <= {1'b0, symbol_len} - 15'd1;
+        first_window <= 1'b0;
+        sym_l        <= sym_l + 11'd1;
+      end else if (enable & grid_on & in_valid) begin
+        remain <= remain - 15'd1;
+      end
+    end
+  end
+
   // Window fill
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_sample or negedge rst_n) begin
     if (!rst_n) begin
       win_active <= 1'b0;
       win_half   <= 1'b0;
@@ -283,7 +307,7 @@ module fep_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_sample) begin
     cap_half <= opening ? next_half : win_half;
     cap_addr <= opening ? 13'd0 : win_n;
     cap_data <= {in_q, 4'd0, in_i, 4'd0};
@@ -327,7 +351,7 @@ module fep_capture (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_sample or negedge rst_n) begin
     if (!rst_n) begin
       desc_mem[0] <= 35'd0;
       desc_mem[1] <= 35'd0;
@@ -341,7 +365,7 @@ module fep_capture (
   assign sym_desc  = desc_mem[hand_half];
 
   // Last window opened
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_sample or negedge rst_n) begin
     if (!rst_n) begin
       prev_size    <= 2'd0;
       prev_gi      <= 3'd0;
@@ -378,7 +402,7 @@ module fep_capture (
   end
 
   // Pending moves; a restart or a skip drops them
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_sample or negedge rst_n) begin
     if (!rst_n) begin
       due_next    <= 1'b0;
       due_next_d  <= 3'd0;

@@ -86,6 +86,11 @@ module fep_symbuf (
         logic [10:0] fft_addr;
         logic [63:0] fft_wdata;
         logic [63:0] fft_bm;
+        logic        port_gate_en;
+        logic        gclk_port;
+        logic [10:0] addr_q;
+        logic [63:0] din_q;
+        logic [63:0] bm_q;
 
         always_comb begin
             cap_hit = cap_valid & (cap_half == HALF) & (cap_bank == BANK);
@@ -103,7 +108,21 @@ module fep_symbuf (
             end
         end
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        // Clock gate of the macro input registers. It opens for any access of this macro's half (bank parity
+        // left out to keep the enable short) and for the cycle after one, when the enables fall. Address, data
+        // and mask load only then, which the macro cannot see because it reads them only while men is high.
+        assign port_gate_en = (cap_valid & (cap_half == HALF))
+                            | ((eng_half == HALF) & (fft_men[BANK] | sample_valid))
+                            | macro_men_q[index];
+
+        fep_clock_gate u_cg_port (
+            .clk       (clk),
+            .enable    (port_gate_en),
+            .scan_mode (scan_mode),
+            .gclk      (gclk_port)
+        );
+
+        always_ff @(posedge gclk_port or negedge rst_n) begin
             if (!rst_n) begin
                 macro_men_q[index] <= 1'b0;
                 macro_wen_q[index] <= 1'b0;
@@ -115,21 +134,25 @@ module fep_symbuf (
             end
         end
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge gclk_port) begin
             if (cap_hit) begin
-                macro_addr_q[index] <= cap_addr[12:2];
-                macro_din_q[index] <= {cap_data, cap_data};
-                macro_bm_q[index] <= {{32{cap_addr[0]}}, {32{~cap_addr[0]}}};
+                addr_q <= cap_addr[12:2];
+                din_q <= {cap_data, cap_data};
+                bm_q <= {{32{cap_addr[0]}}, {32{~cap_addr[0]}}};
             end else if (fft_hit) begin
-                macro_addr_q[index] <= fft_addr;
-                macro_din_q[index] <= fft_wdata;
-                macro_bm_q[index] <= fft_bm;
+                addr_q <= fft_addr;
+                din_q <= fft_wdata;
+                bm_q <= fft_bm;
             end else begin
-                macro_addr_q[index] <= sample_addr[12:2];
-                macro_din_q[index] <= fft_wdata;
-                macro_bm_q[index] <= fft_bm;
+                addr_q <= sample_addr[12:2];
+                din_q <= fft_wdata;
+                bm_q <= fft_bm;
             end
         end
+
+        assign macro_addr_q[index] = addr_q;
+        assign macro_din_q[index] = din_q;
+        assign macro_bm_q[index] = bm_q;
     end
 
     // Macros

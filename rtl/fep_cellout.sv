@@ -29,6 +29,8 @@ module fep_cellout (
     logic        empty;
     logic        full;
     logic        load;
+    logic        port_gate_en;
+    logic        gclk_port;
 
     assign empty = (write_ptr_q == read_ptr_q);
     assign full = (write_ptr_q[1:0] == read_ptr_q[1:0]) && (write_ptr_q[2] != read_ptr_q[2]);
@@ -43,29 +45,59 @@ module fep_cellout (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (cell_wvalid) begin
-            entry_q[write_ptr_q[1:0]] <= cell_wdata;
+    // FIFO entries, each behind its own clock gate
+    for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+        logic        entry_gate_en;
+        logic        gclk_entry;
+        logic [55:0] value_q;
+
+        assign entry_gate_en = cell_wvalid && (write_ptr_q[1:0] == 2'(entry));
+
+        fep_clock_gate u_cg_entry (
+            .clk       (clk),
+            .enable    (entry_gate_en),
+            .scan_mode (scan_mode),
+            .gclk      (gclk_entry)
+        );
+
+        always_ff @(posedge gclk_entry) begin
+            if (entry_gate_en) begin
+                value_q <= cell_wdata;
+            end
+        end
+
+        assign entry_q[entry] = value_q;
+    end
+
+    // Port registers. The data and the read pointer load only from a FIFO that holds a cell, so their gate opens
+    // on !empty alone. cell_ready stays out of the enable to avoid lengthening its path.
+    assign port_gate_en = !empty;
+
+    fep_clock_gate u_cg_port (
+        .clk       (clk),
+        .enable    (port_gate_en),
+        .scan_mode (scan_mode),
+        .gclk      (gclk_port)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cell_valid <= 1'b0;
+        end else if (!cell_valid || cell_ready) begin
+            cell_valid <= !empty;
         end
     end
 
-    // Port registers
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gclk_port or negedge rst_n) begin
         if (!rst_n) begin
             read_ptr_q <= '0;
-            cell_valid <= 1'b0;
             cell_i <= '0;
             cell_q <= '0;
             cell_index <= '0;
             cell_symbol <= '0;
-        end else begin
-            if (!cell_valid || cell_ready) begin
-                cell_valid <= !empty;
-            end
-            if (load) begin
-                read_ptr_q <= read_ptr_q + 3'd1;
-                {cell_symbol, cell_index, cell_q, cell_i} <= entry_q[read_ptr_q[1:0]];
-            end
+        end else if (load) begin
+            read_ptr_q <= read_ptr_q + 3'd1;
+            {cell_symbol, cell_index, cell_q, cell_i} <= entry_q[read_ptr_q[1:0]];
         end
     end
 

@@ -60,10 +60,9 @@ module fep_cellout (
             .gclk      (gclk_entry)
         );
 
+        // The gate is the write enable, so the entry needs no hold multiplexer
         always_ff @(posedge gclk_entry) begin
-            if (entry_gate_en) begin
-                value_q <= cell_wdata;
-            end
+            value_q <= cell_wdata;
         end
 
         assign entry_q[entry] = value_q;

@@ -163,6 +163,14 @@ module fep_outpass (
     logic [8:0]  begin_list;
     logic [8:0]  begin_end;
 
+    // Gated clocks
+    logic        clk_setup;
+    logic        clk_walk;
+    logic        clk_stage;
+    logic        clk_dispatch;
+    logic        clk_slope_sum;
+    logic        clk_descriptor;
+
     assign walk_begin = ((state_q == OUT_IDLE) && fft_start) || ((state_q == OUT_WAIT) && cpe_seen_q && dw_idle);
     assign walk_desc = (state_q == OUT_IDLE) ? fft_desc : desc_q;
 
@@ -239,7 +247,7 @@ module fep_outpass (
         walk_end = !walk_run_q && (cp_pending_q == '0);
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_walk or negedge rst_n) begin
         if (!rst_n) begin
             walk_run_q <= 1'b0;
             walk_output_q <= 1'b0;
@@ -264,7 +272,8 @@ module fep_outpass (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Walk constants
+    always_ff @(posedge clk_setup) begin
         if (walk_begin) begin
             size_q <= begin_size;
             case (begin_size)
@@ -296,6 +305,13 @@ module fep_outpass (
                 end
             endcase
             ramp_step_q <= begin_timing << (2'd2 - begin_size);
+            cp_end_q <= begin_end;
+        end
+    end
+
+    // Walk position and list queue
+    always_ff @(posedge clk_walk) begin
+        if (walk_begin) begin
             ramp_q <= begin_ramp;
             k_q <= '0;
             phase_q <= '0;
@@ -304,7 +320,6 @@ module fep_outpass (
             cp_tail_q <= '0;
             cp_issued_q <= begin_list;
             cp_popped_q <= begin_list;
-            cp_end_q <= begin_end;
         end else begin
             if (advance) begin
                 k_q <= k_q + 13'd1;
@@ -336,7 +351,7 @@ module fep_outpass (
 
     assign bin = walk_k_q - centre_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_walk or negedge rst_n) begin
         if (!rst_n) begin
             walk_valid_q <= 1'b0;
         end else begin
@@ -344,7 +359,7 @@ module fep_outpass (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_walk) begin
         if (advance) begin
             walk_class_q <= carrier_class;
             walk_k_q <= k_q;
@@ -364,7 +379,7 @@ module fep_outpass (
     logic [12:0] stage_k_q [1:7];
     logic [7:1]  stage_reference_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_stage or negedge rst_n) begin
         if (!rst_n) begin
             stage_valid_q <= '0;
         end else begin
@@ -372,7 +387,7 @@ module fep_outpass (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_stage) begin
         stage_class_q[1] <= walk_class_q;
         stage_k_q[1] <= walk_k_q;
         stage_reference_q[1] <= walk_reference_q;
@@ -411,7 +426,7 @@ module fep_outpass (
         reference_im = stage_reference_q[7] ? negate(derot_out_im) : derot_out_im;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_dispatch or negedge rst_n) begin
         if (!rst_n) begin
             pilot_valid <= 1'b0;
             pilot_i <= '0;
@@ -441,19 +456,13 @@ module fep_outpass (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_dispatch) begin
         if (walk_begin) begin
             cell_q <= '0;
-            slope_sum_re <= '0;
-            slope_sum_im <= '0;
         end else begin
             if (dispatch && (dispatch_class == CLASS_DATA)) begin
                 cell_q <= cell_q + 13'd1;
                 dw_data <= {derot_out_im, derot_out_re};
-            end
-            if (slope_delay_q[1]) begin
-                slope_sum_re <= slope_sum_re + 42'(slope_full_re);
-                slope_sum_im <= slope_sum_im + 42'(slope_full_im);
             end
         end
 
@@ -466,6 +475,19 @@ module fep_outpass (
         end
     end
 
+    // Slope sums
+    always_ff @(posedge clk_slope_sum) begin
+        if (walk_begin) begin
+            slope_sum_re <= '0;
+            slope_sum_im <= '0;
+        end else begin
+            if (slope_delay_q[1]) begin
+                slope_sum_re <= slope_sum_re + 42'(slope_full_re);
+                slope_sum_im <= slope_sum_im + 42'(slope_full_im);
+            end
+        end
+    end
+
     // Symbol sequence: count walk during the FFT, then the output walk once the CPE pass and the deinterleaver allow
     assign pipe_empty = !walk_valid_q && (stage_valid_q == '0) && !slope_valid && (slope_delay_q == '0);
 
@@ -473,9 +495,6 @@ module fep_outpass (
         if (!rst_n) begin
             state_q <= OUT_IDLE;
             cpe_seen_q <= 1'b0;
-            out_half <= 1'b0;
-            ec_q <= '0;
-            desc_q <= '0;
             cells_q <= '0;
             dw_start <= 1'b0;
             slope_sum_valid <= 1'b0;
@@ -485,9 +504,6 @@ module fep_outpass (
             slope_sum_valid <= 1'b0;
             if (cpe_done) begin
                 cpe_seen_q <= 1'b1;
-                out_half <= cpe_half;
-                desc_q <= cpe_desc;
-                ec_q <= phase_ec;
             end
             case (state_q)
                 OUT_IDLE: begin
@@ -535,7 +551,80 @@ module fep_outpass (
         end
     end
 
+    // Descriptor and phase of the CPE pass
+    always_ff @(posedge clk_descriptor or negedge rst_n) begin
+        if (!rst_n) begin
+            out_half <= 1'b0;
+            ec_q <= '0;
+            desc_q <= '0;
+        end else begin
+            if (cpe_done) begin
+                out_half <= cpe_half;
+                desc_q <= cpe_desc;
+                ec_q <= phase_ec;
+            end
+        end
+    end
+
     assign out_busy = (state_q != OUT_IDLE);
+
+    // Clock gates
+    logic setup_enable;
+    logic walk_enable;
+    logic stage_enable;
+    logic dispatch_enable;
+    logic slope_sum_enable;
+    logic descriptor_enable;
+
+    assign setup_enable = walk_begin;
+    assign walk_enable = walk_begin || walk_run_q || walk_valid_q || (cp_shift_q != '0);
+    assign stage_enable = walk_valid_q || (stage_valid_q != '0);
+    assign dispatch_enable = walk_begin || dispatch || pilot_valid || dw_valid || dw_last || slope_valid
+                             || (slope_delay_q != '0);
+    assign slope_sum_enable = walk_begin || slope_delay_q[1];
+    assign descriptor_enable = cpe_done;
+
+    fep_clock_gate u_cg_setup (
+        .clk       (clk),
+        .enable    (setup_enable),
+        .scan_mode (scan_mode),
+        .gclk      (clk_setup)
+    );
+
+    fep_clock_gate u_cg_walk (
+        .clk       (clk),
+        .enable    (walk_enable),
+        .scan_mode (scan_mode),
+        .gclk      (clk_walk)
+    );
+
+    fep_clock_gate u_cg_stage (
+        .clk       (clk),
+        .enable    (stage_enable),
+        .scan_mode (scan_mode),
+        .gclk      (clk_stage)
+    );
+
+    fep_clock_gate u_cg_dispatch (
+        .clk       (clk),
+        .enable    (dispatch_enable),
+        .scan_mode (scan_mode),
+        .gclk      (clk_dispatch)
+    );
+
+    fep_clock_gate u_cg_slope_sum (
+        .clk       (clk),
+        .enable    (slope_sum_enable),
+        .scan_mode (scan_mode),
+        .gclk      (clk_slope_sum)
+    );
+
+    fep_clock_gate u_cg_descriptor (
+        .clk       (clk),
+        .enable    (descriptor_enable),
+        .scan_mode (scan_mode),
+        .gclk      (clk_descriptor)
+    );
 
     // The descriptor and the cell count hold from the CPE pass and the count walk until the next symbol's
     assign dw_desc = desc_q;

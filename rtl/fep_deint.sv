@@ -112,6 +112,13 @@ module fep_deint (
     logic [12:0]  remaining_next;
     logic         read_pipe_busy;
 
+    // Gated clocks
+    logic         clk_symbol;
+    logic         clk_queue;
+    logic         clk_count;
+    logic         clk_macro;
+    logic         clk_read_pipe;
+
     always_comb begin
         case (size_q)
             2'd0:    gen_last = 14'd2046;
@@ -175,43 +182,50 @@ module fep_deint (
         if (!rst_n) begin
             state_q <= DEINT_IDLE;
             dw_ready <= 1'b0;
-            gen_run_q <= 1'b0;
-            queue_fill_q <= '0;
-            size_q <= '0;
-            odd_q <= 1'b0;
-            symbol_q <= '0;
-            cells_q <= '0;
         end else begin
             state_q <= state_next;
 
             // An odd write phase takes a cell only while every cell that may be on its way has an address
             dw_ready <= (state_q == DEINT_WRITE) && (state_next == DEINT_WRITE)
                         && (!odd_q || (queue_fill_next >= READY_RESERVE) || (13'(queue_fill_next) >= remaining_next));
+        end
+    end
 
+    // Symbol constants
+    always_ff @(posedge clk_symbol or negedge rst_n) begin
+        if (!rst_n) begin
+            size_q <= '0;
+            odd_q <= 1'b0;
+            symbol_q <= '0;
+            cells_q <= '0;
+        end else begin
             if ((state_q == DEINT_IDLE) && dw_start) begin
                 size_q <= dw_desc[1:0];
                 odd_q <= dw_desc[10];
                 symbol_q <= dw_desc[20:10];
                 cells_q <= dw_count;
-                gen_run_q <= (dw_count != '0);
-                queue_fill_q <= '0;
-            end else begin
-                queue_fill_q <= queue_fill_next;
-                if (gen_go && (gen_i_q == gen_last)) begin
-                    gen_run_q <= 1'b0;
-                end
             end
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Generator and queue tail
+    always_ff @(posedge clk_queue or negedge rst_n) begin
+        if (!rst_n) begin
+            gen_run_q <= 1'b0;
+        end else begin
+            if ((state_q == DEINT_IDLE) && dw_start) begin
+                gen_run_q <= (dw_count != '0);
+            end else if (gen_go && (gen_i_q == gen_last)) begin
+                gen_run_q <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk_queue) begin
         if ((state_q == DEINT_IDLE) && dw_start) begin
             gen_i_q <= '0;
             gen_r_q <= '0;
-            queue_head_q <= '0;
             queue_tail_q <= '0;
-            written_q <= '0;
-            read_q <= '0;
         end else begin
             if (gen_go) begin
                 gen_i_q <= gen_i_q + 14'd2;
@@ -224,6 +238,28 @@ module fep_deint (
                 queue_q[queue_tail_q + 4'(take_even)] <= h_odd;
             end
             queue_tail_q <= queue_tail_q + 4'(take_even) + 4'(take_odd);
+        end
+    end
+
+    // Queue head, fill and cell counts
+    always_ff @(posedge clk_count or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_fill_q <= '0;
+        end else begin
+            if ((state_q == DEINT_IDLE) && dw_start) begin
+                queue_fill_q <= '0;
+            end else begin
+                queue_fill_q <= queue_fill_next;
+            end
+        end
+    end
+
+    always_ff @(posedge clk_count) begin
+        if ((state_q == DEINT_IDLE) && dw_start) begin
+            queue_head_q <= '0;
+            written_q <= '0;
+            read_q <= '0;
+        end else begin
             if (queue_pop) begin
                 queue_head_q <= queue_head_q + 4'd1;
             end
@@ -262,7 +298,7 @@ module fep_deint (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_macro) begin
         for (int b = 0; b < 2; b++) begin
             if ((accept || rd_issue) && (access_bank == b[0])) begin
                 addr_q[b] <= access_addr[12:2];
@@ -320,7 +356,7 @@ module fep_deint (
     logic [12:0] pipe_index_q [3];
     logic [63:0] read_word;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_read_pipe or negedge rst_n) begin
         if (!rst_n) begin
             pipe_valid_q <= '0;
         end else begin
@@ -328,7 +364,7 @@ module fep_deint (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_read_pipe) begin
         pipe_bank_q <= {pipe_bank_q[1:0], access_bank};
         pipe_lane_q <= {pipe_lane_q[1:0], access_addr[0]};
         pipe_index_q[0] <= read_q;
@@ -343,6 +379,58 @@ module fep_deint (
 
     assign dw_idle = (state_q == DEINT_IDLE);
     assign deint_busy = (state_q != DEINT_IDLE);
+
+    // Clock gates
+    logic read_open;
+    logic symbol_enable;
+    logic queue_enable;
+    logic count_enable;
+    logic macro_enable;
+    logic read_pipe_enable;
+
+    // A read phase with credit covers every rd_issue and keeps the read_q compare out of the enables
+    assign read_open = (state_q == DEINT_READ) && credit_ok;
+
+    assign symbol_enable = dw_start;
+    assign queue_enable = dw_start || gen_go;
+    assign count_enable = dw_start || gen_go || accept || read_open;
+    assign macro_enable = accept || read_open;
+    assign read_pipe_enable = read_open || read_pipe_busy;
+
+    fep_clock_gate u_cg_symbol (
+        .clk       (clk),
+        .enable    (symbol_enable),
+        .scan_mode (scan_mode),
+        .gclk      (clk_symbol)
+    );
+
+    fep_clock_gate u_cg_queue (
+        .clk       (clk),
+        .enable    (queue_enable),
+        .scan_mode (scan_mode),
+        .gclk      (clk_queue)
+    );
+
+    fep_clock_gate u_cg_count (
+        .clk       (clk),
+        .enable    (count_enable),
+        .scan_mode (scan_mode),
+        .gclk      (clk_count)
+    );
+
+    fep_clock_gate u_cg_macro (
+        .clk       (clk),
+        .enable    (macro_enable),
+        .scan_mode (scan_mode),
+        .gclk      (clk_macro)
+    );
+
+    fep_clock_gate u_cg_read_pipe (
+        .clk       (clk),
+        .enable    (read_pipe_enable),
+        .scan_mode (scan_mode),
+        .gclk      (clk_read_pipe)
+    );
 
     // Unit boundary checks
     always_ff @(posedge clk) begin

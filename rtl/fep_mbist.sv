@@ -75,6 +75,21 @@ module fep_mbist (
   assign element_end = (down ? (addr == 11'd0) : (addr == 11'd2047)) & (single_op | second_op);
   assign march_end   = element_end & (element == 3'd5);
 
+  // Clock gate of the sequence, compare and status registers. They hold in S_IDLE until a start is accepted, and
+  // the compare pipeline and status settle before S_DRAIN ends. We open on any rising start, without engine_idle
+  // and bist_running, so the enable stays a short cone of this unit's own flops.
+  logic test_gate_en;
+  logic gclk_test;
+
+  assign test_gate_en = (state != S_IDLE) | (start_q & ~start_d);
+
+  fep_clock_gate u_cg_test (
+    .clk       (clk),
+    .enable    (test_gate_en),
+    .scan_mode (scan_mode),
+    .gclk      (gclk_test)
+  );
+
   // Next operation
   state_t      state_next;
   logic [2:0]  delay_next;
@@ -147,7 +162,7 @@ module fep_mbist (
   assign write_next = (element_next == 3'd0) | second_next;
   assign value_next = ((element_next == 3'd2) | (element_next == 3'd4)) ^ second_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_test or negedge rst_n) begin
     if (!rst_n) begin
       state     <= S_IDLE;
       delay     <= 3'd0;
@@ -175,6 +190,7 @@ module fep_mbist (
 
   // BIST select, without reset. A core reset clears the macro enables at once, and select_hold keeps the select
   // high through the next edge, so the select falls a whole cycle after the last access the macros may have seen.
+  // These two stay on the free clock, because the gate closes with the reset and they must still see the next edge.
   logic select_hold;
 
   always_ff @(posedge clk) begin
@@ -191,7 +207,7 @@ module fep_mbist (
   logic [7:0] enabled2;
   logic [7:0] mismatch;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_test or negedge rst_n) begin
     if (!rst_n) begin
       check1   <= 1'b0;
       check2   <= 1'b0;
@@ -219,7 +235,7 @@ module fep_mbist (
   end
 
   // Status
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_test or negedge rst_n) begin
     if (!rst_n) begin
       bist_running <= 1'b0;
       bist_done    <= 1'b0;

@@ -172,6 +172,23 @@ module fep_regs (
   assign reg_write    = reg_access & hold_write;
   assign table_access = (state == S_IDLE) & req_sync & ~refused & ~reg_mapped;
 
+  // Clock gate of the response, host port, configuration and skip registers. They load only at the start of an
+  // access, at the end of a table wait and on a skip. The start leaves out the decode and refusals, so the enable
+  // stays two gates from flops.
+  logic access_start;
+  logic load_gate_en;
+  logic gclk_load;
+
+  assign access_start = (state == S_IDLE) & req_sync;
+  assign load_gate_en = access_start | table_wait[3] | skip_pulse;
+
+  fep_clock_gate u_cg_load (
+    .clk       (clk),
+    .enable    (load_gate_en),
+    .scan_mode (scan_mode),
+    .gclk      (gclk_load)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state      <= S_IDLE;
@@ -208,7 +225,7 @@ module fep_regs (
   // Response holding registers, stable while the acknowledge is high
   logic table_read_twiddle;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_load) begin
     if ((state == S_IDLE) & req_sync) begin
       resp_err           <= refused;
       resp_rdata         <= (reg_access & ~hold_write) ? reg_rdata : 32'd0;
@@ -229,7 +246,7 @@ module fep_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_load) begin
     if (table_access) begin
       tw_host_write <= hold_write;
       tw_host_addr  <= hold_addr[11:2];
@@ -260,7 +277,7 @@ module fep_regs (
   end
 
   // Configuration registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_load or negedge rst_n) begin
     if (!rst_n) begin
       enable      <= 1'b0;
       fft_size    <= 2'd0;
@@ -303,7 +320,7 @@ module fep_regs (
   end
 
   // Skipped windows, saturating; a write clears the count and keeps a skip of the same cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_load or negedge rst_n) begin
     if (!rst_n) begin
       skips <= 16'd0;
     end else if (reg_write & (reg_index == R_SKIPS)) begin

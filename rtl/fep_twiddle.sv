@@ -72,6 +72,36 @@ module fep_twiddle (
         end
     end
 
+    // Clock gate of the macro inputs, lookup flags and results. A lookup, host access or BIST access can change
+    // them for at most four cycles after it, through the macro and its read register, and with no activity they
+    // hold their idle values. The hold resets to its top value, so the gate stays open through a core reset and
+    // four cycles after it, and the flops without reset settle exactly as on the free clock.
+    logic       activity;
+    logic [2:0] activity_hold;
+    logic       lookup_gate_en;
+    logic       gclk_lookup;
+
+    assign activity = lookup_valid | host_valid | bist_men;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            activity_hold <= 3'd4;
+        end else if (activity) begin
+            activity_hold <= 3'd4;
+        end else if (activity_hold != 3'd0) begin
+            activity_hold <= activity_hold - 3'd1;
+        end
+    end
+
+    assign lookup_gate_en = activity | (activity_hold != 3'd0);
+
+    fep_clock_gate u_cg_lookup (
+        .clk       (clk),
+        .enable    (lookup_gate_en),
+        .scan_mode (scan_mode),
+        .gclk      (gclk_lookup)
+    );
+
     // Octant fold
     always_comb begin
         residue = lookup_angle[10:0];
@@ -85,7 +115,7 @@ module fep_twiddle (
     end
 
     // Macro inputs
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gclk_lookup or negedge rst_n) begin
         if (!rst_n) begin
             macro_men_q <= 1'b0;
             macro_wen_q <= 1'b0;
@@ -97,13 +127,17 @@ module fep_twiddle (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // The write data loads only with a host access. The macro takes it only in a host write, which is registered
+    // from the same cycle, so the gate need not follow host_wdata through the pilot table's accesses.
+    always_ff @(posedge gclk_lookup) begin
         if (host_valid) begin
             macro_addr_q <= host_addr;
         end else begin
             macro_addr_q <= lookup_word;
         end
-        macro_din_q <= host_wdata;
+        if (host_valid) begin
+            macro_din_q <= host_wdata;
+        end
     end
 
     fep_sram_1024x32 u_table (
@@ -128,7 +162,7 @@ module fep_twiddle (
     assign bist_rdata = table_rdata;
 
     // Lookup flags alongside the read
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gclk_lookup) begin
         swap_q <= {swap_q[1:0], residue_high};
         exact_q <= {exact_q[1:0], residue_zero};
         quadrant_q[0] <= lookup_angle[12:11];
@@ -165,7 +199,7 @@ module fep_twiddle (
         endcase
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gclk_lookup) begin
         tw_c <= cos_next;
         tw_s <= sin_next;
         tw_exact <= exact_q[2];

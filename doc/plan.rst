@@ -528,14 +528,14 @@ when the reset ends counts as one.
 Clocks, gating and scan
 -----------------------
 
-``clk`` (90 MHz) clocks the whole core. ``hclk`` (45 MHz, asynchronous) clocks only the AHB slave. Two clock gates
-(``sg13g2_slgcp_1`` behind ``fep_clock_gate``) stop the FFT engine (sequencer, operand file, butterfly and its two
-multipliers) and the pilot unit when idle. Both enables include the output pass, which uses a butterfly multiplier
-for the slope products and the pilot unit's multiplier for derotation.
+``clk`` (90 MHz) clocks the whole core. ``hclk`` (45 MHz, asynchronous) clocks only the AHB slave. Two coarse clock
+gates (``sg13g2_slgcp_1`` behind ``fep_clock_gate``) stop the FFT engine (sequencer, operand file, butterfly and its
+two multipliers) and the pilot unit when idle. Both enables include the output pass, which uses a butterfly
+multiplier for the slope products and the pilot unit's multiplier for derotation. Finer gates on the same wrapper
+stop every register group whose load duty is low (Power).
 
 Full scan uses eight chains, seven in ``clk`` and one in ``hclk``, stitched by location after global placement. No
-chain ends on a synchronizer's first stage. ``scan_mode`` bypasses the reset synchronizers and enables both clock
-gates.
+chain ends on a synchronizer's first stage. ``scan_mode`` bypasses the reset synchronizers and opens every clock gate.
 
 Schedule and throughput
 -----------------------
@@ -631,17 +631,27 @@ Clock trees
 -----------
 
 The flow's tree builder makes the ``clk`` register tree with the sixteen macro clock pins (``A_CLK`` and
-``A_BIST_CLK``) taken off the net, with leaves of at most 8 sinks, the kit's fanout limit. The early branch is our
-own and taps the ``clk`` port ahead of that tree: a root buffer beside the pin, repeaters at most 700 um apart along
-the central channel to its middle, two mid-level buffers and one buffer for each macro column, which drives the four
-clock pins of its column. The branch is balanced by construction, since every column buffer sits the same wire
-distance from the middle. The hook then measures the lead of the register tree (its mean arrival) over the latest
-macro pin at the slow corner. If it is under 1.40 ns, delay cells go in at the register tree's root until it is not.
-Port budgets count from the register tree's mean arrival, so a root delay costs the ports nothing.
+``A_BIST_CLK``) taken off the net. The tree is built for power. A leaf is an ``sg13g2_buf_2`` that drives at most 8
+nearby sinks, the kit's fanout limit, and that is all it needs to keep the clock slew low over a short local wire.
+The trunk uses ``sg13g2_buf_8`` with a repeater every 300 um, and only the root of each tree and subtree gets an
+``sg13g2_buf_16``. The builder adds no dummy loads, since the branches below each gate are balanced by their own
+buffers well enough for the skew that the port budgets allow. In release 1.0 every one of the 1,753 tree buffers was
+an ``sg13g2_buf_16``, with a repeater every 100 um and 577 dummy loads, and the tree took nearly half of the block's
+power (see Power).
+
+The early branch is our own and taps the ``clk`` port ahead of that tree: a root buffer beside the pin, repeaters at
+most 700 um apart along the central channel to its middle, two mid-level buffers and one buffer for each macro
+column, which drives the four clock pins of its column. The branch is balanced by construction, since every column
+buffer sits the same wire distance from the middle. The hook then measures the lead of the register tree (its mean
+arrival) over the latest macro pin at the slow corner. If it is under 1.40 ns, delay cells go in at the register
+tree's root until it is not. With the smaller leaf buffers the register tree itself is slower, so the root needs
+fewer delay cells than before. Port budgets count from the register tree's mean arrival, so a root delay costs the
+ports nothing.
 
 ``hclk`` clocks only the AHB slave, whose cells are moved into the west zone after global placement, so its tree
-stays there. The two clock gates sit in the ``clk`` register tree and gate their branches. After the trees the SDC
-is read again, so that the port budgets follow the tree, and setup and hold are repaired at both corners.
+stays there. The clock gates sit in the ``clk`` register tree, each at the root of the branch that it gates. After
+the trees the SDC is read again, so that the port budgets follow the tree, and setup and hold are repaired at both
+corners.
 
 Floorplan
 ---------
@@ -677,6 +687,102 @@ south pins (scan and BIST) in the west zone's part of the south edge.
 Power: Metal1 rails, horizontal Metal5 straps crossing the macros' vertical Metal4 supply pins (VDD, VDDARRAY, VSS),
 and vertical TopMetal1 stripes, which are the block's supply pins. Signals use Metal1 to Metal5, and TopMetal2 is left
 to the chip.
+
+Power
+-----
+
+Release 1.0 spent 40.96 mW on the sustained 2K workload at 90 MHz (typical corner, the workload of the released
+testbench). A ``make signoff`` from a clean checkout of 4cfe876, the released design, gave the same figure, and its
+per-instance power (``power/instances.tsv``) splits it as follows.
+
+=============================================================  ==========  =======================================
+Group                                                          Instances   Power (mW)
+=============================================================  ==========  =======================================
+Clock tree buffers, all ``sg13g2_buf_16``                      1,753       12.75 internal, 6.27 switching on the
+                                                                           clock nets
+Dummy clock loads, 114 of them ``sg13g2_buf_16``               577         1.17
+Scan flops (``sg13g2_sdfrbpq_1`` and ``_2``)                   7,125       14.96
+Other logic                                                                3.74
+SRAMs                                                          8           2.06
+=============================================================  ==========  =======================================
+
+By unit, the registers spend the following. The load duty is the share of cycles of a 2K symbol (20,318 cycles at
+guard interval 1/128) in which the unit's registers can take a new value on the workload.
+
+===================  =========  ==========  ==========================================================  ========
+Unit                 Registers  Power (mW)  Load duty on the 2K workload                                 Gated in
+                                                                                                           1.0
+===================  =========  ==========  ==========================================================  ========
+FFT engine           2,765      3.20        about 42% (8,507 busy cycles), the operand entries far less  yes
+Symbol buffer        833        3.17        one sample about every 9.8 cycles, plus the FFT's reads      no
+Output pass          664        2.33        about K + 17 cycles (1,722, 8.5%)                            no
+Deinterleaver        576        1.90        about K + 17 cycles (8.5%)                                   no
+Capture              245        1.07        one sample about every 9.8 cycles (10%)                      no
+Cell output          294        0.96        K cells, one every few cycles                                no
+Pilot unit           1,290      0.75        CPE and derotation only                                      yes
+Registers            156        0.60        boot only, and a few status words                            no
+Twiddle              124        0.47        table loads at boot, lookups while the FFT runs              no
+BIST                 79         0.31        only in a test                                               no
+AHB slave            91         0.18        bus transfers only                                           no
+===================  =========  ==========  ==========================================================  ========
+
+Nearly half of the power was the clock tree, and most of the registers' power was their clock pins, which toggle
+in every cycle whether or not the register loads. Release 1.1 therefore builds the tree for power (Clock trees) and
+gates the clock of every register group whose load duty is low. Its target is at most 28.0 mW on the same workload.
+
+Gating
+~~~~~~
+
+Every gate is an ``sg13g2_slgcp_1`` behind ``fep_clock_gate``, at the root of its branch, and opens with
+``scan_mode``, so that full scan and the shift simulation are unchanged. An enable is high in every cycle in which
+any register of its group can load, and it is built from the load conditions that the RTL already has, so the gated
+registers hold exactly the values they held before. The gates added in release 1.1 are listed below.
+
+======================  ================================================  ========  ==========================================
+Unit                    Gate (instances)                                  Flops     Enable
+======================  ================================================  ========  ==========================================
+FFT engine              ``u_opfile.g_entry[i].u_cg_entry`` (16)           512       ``entry_write_q[i]``, a registered mask of
+                                                                                    the entries written in the next cycle
+FFT engine              ``u_cg_pass``                                     70        sequencer in setup
+FFT engine              ``u_cg_desc``                                     36        the sequencer's start condition
+FFT engine              ``g_fifo[t].g_item[i].u_cg_item`` (12)            420       write of that twiddle queue item
+FFT engine              ``g_set[0].g_item[i].u_cg_item`` (3)              105       write of that second-stage set item
+Capture                 ``u_cg_sample``                                   203       ``in_valid | move_valid``
+Symbol buffer           ``g_port[i].u_cg_port`` (4)                       568       a capture, FFT or pass access of that
+                                                                                    macro, or its access of the last cycle
+Output pass             ``u_cg_setup``                                    64        start of a walk
+Output pass             ``u_cg_walk``                                     182       walk running, starting or draining
+Output pass             ``u_cg_stage``                                    119       a valid stage in the pipeline
+Output pass             ``u_cg_dispatch``                                 161       a dispatch, a walk start or a flag to clear
+Output pass             ``u_cg_slope_sum``                                84        walk start or a slope sum to add
+Output pass             ``u_cg_descriptor``                               49        ``cpe_done``
+Deinterleaver           ``u_cg_symbol``                                   27        ``dw_start``
+Deinterleaver           ``u_cg_queue``                                    239       ``dw_start | gen_go``
+Deinterleaver           ``u_cg_count``                                    35        ``dw_start | gen_go | accept | read_open``
+Deinterleaver           ``u_cg_macro``                                    90        ``accept | read_open``
+Deinterleaver           ``u_cg_read_pipe``                                48        ``read_open`` or a read in flight
+Cell output             ``g_entry[i].u_cg_entry`` (4)                     224       write of that FIFO entry
+Cell output             ``u_cg_port``                                     59        FIFO not empty
+SRAM wrappers           ``u_cg_read`` (8)                                 472       ``access_q``, an access in the last cycle
+Registers               ``u_cg_load``                                     141       a request in idle, a table write in flight
+                                                                                    or a skip pulse
+Twiddle                 ``u_cg_lookup``                                   92        a lookup, host or BIST access, held open 4
+                                                                                    cycles after it and through a core reset
+BIST                    ``u_cg_test``                                     75        a test running or a start edge
+======================  ================================================  ========  ==========================================
+
+Registers that load in every cycle (pipelines of the FFT engine and the multipliers, the stream counters) stay on
+the free clock or on their unit's coarse gate. Groups under about 8 registers stay ungated, since a gate costs about
+as much as three flops.
+
+Gate timing
+~~~~~~~~~~~
+
+A gate sits at the root of its branch, so it is clocked earlier than its registers by the branch below it, about 1 ns
+at the slow corner. The latch inside the gate closes on the rising edge at the gate, so an enable has about 11.1 ns
+less that lead, clock-to-output, setup uncertainty and derate, about 9.2 ns. Each enable is a register or a cone
+of a few gates from registers. The operand file's write decode, which would be the deepest, is registered one cycle
+ahead (``entry_write_q``). ``cell_ready``, the worst path of release 1.0 (+0.708 ns), is in no enable cone.
 
 Open items
 ----------

@@ -489,6 +489,7 @@ module crozon_fep #(
     .clk             (gclk_pilot),
     .mem_clk         (clk),
     .rst_n           (core_rst_n),
+    .scan_mode       (scan_mode),
     .cpe_start       (fft_done),
     .cpe_start_half  (fft_done_half),
     .cpe_start_desc  (fft_done_desc),

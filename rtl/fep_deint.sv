@@ -312,6 +312,7 @@ module fep_deint (
 
     fep_sram_2048x64 u_dint_lo (
         .clk       (clk),
+        .scan_mode (scan_mode),
         .men       (men_q[0]),
         .wen       (wen_q[0]),
         .ren       (ren_q[0]),
@@ -330,6 +331,7 @@ module fep_deint (
 
     fep_sram_2048x64 u_dint_hi (
         .clk       (clk),
+        .scan_mode (scan_mode),
         .men       (men_q[1]),
         .wen       (wen_q[1]),
         .ren       (ren_q[1]),

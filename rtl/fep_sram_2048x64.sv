@@ -1,6 +1,7 @@
 // Wrapper of the 2048x64 single-port SRAM macro with its read data register
 module fep_sram_2048x64 (
     input  logic        clk,
+    input  logic        scan_mode,
     input  logic        men,
     input  logic        wen,
     input  logic        ren,
@@ -39,8 +40,23 @@ module fep_sram_2048x64 (
         .A_BIST_BM   (bist_bm)
     );
 
-    // Read data register at the macro pins
+    // Read data register at the macro pins. The macro output changes only on a read, so the
+    // register takes a clock edge only in the cycle after an access.
+    logic access_q;
+    logic read_clk;
+
     always_ff @(posedge clk) begin
+        access_q <= men | bist_men;
+    end
+
+    fep_clock_gate u_cg_read (
+        .clk       (clk),
+        .enable    (access_q),
+        .scan_mode (scan_mode),
+        .gclk      (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
         rdata <= macro_dout;
     end
 

@@ -158,6 +158,7 @@ module fep_symbuf (
     // Macros
     fep_sram_2048x64 u_sbuf0_lo (
         .clk       (clk),
+        .scan_mode (scan_mode),
         .men       (macro_men_q[0]),
         .wen       (macro_wen_q[0]),
         .ren       (macro_ren_q[0]),
@@ -176,6 +177,7 @@ module fep_symbuf (
 
     fep_sram_2048x64 u_sbuf0_hi (
         .clk       (clk),
+        .scan_mode (scan_mode),
         .men       (macro_men_q[1]),
         .wen       (macro_wen_q[1]),
         .ren       (macro_ren_q[1]),
@@ -194,6 +196,7 @@ module fep_symbuf (
 
     fep_sram_2048x64 u_sbuf1_lo (
         .clk       (clk),
+        .scan_mode (scan_mode),
         .men       (macro_men_q[2]),
         .wen       (macro_wen_q[2]),
         .ren       (macro_ren_q[2]),
@@ -212,6 +215,7 @@ module fep_symbuf (
 
     fep_sram_2048x64 u_sbuf1_hi (
         .clk       (clk),
+        .scan_mode (scan_mode),
         .men       (macro_men_q[3]),
         .wen       (macro_wen_q[3]),
         .ren       (macro_ren_q[3]),

@@ -142,6 +142,7 @@ module fep_twiddle (
 
     fep_sram_1024x32 u_table (
         .clk       (clk),
+        .scan_mode (scan_mode),
         .men       (macro_men_q),
         .wen       (macro_wen_q),
         .ren       (macro_ren_q),

@@ -39,7 +39,7 @@ sed -i '$d' "$sequencer"
 
 status=0
 
-# Mutants 95 and 107: 'record_active_q[0]' stuck at 0 and '!record_active_q[1]' stuck at 1 in record_free, so a
+# Mutants 96 and 109: 'record_active_q[0]' stuck at 0 and '!record_active_q[1]' stuck at 1 in record_free, so a
 # trigger always finds a free record. A mutant then differs only when a trigger would issue with both records
 # active, and PDR proves that this never happens after reset. Registers without reset start free, and those of the
 # cone with one reset to zero, so a start of zeros is covered. To keep the state small we cut loose the operand
@@ -100,6 +100,7 @@ for module in fep_opfile fep_butterfly fep_cmul; do
     awk '/^module/,/\);/' "$rtl/$module.sv"
     echo "endmodule"
 done > "$records/boxes.sv"
+cat tests/mutants/open_clock_gate.sv >> "$records/boxes.sv"
 
 cat > "$records/records.sby" <<'SBY'
 [tasks]
@@ -131,9 +132,9 @@ SBY
 (cd "$records" && timeout 600 sby -f records.sby prove > prove.log 2>&1) || true
 (cd "$records" && timeout 600 sby -f records.sby cover > cover.log 2>&1) || true
 if grep -q '^PASS' "$records/records_prove/status" 2>/dev/null && grep -q '^PASS' "$records/records_cover/status" 2>/dev/null; then
-    echo "PASS record_free_needed (mutants 95, 107): no trigger meets two active records"
+    echo "PASS record_free_needed (mutants 96, 109): no trigger meets two active records"
 else
-    echo "FAIL record_free_needed (mutants 95, 107): prove $(cat "$records/records_prove/status" 2>/dev/null || echo 'no status'), cover $(cat "$records/records_cover/status" 2>/dev/null || echo 'no status')"
+    echo "FAIL record_free_needed (mutants 96, 109): prove $(cat "$records/records_prove/status" 2>/dev/null || echo 'no status'), cover $(cat "$records/records_cover/status" 2>/dev/null || echo 'no status')"
     status=1
 fi
 
@@ -177,7 +178,7 @@ CHECKS
 done
 
 cat > "$set/equiv.ys" <<YOSYS
-read_slang $rtl/fep_opfile.sv $rtl/fep_butterfly.sv $rtl/fep_cmul.sv $set/original.sv --top fep_fft_seq
+read_slang tests/mutants/open_clock_gate.sv $rtl/fep_opfile.sv $rtl/fep_butterfly.sv $rtl/fep_cmul.sv $set/original.sv --top fep_fft_seq
 hierarchy -top fep_fft_seq
 proc
 flatten
@@ -187,7 +188,7 @@ async2sync
 opt_clean
 rename fep_fft_seq gold
 design -stash gold
-read_slang $rtl/fep_opfile.sv $rtl/fep_butterfly.sv $rtl/fep_cmul.sv $set/mutant.sv --top fep_fft_seq
+read_slang tests/mutants/open_clock_gate.sv $rtl/fep_opfile.sv $rtl/fep_butterfly.sv $rtl/fep_cmul.sv $set/mutant.sv --top fep_fft_seq
 hierarchy -top fep_fft_seq
 proc
 flatten

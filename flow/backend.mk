@@ -15,6 +15,7 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export PROJECT_SDC = $(SDC_FILE)
 export MACRO_LEAD_NS = 1.40
+export MACRO_LEAD_MAX_FAST_NS = 0.85
 
 # Routing and antennas
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/after_global_route.tcl

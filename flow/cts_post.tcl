@@ -142,6 +142,40 @@ while {[dict get $lead slow] < $lead_target} {
   set lead [::macro_lead]
   puts "cts_post.tcl: $master at the register root, lead now $lead"
 }
+
+# The lead has a ceiling at the fast corner too. A register tree made slower by small leaf
+# buffers and clock gates can lead the macros by more than it may there, and then delay cells go
+# in ahead of the macro branch's root, which takes both corners' leads down together.
+set lead_ceiling $::env(MACRO_LEAD_MAX_FAST_NS)
+set step 0
+while {[dict get $lead fast] > $lead_ceiling} {
+  incr step
+  if {$step > 8 || [dict get $lead slow] < $lead_target} {
+    error "cts_post.tcl: the lead is $lead, and the macro branch cannot be delayed further"
+  }
+  set root_input [[$block findInst clkm_root] findITerm A]
+  set feed_net [$root_input getNet]
+  set new_net [odb::dbNet_create $block clkm_delay${step}_net]
+  $new_net setSigType CLOCK
+  set excess [expr {[dict get $lead fast] - $lead_ceiling}]
+  set master [expr {$excess > 0.15 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+  set inst [odb::dbInst_create $block [$db findMaster $master] clkm_delay$step]
+  $inst setLocation [::um [expr {$bterm_x / double($microns) + 25.0}]] [::um [expr {$channel_y - 10.0 - 4.0 * $step}]]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $feed_net
+  $root_input disconnect
+  $root_input connect $new_net
+  [$inst findITerm X] connect $new_net
+  global_connect
+  detailed_placement
+  source $::env(PROJECT_SDC)
+  estimate_parasitics -placement
+  set lead [::macro_lead]
+  puts "cts_post.tcl: $master ahead of the macro branch, lead now $lead"
+}
+if {[dict get $lead slow] < $lead_target} {
+  error "cts_post.tcl: the lead at the slow corner fell to [dict get $lead slow] ns"
+}
 set ::macro_lead_after_tree $lead
 
 # Timing repair at both corners with the tree's latencies in the port budgets, hold with the

@@ -5,7 +5,10 @@ The plan was reviewed twice by readers who had only the requirements and the pla
 through it, and a third review covered the change that took continual pilots out of P2 and frame-closing symbols.
 Every fault they could show is listed here with the change it caused and the test or run that covers it. Rows R1 to
 R11 come from the first review and R12 to R17 from the second. R18 and R19 are the faults that the P2 and closing
-change fixed, and R20 to R32 come from the third review. R33 is a fault found later in simulation. A row covered
+change fixed, and R20 to R32 come from the third review. R33 is a fault found later in simulation. R34 to R39 come from a fourth review, of the
+clock tree and clock gating of release 1.1, by a reader who had the requirements and the changed sections of the plan
+(Clocks, gating and scan; Clock trees; Power) and read the RTL where the plan was not enough. That review ran while
+the gates were being written, and its findings were taken up before the whole run power-1. A row covered
 by "specification text" states a rule that no test can hold. Test names are the testbench runs (``+test=NAME``); a
 status of "open" means that the covering run has not passed yet (see the runs table).
 
@@ -232,6 +235,54 @@ status of "open" means that the covering run has not passed yet (see the runs ta
      - ``bist_reset``: rst_n asserted in every cycle of one march step on each macro kind, wrapper assertion armed;
        status, march pattern left in both tables, no resumed test, reload and a bit-exact case after it. It fails on
        the RTL before the fix (the 2048x64 wrapper's assertion) and passes after it.
+   * - R34
+     - The plan did not say where gated registers get their clock against ungated ones. About 3,770 flops sit behind
+       a gate and about 1,100 behind two in series (operand file, twiddle queue and set items under the FFT gate).
+       Unbalanced, they would be clocked 1 to 2 ns late, which costs the operand file's read paths, needs hold buffers
+       on the butterfly writes and moves the macro lead.
+     - high
+     - The tree builder balances every gated branch against the free one (its latency balancing), and the lead is
+       measured at the slow and fast corners over all register sinks. The gates made the register tree slower, so
+       the lead came out at 1.33 ns at the fast corner, over its 0.90 ns ceiling. The tree hook now delays the macro
+       branch until the fast lead is at most 0.85 ns (Clock trees).
+     - ``scripts/clock_report.tcl`` (arrivals, skew at port registers, lead at both corners) and sign-off hold at
+       every macro pin at both corners, run power-1.
+   * - R35
+     - The gate-timing budget left out the gate cell's setup, late launch and wire, and several enables cross units
+       (the symbol buffer's port gates, the twiddle lookup gate, the capture gate's move input from the pilot unit).
+     - medium
+     - The budget is stated against the latest launching register; each enable is a register or a short cone, and
+       ``cell_ready`` is in none (Gate timing).
+     - Sign-off setup in ``func`` at the slow corner, which times every gate's enable pin, run power-1.
+   * - R36
+     - The cell port's data registers and read pointer are behind a gate while ``cell_valid`` is not, and
+       ``cell_ready`` is captured on that branch; the pilot port registers share a gate with output pass logic.
+     - medium
+     - Kept. The gated branches are balanced with the port registers' free ones by the tree builder, and the port
+       budgets count from the mean arrival.
+     - Sign-off port skew and the ``cell_ready`` path (setup in ``func``), run power-1.
+   * - R37
+     - With the gates' test pin on ``scan_mode``, the gates are open in scan capture too, so no scan pattern
+       observes an enable, and an enable stuck at 1 behaves like release 1.0 in every test.
+     - medium
+     - Kept, as the plan states: ``scan_mode`` keeps full scan and the shift simulation as they were. An enable stuck
+       at 1 changes no output; sign-off replaces such a mutant when its proof finishes, and the ones it left as
+       survivors are listed (runs table, mutants). Fault coverage of the enables is not measured (no ATPG).
+     - Mutant run of release 1.1 (90% and 80%); listed in the README's open items.
+   * - R38
+     - The plan's gate table had a placeholder for the register, twiddle and BIST gates, "Clocks, gating and scan"
+       still spoke of two gates, and the SRAM wrappers' row counted 472 gated flops where 464 are gated and 8 (the
+       access flags) are not.
+     - low
+     - Plan brought up to date.
+     - Specification text.
+   * - R39
+     - A gate whose test pin is left unconnected would close in scan shift, and nothing but a shift through its
+       registers would show it (the twiddle table's wrapper was unconnected for a while in the working tree).
+     - low
+     - Every gate's test pin is on ``scan_mode``; the scan shift simulation shifts through every chain and so
+       through every gated flop.
+     - ``scripts/scan_shift.sh`` on the final netlist, run power-1.
 
 Not taken up
 ------------

@@ -763,7 +763,7 @@ Deinterleaver           ``u_cg_macro``                                    90    
 Deinterleaver           ``u_cg_read_pipe``                                48        ``read_open`` or a read in flight
 Cell output             ``g_entry[i].u_cg_entry`` (4)                     224       write of that FIFO entry
 Cell output             ``u_cg_port``                                     59        FIFO not empty
-SRAM wrappers           ``u_cg_read`` (8)                                 472       ``access_q``, an access in the last cycle
+SRAM wrappers           ``u_cg_read`` (8)                                 464       ``access_q``, an access in the last cycle
 Registers               ``u_cg_load``                                     141       a request in idle, a table write in flight
                                                                                     or a skip pulse
 Twiddle                 ``u_cg_lookup``                                   92        a lookup, host or BIST access, held open 4

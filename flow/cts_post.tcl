@@ -8,6 +8,7 @@
 # until its mean arrival at the slow corner leads the macros by LEAD_TARGET_NS.
 
 source $::env(FLOW_SCRIPTS)/clock_arrivals.tcl
+source $::env(FLOW_SCRIPTS)/clock_fanout.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -85,6 +86,9 @@ foreach inst_x [lsort -integer [dict keys $columns]] x $column_x {
   }
   incr column
 }
+
+# Tree nets over the fanout limit
+puts "cts_post.tcl: [::repair_clock_fanout] buffers for clock nets over the fanout limit"
 global_connect
 detailed_placement
 estimate_parasitics -placement

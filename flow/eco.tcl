@@ -63,6 +63,13 @@ repair_timing -setup -setup_margin 0.1 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 
+# The hold buffers' nets have no extracted wires. A delay cell left to drive a long wire to a
+# macro's data pin broke its slew limit by half at the slow corner, so slew, capacitance and
+# fanout are repaired once more on placement estimates, which cover the new nets.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+detailed_placement
+
 # Each scan output needs a buffer of its own beside its pin (scan_stitch.tcl places one). A port
 # that the last flop of its chain still drives gets one here.
 proc port_buffered {bterm} {

@@ -34,3 +34,8 @@ foreach corner {slow fast} {
   puts "final_corners.tcl: $corner corner"
   report_check_types -scenes $corner -max_delay -min_delay -format slack_only -digits 3
 }
+
+# Electrical limits on the same extraction
+puts "final_corners.tcl: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance and\
+  [sta::max_fanout_violation_count] fanout violations"
+report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20

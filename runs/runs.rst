@@ -152,3 +152,40 @@ cycles for each entry count, which the earlier analysis named for 94 and 100.
 Both proofs are seen to fail with ``--bad``, on a sequencer whose records never retire and on a mutation that does
 change behaviour. The mutant check at 074767b, run alone with four jobs, caught 30 of 30 and 17 of 20 in control
 logic, with lines at 98.6% and branches at 97.3%, all twelve runs passing and ``busy_cycles_2k`` 8,507.
+
+Release 1.1 mutants
+~~~~~~~~~~~~~~~~~~~
+
+The clock gates changed the RTL, so the draw changed too. The sign-off mutant check on the gated RTL (85b735a, six
+jobs) caught 27 of 30 over all modules, with 3 more proved equivalent by the tool, and 16 of 20 in control logic (90%
+and 80% against bars of 85% and 70%). Lines were at 98.6% and branches at 96.7%, with all twelve runs passing and
+``busy_cycles_2k`` at 8,507. Seven mutants survived. The tool's proof gives up on each after about a minute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 96, 109
+     - ``fep_fft_seq.sv``: a second-stage record slot always taken as free (95 and 107 of release 1.0's draw)
+     - Proved to change no output by ``tests/mutants/fft_seq_equiv.sh``, as before. The proofs now hold the
+       sequencer's clock gates open, which changes no register because every gated group keeps its load condition.
+   * - 101
+     - ``fep_fft_seq.sv``: the twiddle set marked as fetching at every set lookup
+     - Proved by the same script (8,260 equal signals).
+   * - 13
+     - ``fep_twiddle.sv``: a bit of the twiddle gate's hold counter stuck at 1, so the gate stays open longer
+     - Not proved. A power-saving enable held open longer gives the registers the edges they had in release 1.0,
+       whose load conditions are unchanged, so no output can change. Listed as a survivor.
+   * - 15, 90
+     - ``fep_opfile.sv``: an operand entry's write condition stuck at 1, so the entry loads whenever its gate opens
+     - Not proved. The gate opens from ``entry_write_q``, which the sequencer computes a cycle ahead as the same
+       write, so the entry loads the same value. An assertion in the sequencer states it and passed in an
+       assertion-enabled build of the workload, ``size8k`` and ``stalls``; the bench build does not run
+       assertions. Listed as a survivor.
+   * - 18
+     - ``fep_sram_2048x64.sv``: the deinterleaver macro's access flag stuck at 1, so its read register loads in
+       every cycle as in release 1.0
+     - Not proved. The macro's output changes only on a read, so the extra loads take the value already held.
+       Listed as a survivor.

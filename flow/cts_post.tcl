@@ -9,6 +9,7 @@
 
 source $::env(FLOW_SCRIPTS)/clock_arrivals.tcl
 source $::env(FLOW_SCRIPTS)/clock_fanout.tcl
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -109,6 +110,11 @@ proc ::macro_lead {} {
 }
 
 set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+estimate_parasitics -placement
+
+# Gated branches level with the free tree, ahead of the lead and the root delay
+::balance_gated_branches $port_net
 source $::env(PROJECT_SDC)
 estimate_parasitics -placement
 set lead [::macro_lead]

@@ -45,7 +45,7 @@ ORFS_BACKEND = $(subst flow/config.mk,flow/backend.mk,$(ORFS))
 
 BACKEND_SETTINGS = flow/config.mk flow/backend.mk flow/layer_rc.tcl
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(BACKEND_SETTINGS) constraints/crozon_fep.sdc \
-	flow/cts_pre.tcl flow/cts_post.tcl flow/clock_arrivals.tcl flow/clock_fanout.tcl
+	flow/cts_pre.tcl flow/cts_post.tcl flow/clock_arrivals.tcl flow/clock_fanout.tcl flow/clock_balance.tcl
 GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(BACKEND_SETTINGS) flow/route_layers.tcl flow/after_global_route.tcl
 ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(BACKEND_SETTINGS)
 FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(BACKEND_SETTINGS) flow/final_corners.tcl \

@@ -8,7 +8,7 @@ R11 come from the first review and R12 to R17 from the second. R18 and R19 are t
 change fixed, and R20 to R32 come from the third review. R33 is a fault found later in simulation. R34 to R39 come from a fourth review, of the
 clock tree and clock gating of release 1.1, by a reader who had the requirements and the changed sections of the plan
 (Clocks, gating and scan; Clock trees; Power) and read the RTL where the plan was not enough. That review ran while
-the gates were being written, and its findings were taken up before the whole run power-1. A row covered
+the gates were being written, and its findings were taken up in the runs power-0 to power-2. A row covered
 by "specification text" states a rule that no test can hold. Test names are the testbench runs (``+test=NAME``); a
 status of "open" means that the covering run has not passed yet (see the runs table).
 
@@ -241,26 +241,31 @@ status of "open" means that the covering run has not passed yet (see the runs ta
        Unbalanced, they would be clocked 1 to 2 ns late, which costs the operand file's read paths, needs hold buffers
        on the butterfly writes and moves the macro lead.
      - high
-     - The tree builder balances every gated branch against the free one (its latency balancing), and the lead is
-       measured at the slow and fast corners over all register sinks. The gates made the register tree slower, so
-       the lead came out at 1.33 ns at the fast corner, over its 0.90 ns ceiling. The tree hook now delays the macro
-       branch until the fast lead is at most 0.85 ns (Clock trees).
-     - ``scripts/clock_report.tcl`` (arrivals, skew at port registers, lead at both corners) and sign-off hold at
-       every macro pin at both corners, run power-1.
+     - Confirmed by run power-0: the tree builder's own balancing left the FFT's gated registers about 0.8 ns ahead
+       of the free tree, the port registers 0.69 ns about their mean against 0.5 ns, and the lead at 1.33 ns at the
+       fast corner, over its 0.90 ns ceiling. The tree hook now levels every gated branch with the free tree by
+       delay cells ahead of its gate, outer gates first, and then delays the macro branch until the fast lead is at
+       most 0.85 ns (Clock trees).
+     - Sign-off ``clocks`` (port skew) and hold at every macro pin at both corners, and
+       ``scripts/clock_report.tcl``. Open: power-1 was built before the levelling and fails port skew; the levelled
+       tree has not had a whole run yet.
    * - R35
      - The gate-timing budget left out the gate cell's setup, late launch and wire, and several enables cross units
        (the symbol buffer's port gates, the twiddle lookup gate, the capture gate's move input from the pilot unit).
      - medium
      - The budget is stated against the latest launching register; each enable is a register or a short cone, and
        ``cell_ready`` is in none (Gate timing).
-     - Sign-off setup in ``func`` at the slow corner, which times every gate's enable pin, run power-1.
+     - Sign-off setup in ``func`` at the slow corner, which times every gate's enable pin: run power-1 passed, worst
+       +0.308 ns on an operand file write path, not on an enable.
    * - R36
      - The cell port's data registers and read pointer are behind a gate while ``cell_valid`` is not, and
        ``cell_ready`` is captured on that branch; the pilot port registers share a gate with output pass logic.
      - medium
      - Kept. The gated branches are balanced with the port registers' free ones by the tree builder, and the port
        budgets count from the mean arrival.
-     - Sign-off port skew and the ``cell_ready`` path (setup in ``func``), run power-1.
+     - Sign-off port skew and the ``cell_ready`` path (setup in ``func``). Open: power-1 failed port skew (0.638 ns
+       at the slow corner) and its ``cell_ready`` path fell from +0.708 to +0.29 ns, both from the unlevelled tree
+       of R34.
    * - R37
      - With the gates' test pin on ``scan_mode``, the gates are open in scan capture too, so no scan pattern
        observes an enable, and an enable stuck at 1 behaves like release 1.0 in every test.
@@ -282,7 +287,7 @@ status of "open" means that the covering run has not passed yet (see the runs ta
      - low
      - Every gate's test pin is on ``scan_mode``; the scan shift simulation shifts through every chain and so
        through every gated flop.
-     - ``scripts/scan_shift.sh`` on the final netlist, run power-1.
+     - ``scripts/scan_shift.sh`` on the final netlist: every chain shifts in power-1, and its planted break fails.
 
 Not taken up
 ------------

@@ -648,6 +648,15 @@ tree's root until it is not. With the smaller leaf buffers the register tree its
 fewer delay cells than before. Port budgets count from the register tree's mean arrival, so a root delay costs the
 ports nothing.
 
+The tree builder balances the gated branches against the free tree only coarsely. After it, the tree hook splits any
+clock net that drives more than 8 sinks (a small gated branch gets no trunk at a 300 um repeater distance, so its
+root would drive all its leaves), and then levels every gated branch with the free tree. It measures the mean
+arrival of each gate's own registers at the slow corner and puts ``sg13g2_buf_2`` or ``sg13g2_dlygate4sd3_1`` cells
+ahead of the gate's clock pin until that mean is within 0.12 ns of the free tree's, outer gates first. The lead is
+measured after that. It also has a ceiling: if the register tree leads the macros by more than 0.85 ns at the fast
+corner, delay cells go in ahead of the macro branch's root, which lowers the lead at both corners together, as long
+as the slow corner keeps its 1.40 ns.
+
 ``hclk`` clocks only the AHB slave, whose cells are moved into the west zone after global placement, so its tree
 stays there. The clock gates sit in the ``clk`` register tree, each at the root of the branch that it gates. After
 the trees the SDC is read again, so that the port budgets follow the tree, and setup and hold are repaired at both

@@ -79,6 +79,46 @@ Area is the standard-cell area without macros.
      - 0 (main and extra rules)
      - 1.21e6
      - ``eco-3.rst``
+   * - cts-power
+     - bb59323 (release 1.0's RTL), five trees
+     - clock tree on one placement
+     - +0.27 to +0.44 (flow, placement estimates)
+     - 0.00
+     - +0.10
+     - not routed
+     - not run
+     - not recorded
+     - ``cts-power.rst``
+   * - power-0
+     - 85b735a, tree hook of ca86ad0
+     - GDS with the ECO round; sign-off stopped after ``power``
+     - +0.257 (flow, scaled extraction)
+     - 0.00
+     - +0.074 (flow, fast)
+     - 0
+     - not reached
+     - not recorded
+     - ``power-0.rst``
+   * - power-1
+     - 85b735a (flow 8721a0c, ECO round 4876893)
+     - whole ``make signoff``; fails port skew and the views
+     - +0.308 (sign-off, slow, ``func``)
+     - 0.00
+     - +0.110 (sign-off, fast)
+     - 0
+     - 0 in the main deck; extra rules unfinished
+     - not recorded
+     - ``power-1.rst``
+   * - power-2
+     - 85b735a (flow 3440950)
+     - stages from the tree on, with the levelled tree, through the ECO round
+     - POWER2_SETUP
+     - 0.00
+     - POWER2_HOLD
+     - 0
+     - not run
+     - not recorded
+     - ``power-2.rst``
 
 Function runs
 -------------

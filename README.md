@@ -7,14 +7,31 @@ macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
 
 ![Signed-off layout](runs/eco-3.png)
 
-The block is **signed off**. `make signoff` in a checkout of commit c795365 gave SIGNOFF PASS in modes `func` and
+## Releases
+
+| Release | Commit | What changed | Signed off by |
+|---|---|---|---|
+| 1.0 | f0a1504 | first release | `make signoff` at c795365 (run eco-3, SIGNOFF PASS and every own check), and at f0a1504, which adds only that run's record, `make signoff` again and `signoff run --release` (both PASS) |
+| 1.1 | not yet released | clock gates on every register group of low load duty, a clock tree built for power, the flow's own fixes for `rst_n` removal, hold margin and correlation | not signed off: run power-1 (8721a0c, ECO round at 4876893) met the power goal with 16.78 mW but failed port skew at the slow corner (0.638 ns against 0.5 ns) and the views, which are still release 1.0's (`runs/power-1.rst`) |
+
+Release 1.0 is **signed off**. `make signoff` in a checkout of commit c795365 gave SIGNOFF PASS in modes `func` and
 `shift` at the slow, typical and fast corners, and every one of the project's own checks passed (run eco-3,
 `runs/eco-3.rst`). The checkout's flow stages up to the routed database were those built from 635c9b5 in the same
-folder, kept because their inputs were equal in content, and the ECO round ran again. `runs/signoff.csv` holds
-that run's figures, written by `signoff run --record`. Release 1.0 is commit f0a1504, tagged `v1.0`, which adds only
-that record to c795365. At that commit `make signoff` passed again with every own check, and `signoff run signoff/crozon_fep.toml --release` gave SIGNOFF PASS
-(31 checks passed, the recorded figures matched). The release run leaves out the kit's extra DRC rules for a block of
-over 10,000 cells, which `make signoff` runs and passes.
+folder, kept because their inputs were equal in content, and the ECO round ran again. Commit f0a1504 adds only that
+run's record (`runs/signoff.csv` as it was then) to c795365. At that commit `make signoff` passed again with every
+own check, and `signoff run signoff/crozon_fep.toml --release` gave SIGNOFF PASS (31 checks passed, the recorded
+figures matched). The release run leaves out the kit's extra DRC rules for a block of over 10,000 cells, which
+`make signoff` runs and passes. The repository carries no tag; releases are named by commit.
+
+Release 1.1 cuts power on the 2K workload from 40.96 mW to at most 28.0 mW, the specification's new goal, with the
+same function, ports, outline, clocks and other targets. Its RTL differs from 1.0 only in clock gates and their
+enables (plan, Power). It is not signed off yet. Its last whole run, power-1, gave 16.78 mW against release 1.0's 40.96 mW, and
+passed every sign-off check that had reported when this was written, the project's own checks included, but two:
+the port registers spread 0.638 ns about their mean at the slow corner (limit 0.5 ns), because the tree builder left
+the gated branches up to 0.8 ns ahead of the free tree, and the hand-off views in `views/` are still release 1.0's.
+The kit's extra DRC rules had not finished. The cause of the skew is fixed in the tree hook (3440950), which levels
+every gated branch with the free tree; run power-2 took that tree through the ECO round (`runs/power-2.rst`), and
+the whole run that would sign release 1.1 off has not been made.
 
 **RTL freeze.** The RTL was frozen at commit 419cd75 and has changed since only for faults found in review, each with
 its reason in the commit and a row in `doc/design_review.rst`: the 2K odd-symbol deinterleaver wiring (047f341),
@@ -24,7 +41,8 @@ carriers (82b0581). The signed-off RTL is that of 82b0581. The outline was fixed
 
 ## Targets and results
 
-Every figure is from run eco-3 at commit c795365 unless the row names another run.
+This is release 1.0's table, the signed-off one. Every figure is from run eco-3 at commit c795365 unless the row
+names another run. Release 1.1's figures so far follow it.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
@@ -48,6 +66,24 @@ Every figure is from run eco-3 at commit c795365 unless the row names another ru
 | Crossings, structure | listed schemes; no loop, latch or undriven net | both pass | eco-3 |
 | Reset | no control output unknown after reset | six of six known (four-state, Icarus) | eco-3, `scripts/reset_sim.sh` |
 | Hand-off views | LEF, Liberty at both corners, pin file equal to the committed ones | `rebuilt` passes, 4 of 4 | eco-3 |
+
+### Release 1.1 so far
+
+Every figure is from run power-1 (`make signoff` from a clean checkout of 8721a0c, moved to 4876893 before its ECO
+round; `runs/power-1.rst`) unless the row names another run. Sign-off's extra DRC rules had not finished when this
+was written.
+
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| Power on the 2K workload | at most 28.0 mW (goal `power_mw`) | 16.78 mW (release 1.0: 40.96 mW); `power` passes | power-1 |
+| Core clock and hold | 90 MHz at the slow corner; no negative hold slack | `slack` passes, 42 of 42 items; setup +0.308 ns (slow, `func`), hold +0.110 ns (fast); `cell_ready` to `cell_valid` +0.29 ns in the flow's own timing, against +0.708 ns in release 1.0 | power-1 |
+| Port skew | within 0.5 ns of the port registers' mean (with macros) | fails: 0.638 ns at the slow corner (0.385 ns at typical) | power-1; levelling in power-2 |
+| Electrical | slew, capacitance, fanout 8 on clocks too | `electrical` passes, 19 of 19 | power-1 |
+| Macro clock branch | at least 1.25 ns (slow), 0.40 to 0.90 ns (fast) | 1.68 and 0.74 ns after the tree (flow estimate) | power-1 |
+| Sustained 2K throughput | at most 12,190 cycles; 8 and 32 entries unchanged | 8,507; 13,152 and 7,751 | power-1; `make entries` at 85b735a |
+| Bit-exact, coverage, mutants | as release 1.0 | `bench` 16 of 16, `gatesim` 24 of 24, `coverage` and `mutants` pass | power-1 |
+| Equivalence, LVS, IR, routing, antennas | as release 1.0 | `equiv`, `rtl`, `lvs` 12 of 12, `ir`, `routing`, `antenna` pass | power-1 |
+| Hand-off views | equal to the committed ones | fails: the committed views are release 1.0's | power-1 |
 
 ## Layout of the repository
 
@@ -82,7 +118,8 @@ failure. The parts run side by side, each with its log in `build/ci/`, and `make
 
 `make signoff` rebuilds everything from a clean checkout to GDS, with the ECO round, builds the hand-off views, and
 runs `signoff run signoff/crozon_fep.toml --record` and the project's own checks on the final database. From an empty
-`build/` it takes about two and a quarter hours on eight threads, an hour of it the flow and about an hour sign-off.
+`build/` it took 2 h 50 min on eight threads in run power-1 (1 h 30 min of flow and ECO round, then the views and
+sign-off with the kit's extra DRC rules), while other runs shared the machine.
 The flow's stages are kept when the content of their inputs has not changed.
 
 | Command | What it does |
@@ -111,17 +148,31 @@ budgets, boot sequence, test access and power.
 
 ## Open items
 
-`signoff/pending` is empty. These are the limits and weaknesses that remain, none of them a sign-off miss.
+Release 1.1 is not signed off. `signoff/pending` lists what its last whole run, power-1, failed, with the figure
+and cause. The rest below are limits and weaknesses, none of them a sign-off miss of release 1.0.
 
-- The shift-mode removal of `rst_n` at the core reset synchronizer is mended by a delay cell in the ECO round
-  (`runs/eco-2.rst`). Its cause is the flow's SDC, which times `rst_n` without hold as functional mode does; the
-  next whole run should keep that hold relation in the flow's mode.
-- Hold at the fast corner has +0.026 ns, on an `hclk` path in the bus slave, with the clock's 0.6 ns hold
-  uncertainty included.
-- The sequencer mutants 95, 107 and 101 survive the sign-off mutant check, whose own proof gives up after a minute.
-  `tests/mutants/fft_seq_equiv.sh` proves that they change no output (`runs/runs.rst`). The test that catches
-  mutant 104 rests on a one-cycle latency of the pilot unit; if that changes, the run still passes but no longer
-  catches the mutant.
+- Release 1.1's next whole run must show the gated branches levelled (`flow/clock_balance.tcl`, 3440950), which
+  power-1 did not have: its port registers spread 0.638 ns about their mean at the slow corner, against 0.5 ns.
+  Run power-2 took the levelled tree through the ECO round (`runs/power-2.rst`). The views in `views/` are release
+  1.0's, so `rebuilt` fails on any run of release 1.1 until the views of its final database are committed; the
+  release needs `make handoff-views`, a commit, and `make signoff` again at that commit, whose stages are kept.
+- In power-1 the `cell_ready` to `cell_valid` path kept +0.29 ns, against +0.708 ns in release 1.0, because the
+  port budget counts from the port registers' mean and the unlevelled tree put `cell_valid` 0.6 ns off it.
+- The ECO round of power-1 added 284 hold buffers on scan shift paths between gated and free branches, whose routed
+  clock skew differs from the global-route estimate by about 0.2 ns. The flow's own stages do not repair hold after
+  detailed routing.
+- The gates' test pin is on `scan_mode`, so scan capture never observes an enable (design review R37). The mutants
+  13, 15, 18 and 90 of release 1.1's draw, each a power-saving enable or load condition held at 1, survive the
+  sign-off mutant check, whose own proof gives up after a minute; each changes no output by the reasoning in
+  `runs/runs.rst`, which no proof covers yet. The sequencer mutants 96, 109 and 101 are proved by
+  `tests/mutants/fft_seq_equiv.sh`. The test that catches the stale-move mutant rests on a one-cycle latency of the
+  pilot unit; if that changes, the run still passes but no longer catches it.
+- Power on the workload rose from 36.7 mW (eco-1) to 40.96 mW (eco-3) in release 1.0. The records show 375 more
+  flops, most of them from synthesis keeping registers that it used to merge (`flow/synth_registers.tcl`), and a
+  clock tree that grew beyond that count; eco-3's tree contents were not recorded (`runs/power-1.rst`).
+- Release 1.0's hold at the fast corner has +0.026 ns, on an `hclk` path in the bus slave, with the clock's 0.6 ns
+  hold uncertainty included. The flow now reads the fast corner's capacitance as sign-off does, and power-1 kept
+  +0.120 ns on that path.
 - The six deinterleaver wirings and the first twelve values of 2K `H0` and `H1` are held to the standard's figures by
   a model test; the rest of each sequence, and the continual-pilot and reserved-carrier lists of the test cases,
   which are the project's own, have not been compared with an independent source.
@@ -137,6 +188,6 @@ budgets, boot sequence, test access and power.
   TopMetal2 grid and its feed points are not known to the block and were not modelled. The GDS has no fill, and DRC
   did not check density.
 - The clock report judges the lead on late arrivals, as the tree hook measures it; midway between early and late it
-  is 1.411 ns at the slow corner, still above 1.25 ns.
+  is 1.411 ns at the slow corner in release 1.0, still above 1.25 ns.
 - In OpenSTA, a parent whose registers are clocked as late as the block's register tree misses hold on the block's
   outputs by up to 0.90 ns with the slow model (integration notes, Clocks).

@@ -111,10 +111,11 @@ Area is the standard-cell area without macros.
      - ``power-1.rst``
    * - power-2
      - 85b735a (flow 3440950)
-     - stages from the tree on, with the levelled tree, through the ECO round
-     - POWER2_SETUP
+     - stages from the tree on, with the levelled tree, through the ECO round; sign-off's ``clocks``, ``slack``
+       and ``electrical`` only, all passing
+     - +0.326 (sign-off, slow, ``func``, ``cell_ready``)
      - 0.00
-     - POWER2_HOLD
+     - +0.111 (sign-off, fast)
      - 0
      - not run
      - not recorded

@@ -30,8 +30,9 @@ passed every sign-off check that had reported when this was written, the project
 the port registers spread 0.638 ns about their mean at the slow corner (limit 0.5 ns), because the tree builder left
 the gated branches up to 0.8 ns ahead of the free tree, and the hand-off views in `views/` are still release 1.0's.
 The kit's extra DRC rules had not finished. The cause of the skew is fixed in the tree hook (3440950), which levels
-every gated branch with the free tree; run power-2 took that tree through the ECO round (`runs/power-2.rst`), and
-the whole run that would sign release 1.1 off has not been made.
+every gated branch with the free tree; run power-2 took that tree through the ECO round, and on its database sign-off's
+`clocks`, `slack` and `electrical` passed, with port skew 0.370 ns (`runs/power-2.rst`). The whole run that would
+sign release 1.1 off has not been made.
 
 **RTL freeze.** The RTL was frozen at commit 419cd75 and has changed since only for faults found in review, each with
 its reason in the commit and a row in `doc/design_review.rst`: the 2K odd-symbol deinterleaver wiring (047f341),
@@ -77,7 +78,7 @@ was written.
 |---|---|---|---|
 | Power on the 2K workload | at most 28.0 mW (goal `power_mw`) | 16.78 mW (release 1.0: 40.96 mW); `power` passes | power-1 |
 | Core clock and hold | 90 MHz at the slow corner; no negative hold slack | `slack` passes, 42 of 42 items; setup +0.308 ns (slow, `func`), hold +0.110 ns (fast); `cell_ready` to `cell_valid` +0.29 ns in the flow's own timing, against +0.708 ns in release 1.0 | power-1 |
-| Port skew | within 0.5 ns of the port registers' mean (with macros) | fails: 0.638 ns at the slow corner (0.385 ns at typical) | power-1; levelling in power-2 |
+| Port skew | within 0.5 ns of the port registers' mean (with macros) | fails: 0.638 ns at the slow corner (0.385 ns at typical); 0.370 ns with the levelled tree | power-1; power-2 (`clocks` passes) |
 | Electrical | slew, capacitance, fanout 8 on clocks too | `electrical` passes, 19 of 19 | power-1 |
 | Macro clock branch | at least 1.25 ns (slow), 0.40 to 0.90 ns (fast) | 1.68 and 0.74 ns after the tree (flow estimate) | power-1 |
 | Sustained 2K throughput | at most 12,190 cycles; 8 and 32 entries unchanged | 8,507; 13,152 and 7,751 | power-1; `make entries` at 85b735a |
@@ -153,11 +154,16 @@ and cause. The rest below are limits and weaknesses, none of them a sign-off mis
 
 - Release 1.1's next whole run must show the gated branches levelled (`flow/clock_balance.tcl`, 3440950), which
   power-1 did not have: its port registers spread 0.638 ns about their mean at the slow corner, against 0.5 ns.
-  Run power-2 took the levelled tree through the ECO round (`runs/power-2.rst`). The views in `views/` are release
+  Run power-2 took the levelled tree through the ECO round, where `clocks`, `slack` and `electrical` passed with
+  0.370 ns of port skew (`runs/power-2.rst`); its power, DRC, LVS and own checks were not run. The views in `views/` are release
   1.0's, so `rebuilt` fails on any run of release 1.1 until the views of its final database are committed; the
   release needs `make handoff-views`, a commit, and `make signoff` again at that commit, whose stages are kept.
-- In power-1 the `cell_ready` to `cell_valid` path kept +0.29 ns, against +0.708 ns in release 1.0, because the
-  port budget counts from the port registers' mean and the unlevelled tree put `cell_valid` 0.6 ns off it.
+- The `cell_ready` path got longer, against the plan: +0.29 ns in power-1 (flow's timing) and +0.326 ns in power-2
+  (sign-off), against +0.708 ns in release 1.0. The gated tree is about 4.6 ns deep at the slow corner instead of
+  3.0 ns, and the derate on its uncommon part costs more.
+- With the hold relation on `rst_n` kept in the flow's mode, the ECO round's hold buffers on the reset tree broke
+  the flow-only 11.1 ns bound from `rst_n` through the synchronizers' bypass (-0.845 ns in power-2). Sign-off's modes
+  have no such path and pass; the flow's mode should time the bypass as `shift` does.
 - The ECO round of power-1 added 284 hold buffers on scan shift paths between gated and free branches, whose routed
   clock skew differs from the global-route estimate by about 0.2 ns. The flow's own stages do not repair hold after
   detailed routing.

@@ -247,8 +247,8 @@ status of "open" means that the covering run has not passed yet (see the runs ta
        delay cells ahead of its gate, outer gates first, and then delays the macro branch until the fast lead is at
        most 0.85 ns (Clock trees).
      - Sign-off ``clocks`` (port skew) and hold at every macro pin at both corners, and
-       ``scripts/clock_report.tcl``. Open: power-1 was built before the levelling and fails port skew; the levelled
-       tree has not had a whole run yet.
+       ``scripts/clock_report.tcl``. Power-1, built before the levelling, failed port skew (0.638 ns); power-2, with
+       it, passed ``clocks`` (0.370 ns), ``slack`` and ``electrical``. Open until a whole run signs it off.
    * - R35
      - The gate-timing budget left out the gate cell's setup, late launch and wire, and several enables cross units
        (the symbol buffer's port gates, the twiddle lookup gate, the capture gate's move input from the pilot unit).
@@ -263,9 +263,9 @@ status of "open" means that the covering run has not passed yet (see the runs ta
      - medium
      - Kept. The gated branches are balanced with the port registers' free ones by the tree builder, and the port
        budgets count from the mean arrival.
-     - Sign-off port skew and the ``cell_ready`` path (setup in ``func``). Open: power-1 failed port skew (0.638 ns
-       at the slow corner) and its ``cell_ready`` path fell from +0.708 to +0.29 ns, both from the unlevelled tree
-       of R34.
+     - Sign-off port skew and the ``cell_ready`` path (setup in ``func``). Power-1 failed port skew (0.638 ns at the
+       slow corner); power-2 passed it (0.370 ns). Open: ``cell_ready`` fell from +0.708 ns to +0.326 ns in power-2,
+       from the deeper tree's derate.
    * - R37
      - With the gates' test pin on ``scan_mode``, the gates are open in scan capture too, so no scan pattern
        observes an enable, and an enable stuck at 1 behaves like release 1.0 in every test.

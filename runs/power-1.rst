@@ -6,9 +6,8 @@ power-1: whole run of release 1.1's design, before the gated branches were level
 slew, capacitance and fanout repair after its hold buffers), the final report's electrical listing, a run table and
 a report script. Every stage from synthesis on was built in this run. The RTL is that of 85b735a, the gated RTL of
 release 1.1. Synthesis took 2 min, placement 15, the tree 7, global route 9, detailed route 30, the final report 7 and the ECO
-round 20, 1 h 30 min in all. Sign-off started at 1 h 40 min. Its checks had all reported after 76 minutes but for
-the kit's extra DRC rules, which were still running when this record was written, so the run's whole time, its
-``report.json`` and its record are not known here. The machine ran two other flows beside it.
+round 20, 1 h 30 min in all. Sign-off started at 1 h 40 min and took 93 minutes, most of it the kit's extra DRC
+rules; with the project's own checks the whole run took 3 h 17 min. The machine ran two other flows beside it.
 
 .. image:: power-1.png
 
@@ -19,12 +18,12 @@ Global-route congestion (``final_congestion``), no overflow on any layer:
 Result
 ------
 
-Sign-off: ``rebuilt`` and ``clocks`` failed, and every other check that reported passed: ``lock``, ``design``,
+Sign-off: SIGNOFF FAIL, 28 checks passed; ``rebuilt`` and ``clocks`` failed. Passed: ``lock``, ``design``,
 ``size``, ``placement``, ``structure``, ``antenna``, ``grid``, ``crossings``, ``equiv``, ``bench`` (16 of 16),
 ``parasitics``, ``electrical`` (19 of 19), ``slack`` (42 of 42), ``corners``, ``rtl``, ``constrained``,
 ``exceptions``, ``sdc``, ``coverage``, ``macros``, ``routing``, ``power``, ``ir``, ``lvs`` (12 of 12), ``gatesim``
-(24 of 24) and ``mutants``. DRC's main deck found nothing in the parts that had finished; the extra rules were still
-running. The project's own checks all passed on the final database: all eight chains shift (1,011, 1,010, 1,011,
+(24 of 24), ``mutants``, ``drc`` (main and extra rules, nothing found) and ``goals`` (``power_mw`` at most 28.0
+among them). The project's own checks all passed on the final database: all eight chains shift (1,011, 1,010, 1,011,
 1,010, 1,011, 1,010, 1,010 and 93 flops), no control output is unknown after reset, hold buffers are 2,142 cells,
 34,978 um2, 2.93% of the cell area (limit 8%), and the lead is 1.571 ns at the slow corner and 0.714 ns at the fast
 one. Each planted failure failed.
@@ -87,11 +86,11 @@ BIST            79, 0.31                    79, 0.02
 AHB slave       91, 0.18                    91, 0.18
 ==============  ==========================  ==========================
 
-The tree is 4.7 times cheaper and the flops 3 times, and each unit whose load duty is low lost between two thirds
-and nine tenths of its register power. The FFT engine keeps the most, since its pipelines load in every busy cycle.
-Other logic rose by about 1.9 mW. It holds the synthesized logic (4.47 mW), the placement and repair buffers (0.87
-mW) and the hold buffers (0.22 mW), so the rise is in the logic itself; release 1.0's record has no per-instance
-table to compare it with, and the cause was not analysed further.
+Sign-off's own groups are 6.52 mW for the clock network (release 1.0: 20.64), 5.00 mW sequential (14.96), 3.29 mW
+combinational (3.30) and 1.97 mW for the SRAMs (2.06); 11.63 mW is internal power and 5.12 mW switching. Its clock
+network holds more than the tree buffers of the table above (4.04 mW), so the table's "other logic" is not
+sign-off's combinational group, which did not change. Each unit whose load duty is low lost between two thirds and
+nine tenths of its register power. The FFT engine keeps the most, since its pipelines load in every busy cycle.
 
 Clock tree
 ----------
@@ -150,4 +149,4 @@ What failed and what follows
   which then runs ``make signoff`` again at that commit with its stages kept.
 * ``cell_ready`` lost 0.42 ns of slack (above), and the hold buffers doubled to 2,142 (2.93%), most of them from the
   ECO round on scan paths between gated and free branches. Both follow from the unlevelled tree.
-* The extra DRC rules had not finished; the run's record was not written.
+* ``runs/signoff.csv`` was not updated from this run, since it is not the run that signs the release off.

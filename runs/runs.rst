@@ -106,7 +106,7 @@ Area is the standard-cell area without macros.
      - 0.00
      - +0.110 (sign-off, fast)
      - 0
-     - 0 in the main deck; extra rules unfinished
+     - 0 (main and extra rules)
      - not recorded
      - ``power-1.rst``
    * - power-2

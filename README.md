@@ -26,10 +26,10 @@ figures matched). The release run leaves out the kit's extra DRC rules for a blo
 Release 1.1 cuts power on the 2K workload from 40.96 mW to at most 28.0 mW, the specification's new goal, with the
 same function, ports, outline, clocks and other targets. Its RTL differs from 1.0 only in clock gates and their
 enables (plan, Power). It is not signed off yet. Its last whole run, power-1, gave 16.78 mW against release 1.0's 40.96 mW, and
-passed every sign-off check that had reported when this was written, the project's own checks included, but two:
+passed every sign-off check, the kit's extra DRC rules and the project's own checks included, but two:
 the port registers spread 0.638 ns about their mean at the slow corner (limit 0.5 ns), because the tree builder left
 the gated branches up to 0.8 ns ahead of the free tree, and the hand-off views in `views/` are still release 1.0's.
-The kit's extra DRC rules had not finished. The cause of the skew is fixed in the tree hook (3440950), which levels
+The cause of the skew is fixed in the tree hook (3440950), which levels
 every gated branch with the free tree; run power-2 took that tree through the ECO round, and on its database sign-off's
 `clocks`, `slack` and `electrical` passed, with port skew 0.370 ns (`runs/power-2.rst`). The whole run that would
 sign release 1.1 off has not been made.
@@ -71,19 +71,18 @@ names another run. Release 1.1's figures so far follow it.
 ### Release 1.1 so far
 
 Every figure is from run power-1 (`make signoff` from a clean checkout of 8721a0c, moved to 4876893 before its ECO
-round; `runs/power-1.rst`) unless the row names another run. Sign-off's extra DRC rules had not finished when this
-was written.
+round; `runs/power-1.rst`) unless the row names another run.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Power on the 2K workload | at most 28.0 mW (goal `power_mw`) | 16.78 mW (release 1.0: 40.96 mW); `power` passes | power-1 |
+| Power on the 2K workload | at most 28.0 mW (goal `power_mw`) | 16.78 mW (release 1.0: 40.96 mW): clock network 6.52, sequential 5.00, combinational 3.29, SRAMs 1.97 mW; `power` and `goals` pass | power-1 |
 | Core clock and hold | 90 MHz at the slow corner; no negative hold slack | `slack` passes, 42 of 42 items; setup +0.308 ns (slow, `func`), hold +0.110 ns (fast); `cell_ready` to `cell_valid` +0.29 ns in the flow's own timing, against +0.708 ns in release 1.0 | power-1 |
 | Port skew | within 0.5 ns of the port registers' mean (with macros) | fails: 0.638 ns at the slow corner (0.385 ns at typical); 0.370 ns with the levelled tree | power-1; power-2 (`clocks` passes) |
 | Electrical | slew, capacitance, fanout 8 on clocks too | `electrical` passes, 19 of 19 | power-1 |
 | Macro clock branch | at least 1.25 ns (slow), 0.40 to 0.90 ns (fast) | 1.68 and 0.74 ns after the tree (flow estimate) | power-1 |
 | Sustained 2K throughput | at most 12,190 cycles; 8 and 32 entries unchanged | 8,507; 13,152 and 7,751 | power-1; `make entries` at 85b735a |
 | Bit-exact, coverage, mutants | as release 1.0 | `bench` 16 of 16, `gatesim` 24 of 24, `coverage` and `mutants` pass | power-1 |
-| Equivalence, LVS, IR, routing, antennas | as release 1.0 | `equiv`, `rtl`, `lvs` 12 of 12, `ir`, `routing`, `antenna` pass | power-1 |
+| Equivalence, DRC, LVS, IR, routing, antennas | as release 1.0 | `equiv`, `rtl`, `drc` (main and extra rules), `lvs` 12 of 12, `ir`, `routing`, `antenna` pass | power-1 |
 | Hand-off views | equal to the committed ones | fails: the committed views are release 1.0's | power-1 |
 
 ## Layout of the repository
@@ -119,8 +118,9 @@ failure. The parts run side by side, each with its log in `build/ci/`, and `make
 
 `make signoff` rebuilds everything from a clean checkout to GDS, with the ECO round, builds the hand-off views, and
 runs `signoff run signoff/crozon_fep.toml --record` and the project's own checks on the final database. From an empty
-`build/` it took 2 h 50 min on eight threads in run power-1 (1 h 30 min of flow and ECO round, then the views and
-sign-off with the kit's extra DRC rules), while other runs shared the machine.
+`build/` it took 3 h 17 min on eight threads in run power-1 (1 h 30 min of flow and ECO round, then the views,
+93 minutes of sign-off, most of it the kit's extra DRC rules, and the own checks), while two other flows shared the
+machine.
 The flow's stages are kept when the content of their inputs has not changed.
 
 | Command | What it does |

@@ -248,7 +248,9 @@ status of "open" means that the covering run has not passed yet (see the runs ta
        most 0.85 ns (Clock trees).
      - Sign-off ``clocks`` (port skew) and hold at every macro pin at both corners, and
        ``scripts/clock_report.tcl``. Power-1, built before the levelling, failed port skew (0.638 ns); power-2, with
-       it, passed ``clocks`` (0.370 ns), ``slack`` and ``electrical``. Open until a whole run signs it off.
+       it, passed ``clocks`` (0.370 ns), ``slack`` and ``electrical``, and power-3, the whole sign-off of that
+       database, passed every check with every macro pin's hold met and a lead of 1.725 ns (slow) and 0.765 ns
+       (fast). Closed.
    * - R35
      - The gate-timing budget left out the gate cell's setup, late launch and wire, and several enables cross units
        (the symbol buffer's port gates, the twiddle lookup gate, the capture gate's move input from the pilot unit).
@@ -256,7 +258,8 @@ status of "open" means that the covering run has not passed yet (see the runs ta
      - The budget is stated against the latest launching register; each enable is a register or a short cone, and
        ``cell_ready`` is in none (Gate timing).
      - Sign-off setup in ``func`` at the slow corner, which times every gate's enable pin: run power-1 passed, worst
-       +0.308 ns on an operand file write path, not on an enable.
+       +0.308 ns on an operand file write path, not on an enable; in power-3 the worst gating check is +2.885 ns
+       (setup, slow) and +0.323 ns (hold, fast).
    * - R36
      - The cell port's data registers and read pointer are behind a gate while ``cell_valid`` is not, and
        ``cell_ready`` is captured on that branch; the pilot port registers share a gate with output pass logic.
@@ -264,8 +267,9 @@ status of "open" means that the covering run has not passed yet (see the runs ta
      - Kept. The gated branches are balanced with the port registers' free ones by the tree builder, and the port
        budgets count from the mean arrival.
      - Sign-off port skew and the ``cell_ready`` path (setup in ``func``). Power-1 failed port skew (0.638 ns at the
-       slow corner); power-2 passed it (0.370 ns). Open: ``cell_ready`` fell from +0.708 ns to +0.326 ns in power-2,
-       from the deeper tree's derate.
+       slow corner); power-2 and power-3 passed it (0.370 ns). Open: ``cell_ready`` fell from +0.708 ns to +0.326 ns in
+       power-2 and power-3, from one ECO hold cell on the port (0.588 ns at the slow corner) and the deeper tree's
+       derate (0.32 ns); ``runs/power-3.rst`` gives the path.
    * - R37
      - With the gates' test pin on ``scan_mode``, the gates are open in scan capture too, so no scan pattern
        observes an enable, and an enable stuck at 1 behaves like release 1.0 in every test.
@@ -287,7 +291,8 @@ status of "open" means that the covering run has not passed yet (see the runs ta
      - low
      - Every gate's test pin is on ``scan_mode``; the scan shift simulation shifts through every chain and so
        through every gated flop.
-     - ``scripts/scan_shift.sh`` on the final netlist: every chain shifts in power-1, and its planted break fails.
+     - ``scripts/scan_shift.sh`` on the final netlist: every chain shifts in power-1 and power-3, and its planted break
+       fails.
 
 Not taken up
 ------------

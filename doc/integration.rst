@@ -7,9 +7,11 @@ Metal5, and its supply on vertical TopMetal1 stripes that the chip feeds from it
 registers are specified in the Crozon-FEP interface, and the function behind them in the Crozon-FEP block
 specification.
 
-The block is signed off by run eco-3 (``runs/eco-3.rst``), ``make signoff`` at commit c795365, with SIGNOFF PASS in
-modes ``func`` and ``shift`` at the slow, typical and fast corners. Figures below come from that run and from the
-views that ``make handoff`` builds from its database, unless they name another run.
+Release 1.1 of the block is signed off by run power-3 (``runs/power-3.rst``), ``make signoff`` at commit 166a178,
+with SIGNOFF PASS in modes ``func`` and ``shift`` at the slow, typical and fast corners. Figures below come from that
+run and from the views that ``make handoff`` builds from its database, unless they name another run. Release 1.0
+(run eco-3) had the same ports, pins, outline, supply, budgets and function; its clock and power figures are given
+beside release 1.1's where they changed.
 
 Views
 -----
@@ -40,7 +42,7 @@ TopMetal2, and the pin file must equal the pins that ``flow/pins.tcl`` places ag
 
 The Liberty models are written with ``write_timing_model`` from the routed database and its own extraction at that
 corner, one session per corner. They are written without the SDC's driving cell, since a driver at ``clk`` would add
-its delay to every arc (0.29 ns at the slow corner, measured on run eco-1). The SPEF uses the kit's extraction
+its delay to every arc (0.29 ns at the slow corner, measured on run eco-1 of release 1.0). The SPEF uses the kit's extraction
 rules, which hold a typical corner, with capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one, as sign-off does. The
 netlist without supply pins leaves out fill and antenna diodes and equals the flow's own. The one with supply pins
 keeps the diodes.
@@ -55,7 +57,8 @@ west edge, cell and pilot pins on the east edge, both on Metal3 and within the c
 (y = 684 to 1,338 um). Scan and BIST pins are on the south edge on Metal2, within the west zone (x = 20 to 364 um).
 The north edge has no pin.
 
-The table below is generated from eco-3's pin file, which gives every bit. Order counts from
+The table below is generated from the committed pin file, which gives every bit; power-3's pins are those of
+release 1.0. Order counts from
 1, south to north on the west and east edges and west to east on the south edge, and a bus runs from bit 0 upward.
 
 .. include:: integration_pins.rst
@@ -84,12 +87,14 @@ The chip feeds the stripes from its own TopMetal2 grid. Its horizontal TopMetal2
 each net, with TopVia2 cuts at each crossing of the same net, at a pitch of 500 um or less along the stripes (five
 crossings or more over the block's height). The block has no shape on TopMetal2 or TopVia2.
 
-The static drop is 0.064% on ``VDD`` (0.77 mV) and 0.051% on ``VSS`` (0.62 mV), at the workload's power below.
+The static drop is 0.104% on ``VDD`` (1.25 mV) and 0.074% on ``VSS`` (0.89 mV), at the workload's power below
+(release 1.0: 0.064% and 0.051%; the grid is the same, and the peak now sits at the tree's delay buffers).
 That figure assumes each stripe held at the supply voltage over its whole length, so it covers the block's own grid
 from TopMetal1 down and nothing of the chip's. The drop along a stripe between TopMetal2 crossings adds to it. At
-41.0 mW each stripe carries about 0.64 mA on average, spread over 1,992 um, and TopMetal1 (0.021 ohm per square)
-gives 9.5 mohm per um of stripe. Crossings 500 um apart then add about 0.10 mV (0.008%), and crossings at the two
-ends only about 1.5 mV (0.13%). The limit is 3% per rail for block and chip together. We take 0.5% for the block,
+16.9 mW each of the 53 stripes carries about 0.27 mA on average, spread over 1,992 um, and TopMetal1 (0.021 ohm
+per square) gives 9.5 mohm per um of stripe. Crossings 500 um apart then add about 0.04 mV (0.003%), and crossings
+at the two ends only about 0.6 mV (0.05%). A chip that keeps release 1.0's 41.0 mW budget for the block has 2.5
+times these figures. The limit is 3% per rail for block and chip together. We take 0.5% for the block,
 measured at the TopMetal2 crossings, which leaves 2.5% (30 mV at 1.2 V) for the chip's grid, bumps and package.
 
 Keep-outs and layers
@@ -115,37 +120,49 @@ Clocks
 Both clocks enter on the west edge. Their trees start at the pins, and the Liberty models carry the insertion delay
 in every arc, so the parent times the block from the clock at its pins.
 
-=========================================  =================  =================
-ns                                         Slow (1.08 V)      Fast (1.32 V)
-=========================================  =================  =================
-``clk`` to the registers, mean             2.98               1.32
-``clk`` to the SRAM clock pins, mean       1.54               0.75
-Lead of the registers over the SRAMs       1.50               0.66
-``hclk`` to the registers, mean            0.63               0.27
-``clk`` pin capacitance                    0.178 pF           0.153 pF
-``hclk`` pin capacitance                   0.040 pF           0.038 pF
-=========================================  =================  =================
+==========================================  =================  =================  ===========================
+ns                                          Slow (1.08 V)      Fast (1.32 V)      Release 1.0, slow / fast
+==========================================  =================  =================  ===========================
+``clk`` to the registers, mean              4.59               1.96               2.98 / 1.32
+``clk`` to the SRAM clock pins, mean        2.97               1.36               1.54 / 0.75
+Lead of the registers over the SRAMs        1.73               0.77               1.50 / 0.66
+``hclk`` to the registers, mean             0.56               0.23               0.63 / 0.27
+``clk`` pin capacitance                     0.177 pF           0.147 pF           0.178 / 0.153 pF
+``hclk`` pin capacitance                    0.040 pF           0.038 pF           0.040 / 0.038 pF
+==========================================  =================  =================  ===========================
 
-Sign-off measures 0.16 ns of skew at the port registers and a clock slew of 78 ps at the typical corner. The
+Sign-off measures 0.370 ns of skew at the ``clk`` port registers at the slow corner (0.224 ns at typical, 0.186 ns at
+fast; its bar is 0.5 ns), 0.006 ns at the ``hclk`` ones, and a clock slew of 125 ps at the typical corner. The
 register means are sign-off's, midway between early and late arrival. The SRAM and lead figures are late arrivals
-from ``scripts/clock_report.tcl``. In the Liberty models the macro branch appears as ``min_clock_tree_path`` (1.15 ns
-slow, 0.53 ns fast) and the register tree as ``max_clock_tree_path`` (2.87 to 2.99 ns slow, 1.34 to 1.40 ns fast).
+from ``scripts/clock_report.tcl``. In the Liberty models the macro branch appears as ``min_clock_tree_path`` (2.50
+to 2.57 ns slow, 1.10 to 1.13 ns fast) and the register tree as ``max_clock_tree_path`` (4.71 to 5.00 ns slow, 2.10
+to 2.21 ns fast).
 
-The SRAMs are clocked from an early branch of the ``clk`` tree, about 1.5 ns ahead of the registers at the slow
+Release 1.1 builds the ``clk`` tree for power, with small leaf buffers and 67 clock gates whose branches are levelled
+with the free tree, so the register tree is about 1.6 ns deeper at the slow corner than in release 1.0, and its
+power on the workload fell from 20.6 mW to 6.6 mW. The latency belongs to the block: the port budgets count from the
+registers' mean arrival, and the models carry it in every arc.
+
+The SRAMs are clocked from an early branch of the ``clk`` tree, about 1.7 ns ahead of the registers at the slow
 corner. The 2048x64 macro needs about 1.1 ns of hold on its data and mask pins at the slow corner. Data from a
 register reaches a macro input about 0.33 ns after that register's clock, so with 0.25 ns of derate the macro clock
-must lead by at least 1.02 ns. The branch is built for 1.25 ns or more, and the macro's 9.05 ns read access then
-leaves about 2.4 ns before the read register. The parent sees only the two tree paths above.
+must lead by at least 1.02 ns. The branch is built for 1.25 ns or more at the slow corner and at most 0.85 ns at the
+fast one, under the specification's 0.90 ns, and the macro's 9.05 ns read access then leaves about 2.6 ns before the
+read register at the slow corner. The parent sees only the two tree paths above.
 
-Because the ports' registers are clocked some 2.9 ns after the ``clk`` pin at the slow corner, the models ask for
-hold after the pin edge. For example ``smp_valid`` needs 0.96 ns of hold and ``cell_ready`` 1.24 ns at the slow
-corner (0.59 and 0.71 ns at the fast corner). The parent should time the block with the models in its own STA rather
-than balance its tree to the block's register tree. ``make handoff`` reads the integration SDC in OpenSTA with the
-slow model in a small parent that has one register on each pin (``scripts/handoff_parent.tcl``). With the parent's
-registers clocked at the edge at the block's pins, setup and hold are met (+8.73 and +0.29 ns, the hold being the
-parent's own). Clocked 2.9 ns later, as late as the block's register tree, the parent's registers capture the
-block's outputs with up to 0.90 ns of hold missing (``scan_out[7]``, and 0.65 ns at ``cell_index[1]``), since
-OpenSTA takes the earliest output arrival from the model at 2.14 ns after the pin.
+The models' setup and hold values count from the clock at the block's registers, after its tree, and OpenSTA takes
+the model's tree path off them when it times a parent. For ``cell_ready`` the slow model holds 2.63 ns of hold and
+4.71 ns of tree, so the input may change from 2.08 ns before the clock edge at the pin; ``smp_valid`` likewise from
+1.94 ns before it. (Release 1.0's notes read these values as hold after the pin edge; OpenSTA does not read them so.)
+The parent should time the block with the models in its own STA rather than balance its tree to the block's register
+tree. ``make handoff`` reads the integration SDC in OpenSTA with the slow model in a small parent that has one
+register on each pin (``scripts/handoff_parent.tcl``). With the parent's registers clocked at the edge at the block's
+pins, setup and hold are met (+8.52 and +0.29 ns, the hold being the parent's own; at the block's inputs
+``cell_ready`` keeps +2.33 ns of hold and ``smp_valid`` +2.19 ns). Clocked 2.9 ns later, the case that ``make handoff`` runs, the parent's registers capture the block's
+outputs with up to 0.69 ns of hold missing (``scan_out[7]`` on ``hclk``, and 0.26 ns at ``scan_out[2]``), since
+OpenSTA takes the earliest output arrival from the model, 2.14 ns after the pin on ``hclk``. Clocked 4.6 ns later, as
+deep as release 1.1's register tree, the same script gives -2.39 ns. A parent that clocks the block's neighbours late
+must read the output hold from these models, not from the release 1.0 figures.
 
 ``clk`` and ``hclk`` are asynchronous. The block crosses between them only through its own two-stage synchronizers
 and a four-phase handshake.
@@ -277,7 +294,7 @@ Chain         Clock       Flops
 
 Shift runs at 25 MHz (40 ns) on both clocks, with ``scan_mode`` and ``scan_en`` high and 10 ns budgets on every port.
 For capture the tester lowers ``scan_en`` and keeps ``scan_mode`` high. Capture is not a mode of its own in sign-off.
-``scan_mode`` bypasses both reset synchronizers and opens both clock gates, so the tester drives ``rst_n`` and
+``scan_mode`` bypasses both reset synchronizers and opens all 67 clock gates, so the tester drives ``rst_n`` and
 ``hresetn`` directly. A full load takes 1,005 shift cycles, 40.2 us. In functional use ``scan_en`` and ``scan_mode`` are
 tied low. All eight chains shift with exactly their traced lengths in a zero-delay gate-level simulation
 (``scripts/scan_shift.sh``). The project has no ATPG patterns, so fault coverage has not been measured.
@@ -288,18 +305,21 @@ Power on the 2K workload
 Power on the testbench's sustained 2K workload (guard interval 1/128) at 90 MHz, from the final netlist with
 its parasitics, at the typical corner (1.2 V, 25 C):
 
-======================  ==========
-Group                   mW
-======================  ==========
-Clock network           20.64
-Sequential              14.96
-SRAMs                   2.06
-Combinational           3.30
-Total                   40.96
-======================  ==========
+======================  ==========  ====================
+Group                   mW          Release 1.0 (mW)
+======================  ==========  ====================
+Clock network           6.62        20.64
+Sequential              5.00        14.96
+SRAMs                   1.97        2.06
+Combinational           3.28        3.30
+Total                   16.87       40.96
+======================  ==========  ====================
 
-Of the total, 31.65 mW is internal, 9.28 mW switching and 0.03 mW leakage. The clock network alone takes 50%. The
-activity comes from a simulation without cell delays, so glitch power is left out.
+Of the total, 11.69 mW is internal, 5.16 mW switching and 0.03 mW leakage; the workload runs 3.70 ms and takes
+62.5 uJ. The specification's goal is at most 28.0 mW. The clock network still takes 39%; 2.36 mW of it are the tree
+builder's delay buffers (``runs/power-3.rst``). The clock gates follow the units' load duty, so a workload with more
+symbols per second, 8K symbols or frequent table loads spends more. The activity comes from a simulation without
+cell delays, so glitch power is left out.
 
 Known limits and open items
 ---------------------------
@@ -307,13 +327,13 @@ Known limits and open items
 =================================================================  ==================================================
 Item                                                               Figure, run
 =================================================================  ==================================================
-Hold margin at the fast corner                                     +0.026 ns on an ``hclk`` path in the bus slave,
-                                                                   eco-3
-IR drop measured with each stripe held ideal over its length       0.064% on ``VDD``, eco-3, chip grid not modelled
-No metal or active fill in the GDS, density not checked            eco-3
-LEF antenna areas leave out the block's wire from pin to cell      eco-3 views
+Hold margin at the fast corner                                     +0.111 ns, power-3
+IR drop measured with each stripe held ideal over its length       0.104% on ``VDD``, power-3, chip grid not modelled
+No metal or active fill in the GDS, density not checked            power-3
+LEF antenna areas leave out the block's wire from pin to cell      power-3 views
 Liberty models for mode ``func`` only                              ``shift`` is given by the SDC budgets
-Output hold at a parent clocked as late as the register tree       up to 0.90 ns missing in OpenSTA, see Clocks
+Output hold at a parent clocked late                               0.69 ns missing at 2.9 ns, 2.39 ns at 4.6 ns,
+                                                                   in OpenSTA, see Clocks
 Tone reservation in data symbols and MISO are not supported        block specification, Open items
 ``FRAME.CLOSING`` is not checked against the mode                  interface, Registers
 2K PP7 closing symbol gives 1,633 cells, the standard lists 1,632  block specification, Open items
@@ -323,5 +343,6 @@ compared with an independent source
 No ATPG patterns, fault coverage not measured                      scan chains shift in simulation only
 =================================================================  ==================================================
 
-The views in ``views/`` and the pin table above were written from eco-3's database with ``make handoff-views`` and
-committed, and ``make signoff`` proves them equal to what it builds (``rebuilt``).
+The views in ``views/`` were written from power-3's database (that of run power-2) by ``make handoff`` and
+committed at 166a178, and ``make signoff`` proves them equal to what it builds (``rebuilt`` passed in power-3). The
+pin table above, which ``make handoff-views`` regenerates, is unchanged from release 1.0, since the pin file is.

@@ -648,7 +648,12 @@ tree's root until it is not. With the smaller leaf buffers the register tree its
 fewer delay cells than before. Port budgets count from the register tree's mean arrival, so a root delay costs the
 ports nothing.
 
-The tree builder balances the gated branches against the free tree only coarsely. After it, the tree hook splits any
+The tree builder also balances latency on its own: it lengthens the free branches towards the latest gated branch
+with chains of delay buffers (``delaybuf_*``), which it takes from the root buffer size, ``sg13g2_buf_16``. Run
+power-3 has 158 of them, 2.36 mW of the tree's 6.49 mW; on the branch of the cell output registers, 26 of them make
+2.4 ns of the 4.5 ns latency at the slow corner. A smaller delay buffer is the next step for power (README, Open
+items). The tree builder
+balances the gated branches against the free tree only coarsely. After it, the tree hook splits any
 clock net that drives more than 8 sinks (a small gated branch gets no trunk at a 300 um repeater distance, so its
 root would drive all its leaves), and then levels every gated branch with the free tree. It measures the mean
 arrival of each gate's own registers at the slow corner and puts ``sg13g2_buf_2`` or ``sg13g2_dlygate4sd3_1`` cells
@@ -718,22 +723,22 @@ SRAMs                                                          8           2.06
 By unit, the registers spend the following. The load duty is the share of cycles of a 2K symbol (20,318 cycles at
 guard interval 1/128) in which the unit's registers can take a new value on the workload.
 
-===================  =========  ==========  ==========================================================  ========
-Unit                 Registers  Power (mW)  Load duty on the 2K workload                                 Gated in
-                                                                                                           1.0
-===================  =========  ==========  ==========================================================  ========
-FFT engine           2,765      3.20        about 42% (8,507 busy cycles), the operand entries far less  yes
-Symbol buffer        833        3.17        one sample about every 9.8 cycles, plus the FFT's reads      no
-Output pass          664        2.33        about K + 17 cycles (1,722, 8.5%)                            no
-Deinterleaver        576        1.90        about K + 17 cycles (8.5%)                                   no
-Capture              245        1.07        one sample about every 9.8 cycles (10%)                      no
-Cell output          294        0.96        K cells, one every few cycles                                no
-Pilot unit           1,290      0.75        CPE and derotation only                                      yes
-Registers            156        0.60        boot only, and a few status words                            no
-Twiddle              124        0.47        table loads at boot, lookups while the FFT runs              no
-BIST                 79         0.31        only in a test                                               no
-AHB slave            91         0.18        bus transfers only                                           no
-===================  =========  ==========  ==========================================================  ========
+===================  =========  ==========  ============================================================  ========
+Unit                 Registers  Power (mW)  Load duty on the 2K workload                                  Gated in
+                                                                                                            1.0
+===================  =========  ==========  ============================================================  ========
+FFT engine           2,765      3.20        about 42% (8,507 busy cycles), the operand entries far less    yes
+Symbol buffer        833        3.17        one sample about every 9.8 cycles, plus the FFT's reads        no
+Output pass          664        2.33        about K + 17 cycles (1,722, 8.5%)                              no
+Deinterleaver        576        1.90        about K + 17 cycles (8.5%)                                     no
+Capture              245        1.07        one sample about every 9.8 cycles (10%)                        no
+Cell output          294        0.96        K cells, one every few cycles                                  no
+Pilot unit           1,290      0.75        CPE and derotation only                                        yes
+Registers            156        0.60        boot only, and a few status words                              no
+Twiddle              124        0.47        table loads at boot, lookups while the FFT runs                no
+BIST                 79         0.31        only in a test                                                 no
+AHB slave            91         0.18        bus transfers only                                             no
+===================  =========  ==========  ============================================================  ========
 
 Nearly half of the power was the clock tree, and most of the registers' power was their clock pins, which toggle
 in every cycle whether or not the register loads. Release 1.1 therefore builds the tree for power (Clock trees) and

@@ -120,6 +120,17 @@ Area is the standard-cell area without macros.
      - not run
      - not recorded
      - ``power-2.rst``
+   * - power-3
+     - 85b735a (flow 3440950, views 166a178)
+     - ``make signoff`` at 166a178 with power-2's stages kept on their content: views, the whole sign-off with
+       ``--record`` and the own checks; SIGNOFF PASS, every own check passing, 16.87 mW
+     - +0.326 (sign-off, slow, ``func``, ``cell_ready``)
+     - 0.00
+     - +0.111 (sign-off, fast)
+     - 0
+     - 0 (main and extra rules)
+     - 1.19e6
+     - ``power-3.rst``
 
 Function runs
 -------------
@@ -199,7 +210,8 @@ Release 1.1 mutants
 
 The clock gates changed the RTL, so the draw changed too. The sign-off mutant check on the gated RTL (85b735a, six
 jobs) caught 27 of 30 over all modules, with 3 more proved equivalent by the tool, and 16 of 20 in control logic (90%
-and 80% against bars of 85% and 70%). Lines were at 98.6% and branches at 96.7%, with all twelve runs passing and
+and 80% against bars of 85% and 70%). Lines were at 98.6% and branches at 96.2% (871 of 905; sign-off's ``coverage`` in run power-3 on the
+same RTL and bench; 96.7% stood here before and was not a measured figure), with all twelve runs passing and
 ``busy_cycles_2k`` at 8,507. Seven mutants survived. The tool's proof gives up on each after about a minute.
 
 .. list-table::

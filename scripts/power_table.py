@@ -16,7 +16,10 @@ def group_of(instance, cell):
         return "Clock gates"
     if instance.startswith("clkload"):
         return "Dummy clock loads"
-    if instance.startswith(("clkbuf_", "clkm_", "clkr_")):
+    if instance.startswith(("clkbuf_", "delaybuf_", "clkm_", "clkr_")) or "_balance" in instance:
+        # the builder's buffers and its latency-balancing delay buffers, the macro branch, the
+        # lead's delay cells and the cells that flow/clock_balance.tcl puts ahead of a gate
+        # (named after the gate)
         return "Clock tree buffers"
     if cell.startswith(FLOPS):
         return "Flops"

@@ -5,52 +5,79 @@ a memory-based 2K/4K/8K FFT, common-phase and timing tracking from the pilots, a
 an AHB-Lite slave for configuration. It is one flat block, `crozon_fep`, in IHP SG13G2 at 90 MHz, with eight SRAM
 macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Signed-off layout](runs/eco-3.png)
+![Signed-off layout of release 1.1](runs/power-3.png)
 
 ## Releases
 
 | Release | Commit | What changed | Signed off by |
 |---|---|---|---|
 | 1.0 | f0a1504 | first release | `make signoff` at c795365 (run eco-3, SIGNOFF PASS and every own check), and at f0a1504, which adds only that run's record, `make signoff` again and `signoff run --release` (both PASS) |
-| 1.1 | not yet released | clock gates on every register group of low load duty, a clock tree built for power, the flow's own fixes for `rst_n` removal, hold margin and correlation | not signed off: run power-1 (8721a0c, ECO round at 4876893) met the power goal with 16.78 mW but failed port skew at the slow corner (0.638 ns against 0.5 ns) and the views, which are still release 1.0's (`runs/power-1.rst`) |
+| 1.1 | the commit after 166a178 that adds run power-3's record to `runs/signoff.csv` | clock gates on every register group of low load duty (RTL of 85b735a), a clock tree built for power and levelled after the gates, the flow's own fixes for `rst_n` removal, hold margin and correlation; power on the 2K workload 16.87 mW against 40.96 mW | `make signoff` at 166a178 (run power-3, SIGNOFF PASS in `func` and `shift` at every corner, every own check passing, `runs/power-3.rst`); `signoff run --release` at the release commit (its result is recorded once it has run) |
 
-Release 1.0 is **signed off**. `make signoff` in a checkout of commit c795365 gave SIGNOFF PASS in modes `func` and
-`shift` at the slow, typical and fast corners, and every one of the project's own checks passed (run eco-3,
-`runs/eco-3.rst`). The checkout's flow stages up to the routed database were those built from 635c9b5 in the same
-folder, kept because their inputs were equal in content, and the ECO round ran again. Commit f0a1504 adds only that
-run's record (`runs/signoff.csv` as it was then) to c795365. At that commit `make signoff` passed again with every
-own check, and `signoff run signoff/crozon_fep.toml --release` gave SIGNOFF PASS (31 checks passed, the recorded
-figures matched). The release run leaves out the kit's extra DRC rules for a block of over 10,000 cells, which
-`make signoff` runs and passes. The repository carries no tag; releases are named by commit.
+Release 1.1 is **signed off**. `make signoff` in a clean checkout of 166a178 gave
+SIGNOFF PASS in modes `func` and `shift` at the slow, typical and fast corners (30 checks passed, `rebuilt` and
+`goals` among them, DRC with the kit's extra rules clean, `signoff/pending` empty), and every one of the project's
+own checks passed (run power-3). Its flow stages, synthesis to the ECO round, came from run power-2's build of
+3440950, whose inputs equal 166a178's in content, and were kept on their content hash; 166a178 adds only the
+hand-off views of that database, run records and documents. The release commit adds only that run's record
+(`runs/signoff.csv`, written by its `--record`), its run record and documents. Power on the released workload is
+16.87 mW against release 1.0's 40.96 mW, under the goal of 28.0 mW. The function, ports, outline, clocks and every
+other target are those of release 1.0, and the RTL differs from it only in clock gates and their enables (plan,
+Power). The `cell_ready` path has +0.326 ns against release 1.0's +0.708 ns, which the plan asked not to happen;
+the cause is in the open items.
 
-Release 1.1 cuts power on the 2K workload from 40.96 mW to at most 28.0 mW, the specification's new goal, with the
-same function, ports, outline, clocks and other targets. Its RTL differs from 1.0 only in clock gates and their
-enables (plan, Power). It is not signed off yet. Its last whole run, power-1, gave 16.78 mW against release 1.0's 40.96 mW, and
-passed every sign-off check, the kit's extra DRC rules and the project's own checks included, but two:
-the port registers spread 0.638 ns about their mean at the slow corner (limit 0.5 ns), because the tree builder left
-the gated branches up to 0.8 ns ahead of the free tree, and the hand-off views in `views/` are still release 1.0's.
-The cause of the skew is fixed in the tree hook (3440950), which levels
-every gated branch with the free tree; run power-2 took that tree through the ECO round, and on its database sign-off's
-`clocks`, `slack` and `electrical` passed, with port skew 0.370 ns (`runs/power-2.rst`). The whole run that would
-sign release 1.1 off has not been made.
+Release 1.0 is signed off by run eco-3 (`runs/eco-3.rst`) at c795365, and f0a1504 adds only that run's record. The
+release run there left out the kit's extra DRC rules for a block of over 10,000 cells, which `make signoff` runs and
+passes. The repository carries no tag; releases are named by commit.
 
-**RTL freeze.** The RTL was frozen at commit 419cd75 and has changed since only for faults found in review, each with
-its reason in the commit and a row in `doc/design_review.rst`: the 2K odd-symbol deinterleaver wiring (047f341),
-a core reset in the middle of a BIST march (7b50b94), and the P2 and frame-closing symbols with their reserved
-carriers (82b0581). The signed-off RTL is that of 82b0581. The outline was fixed at freeze: the core is 3,986.88 x
-1,992.06 um and the die 4,010.88 x 2,022.30 um (8.11 mm2), 2:1, sized for 53% utilization with the macros counted.
+**RTL freeze.** The RTL was frozen at commit 419cd75 and changed until release 1.0 only for faults found in review,
+each with its reason in the commit and a row in `doc/design_review.rst`: the 2K odd-symbol deinterleaver wiring
+(047f341), a core reset in the middle of a BIST march (7b50b94), and the P2 and frame-closing symbols with their
+reserved carriers (82b0581). Release 1.0's RTL is that of 82b0581. Release 1.1 adds the clock gates and their
+enables and nothing else (85b735a). The outline was fixed at freeze: the core is 3,986.88 x 1,992.06 um and the die
+4,010.88 x 2,022.30 um (8.11 mm2), 2:1, sized for 53% utilization with the macros counted.
 
 ## Targets and results
 
-This is release 1.0's table, the signed-off one. Every figure is from run eco-3 at commit c795365 unless the row
-names another run. Release 1.1's figures so far follow it.
+### Release 1.1
+
+Every figure is from run power-3 (`make signoff` at 166a178, `runs/power-3.rst`) unless the row names another run.
+
+| Target | Requirement | Measured | Run, commit |
+|---|---|---|---|
+| Power on the 2K workload | at most 28.0 mW (goal `power_mw`) | 16.87 mW (release 1.0: 40.96): clock network 6.62, sequential 5.00, combinational 3.28, SRAMs 1.97 mW | power-3, 166a178 |
+| Core clock | 90 MHz at the slow corner, `func` | setup WNS +0.326 ns at 11.111 ns (`cell_ready` to the cell output registers; release 1.0 +0.708 ns) | power-3 |
+| Hold, every corner, `func` and `shift` | no negative slack | hold WNS +0.111 ns (fast corner, a multiplier register's scan input in the pilot unit); removal +0.382 ns (`hresetn`); `rst_n` removal in `shift` +1.686 ns at the slow corner | power-3 |
+| Clock-gate enables | setup and hold at every gate | worst gating check +2.885 ns setup (slow) and +0.323 ns hold (fast), `func` | power-3, own OpenSTA reading of sign-off's database |
+| Scan shift | 25 MHz, every chain shifts | setup WNS +4.671 ns in `shift`; all 8 chains shift in gate-level simulation | power-3 |
+| Port budgets and skew at port registers | the specification's budgets; sign-off's port skew bar (0.5 ns for `clk`) | `sdc` and `clocks` pass; port skew 0.370 ns (slow), 0.224 (typical), 0.186 (fast); clock slew 125 ps at typical (limit 150) | power-3 |
+| Macro clock branch | at least 1.25 ns ahead of the register leaves (slow), 0.40 to 0.90 ns (fast) | 1.725 ns and 0.765 ns | power-3, `scripts/clock_report.tcl` |
+| Sustained 2K throughput (`busy_cycles_2k`) | at most 12,190 cycles at 16 entries | 8,507 on the RTL and on both netlists | power-3 (bench, gatesim) |
+| Same at 8 and 32 entries | at most 20,318 cycles at 8 | 13,152 and 7,751, as in release 1.0 | `make entries` at 85b735a |
+| Bit-exact against the model | every cell and pilot | 16 of 16 bench items; 24 of 24 gate-level items on the synthesized and final netlists | power-3 |
+| Coverage | 90% of lines and branches | 98.6% of lines, 96.2% of branches | power-3 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90% and 80%; survivors in `runs/runs.rst` (96, 109 and 101 proved by `make mutant-proofs`) | power-3 |
+| Equivalence and RTL | final netlist equal to the synthesized one and to the RTL | `equiv` and `rtl` pass | power-3 |
+| Cells | about 33,000 planned, corrected to about 53,000 (specification, Cell count and throughput) | 63,524 logic cells, 7,166 registers; 131,768 synthesized with buffers (`size` passes) | power-3 |
+| Outline and utilization | about 2:1, 53%, macros counted | core 3,986.88 x 1,992.06 um; 54.8% (fill left out) | power-3 |
+| Hold buffers | under 8% of cell area | 1,926 cells, 2.64% | power-3, `scripts/hold_buffers.tcl` |
+| Static IR drop | 3% per rail | 0.104% on VDD, 0.074% on VSS, fed at every TopMetal1 stripe | power-3 |
+| DRC, LVS, antennas, routing | clean | no marker, main and extra rules (density not checked); LVS 12 of 12 items; no antenna or router violation | power-3 |
+| Crossings, structure | listed schemes; no loop, latch or undriven net | both pass | power-3 |
+| Reset | no control output unknown after reset | six of six known (four-state, Icarus) | power-3, `scripts/reset_sim.sh` |
+| Hand-off views | LEF, Liberty at both corners, pin file equal to the committed ones | `rebuilt` passes, 4 of 4 | power-3 |
+| ECO round | a handful of nets | 20 repair and 186 hold buffers, 1 resized cell, 1,024 nets routed again (release 1.0's eco-3: 42 cells) | power-2, the database of power-3 |
+
+### Release 1.0
+
+Every figure is from run eco-3 at commit c795365 unless the row names another run.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
 | Core clock | 90 MHz at the slow corner, `func` | setup WNS +0.708 ns at 11.111 ns (`cell_ready` to the cell output registers) | eco-3, c795365 |
 | Hold, both corners, `func` and `shift` | no negative slack | hold WNS +0.026 ns (fast corner, an `hclk` path in the bus slave) | eco-3 |
 | Scan shift | 25 MHz, every chain shifts | setup WNS +4.24 ns in `shift`; all 8 chains shift in gate-level simulation | eco-3 |
-| Port budgets and skew at port registers | the specification's budgets; within 300 ps of the mean | `sdc` and `clocks` pass; port skew 0.16 ns, clock slew 78 ps at typical | eco-3 |
+| Port budgets and skew at port registers | the specification's budgets; sign-off's port skew bar (0.5 ns for `clk`) | `sdc` and `clocks` pass; port skew 0.16 ns, clock slew 78 ps at typical | eco-3 |
 | Macro clock branch | at least 1.25 ns ahead of the register leaves (slow), 0.40 to 0.90 ns (fast) | 1.504 ns and 0.662 ns | eco-3, `scripts/clock_report.tcl` |
 | Sustained 2K throughput (`busy_cycles_2k`) | at most 12,190 cycles at 16 entries | 8,507 on the RTL and on both netlists | eco-3 (bench, gatesim) |
 | Same at 8 entries | at most 20,318 cycles | 13,152 | `scripts/run_entries.sh 8`, 82b0581 |
@@ -67,23 +94,6 @@ names another run. Release 1.1's figures so far follow it.
 | Crossings, structure | listed schemes; no loop, latch or undriven net | both pass | eco-3 |
 | Reset | no control output unknown after reset | six of six known (four-state, Icarus) | eco-3, `scripts/reset_sim.sh` |
 | Hand-off views | LEF, Liberty at both corners, pin file equal to the committed ones | `rebuilt` passes, 4 of 4 | eco-3 |
-
-### Release 1.1 so far
-
-Every figure is from run power-1 (`make signoff` from a clean checkout of 8721a0c, moved to 4876893 before its ECO
-round; `runs/power-1.rst`) unless the row names another run.
-
-| Target | Requirement | Measured | Run |
-|---|---|---|---|
-| Power on the 2K workload | at most 28.0 mW (goal `power_mw`) | 16.78 mW (release 1.0: 40.96 mW): clock network 6.52, sequential 5.00, combinational 3.29, SRAMs 1.97 mW; `power` and `goals` pass | power-1 |
-| Core clock and hold | 90 MHz at the slow corner; no negative hold slack | `slack` passes, 42 of 42 items; setup +0.308 ns (slow, `func`), hold +0.110 ns (fast); `cell_ready` to `cell_valid` +0.29 ns in the flow's own timing, against +0.708 ns in release 1.0 | power-1 |
-| Port skew | within 0.5 ns of the port registers' mean (with macros) | fails: 0.638 ns at the slow corner (0.385 ns at typical); 0.370 ns with the levelled tree | power-1; power-2 (`clocks` passes) |
-| Electrical | slew, capacitance, fanout 8 on clocks too | `electrical` passes, 19 of 19 | power-1 |
-| Macro clock branch | at least 1.25 ns (slow), 0.40 to 0.90 ns (fast) | 1.68 and 0.74 ns after the tree (flow estimate) | power-1 |
-| Sustained 2K throughput | at most 12,190 cycles; 8 and 32 entries unchanged | 8,507; 13,152 and 7,751 | power-1; `make entries` at 85b735a |
-| Bit-exact, coverage, mutants | as release 1.0 | `bench` 16 of 16, `gatesim` 24 of 24, `coverage` and `mutants` pass | power-1 |
-| Equivalence, DRC, LVS, IR, routing, antennas | as release 1.0 | `equiv`, `rtl`, `drc` (main and extra rules), `lvs` 12 of 12, `ir`, `routing`, `antenna` pass | power-1 |
-| Hand-off views | equal to the committed ones | fails: the committed views are release 1.0's | power-1 |
 
 ## Layout of the repository
 
@@ -120,7 +130,7 @@ failure. The parts run side by side, each with its log in `build/ci/`, and `make
 runs `signoff run signoff/crozon_fep.toml --record` and the project's own checks on the final database. From an empty
 `build/` it took 3 h 17 min on eight threads in run power-1 (1 h 30 min of flow and ECO round, then the views,
 93 minutes of sign-off, most of it the kit's extra DRC rules, and the own checks), while two other flows shared the
-machine.
+machine. With every flow stage kept, run power-3 took 86 minutes: 80 of sign-off and 6 of own checks.
 The flow's stages are kept when the content of their inputs has not changed.
 
 | Command | What it does |
@@ -149,24 +159,29 @@ budgets, boot sequence, test access and power.
 
 ## Open items
 
-Release 1.1 is not signed off. `signoff/pending` lists what its last whole run, power-1, failed, with the figure
-and cause. The rest below are limits and weaknesses, none of them a sign-off miss of release 1.0.
+`signoff/pending` is empty: release 1.1 has no sign-off miss. The items below are limits and weaknesses of the
+design, the flow or the checks, found by the runs or by reading them.
 
-- Release 1.1's next whole run must show the gated branches levelled (`flow/clock_balance.tcl`, 3440950), which
-  power-1 did not have: its port registers spread 0.638 ns about their mean at the slow corner, against 0.5 ns.
-  Run power-2 took the levelled tree through the ECO round, where `clocks`, `slack` and `electrical` passed with
-  0.370 ns of port skew (`runs/power-2.rst`); its power, DRC, LVS and own checks were not run. The views in `views/` are release
-  1.0's, so `rebuilt` fails on any run of release 1.1 until the views of its final database are committed; the
-  release needs `make handoff-views`, a commit, and `make signoff` again at that commit, whose stages are kept.
-- The `cell_ready` path got longer, against the plan: +0.29 ns in power-1 (flow's timing) and +0.326 ns in power-2
-  (sign-off), against +0.708 ns in release 1.0. The gated tree is about 4.6 ns deep at the slow corner instead of
-  3.0 ns, and the derate on its uncommon part costs more.
+- The `cell_ready` path got longer, against the plan: +0.326 ns in power-3 against +0.708 ns in release 1.0. Sign-off's
+  path shows two causes (`runs/power-3.rst`). The ECO round put one `sg13g2_dlygate4sd3_1` on the port's own net
+  (0.588 ns at the slow corner) to give the port's hold check its 0.1 ns margin at the fast corner, where it needed
+  some 0.04 ns. And the port budget counts from a register whose late arrival is 0.32 ns after the capturing
+  register's early one, the 5% derate on a tree 4.6 ns deep at the slow corner instead of 3.0 ns. A hold repair
+  that weighs the setup side of port paths, and a shallower tree (next item), would each give most of it back.
+- The tree builder levels the free branches with the latest gated one (the FFT's registers sit behind two gates) by
+  chains of up to 20 `sg13g2_buf_16` delay buffers, 158 in all, 2.36 mW of the tree's 6.49 mW in power-3. On the
+  cell output registers' branch, 26 of them make 2.4 ns of its 4.5 ns at the slow corner. Earlier records counted them under other logic; `scripts/power_table.py` now puts
+  them under the tree. A smaller delay buffer, or levelling from the gated branch's side, is the next step for power.
+- The ECO round reads its SDC before the extracted parasitics, so the register that port budgets count from is chosen
+  on unextracted latencies. On power-2's database that register's early arrival at the fast corner was 0.07 ns
+  before the one chosen after extraction, which makes input hold checks 0.07 ns harder in the ECO round than at
+  sign-off. The round should read the SDC again after the parasitics.
 - With the hold relation on `rst_n` kept in the flow's mode, the ECO round's hold buffers on the reset tree broke
-  the flow-only 11.1 ns bound from `rst_n` through the synchronizers' bypass (-0.845 ns in power-2). Sign-off's modes
-  have no such path and pass; the flow's mode should time the bypass as `shift` does.
-- The ECO round of power-1 added 284 hold buffers on scan shift paths between gated and free branches, whose routed
-  clock skew differs from the global-route estimate by about 0.2 ns. The flow's own stages do not repair hold after
-  detailed routing.
+  the flow-only 11.1 ns bound from `rst_n` through the synchronizers' bypass (-0.845 ns in power-2, the database of
+  power-3). Sign-off's modes have no such path and pass; the flow's mode should time the bypass as `shift` does.
+- The ECO round added 186 hold buffers in power-2 (284 in power-1), most of them on scan shift paths between gated
+  and free branches, whose routed clock skew differs from the global-route estimate. The flow's own stages do not
+  repair hold after detailed routing.
 - The gates' test pin is on `scan_mode`, so scan capture never observes an enable (design review R37). The mutants
   13, 15, 18 and 90 of release 1.1's draw, each a power-saving enable or load condition held at 1, survive the
   sign-off mutant check, whose own proof gives up after a minute; each changes no output by the reasoning in
@@ -177,8 +192,8 @@ and cause. The rest below are limits and weaknesses, none of them a sign-off mis
   flops, most of them from synthesis keeping registers that it used to merge (`flow/synth_registers.tcl`), and a
   clock tree that grew beyond that count; eco-3's tree contents were not recorded (`runs/power-1.rst`).
 - Release 1.0's hold at the fast corner has +0.026 ns, on an `hclk` path in the bus slave, with the clock's 0.6 ns
-  hold uncertainty included. The flow now reads the fast corner's capacitance as sign-off does, and power-1 kept
-  +0.120 ns on that path.
+  hold uncertainty included. The flow now reads the fast corner's capacitance as sign-off does; power-1 kept
+  +0.120 ns on that path, and in power-3 no hold path in either mode at any corner has less than +0.111 ns.
 - The six deinterleaver wirings and the first twelve values of 2K `H0` and `H1` are held to the standard's figures by
   a model test; the rest of each sequence, and the continual-pilot and reserved-carrier lists of the test cases,
   which are the project's own, have not been compared with an independent source.
@@ -190,10 +205,13 @@ and cause. The rest below are limits and weaknesses, none of them a sign-off mis
 - The reset simulation covers both resets together from an unknown state with one clock phase; each reset alone is
   covered by the RTL testbench only. The scan shift simulation is zero-delay and two-state, and there are no ATPG
   patterns, so fault coverage has not been measured.
-- The IR drop (0.064%) is fed at every TopMetal1 stripe, the block's supply pins, so it shows little. The chip's
-  TopMetal2 grid and its feed points are not known to the block and were not modelled. The GDS has no fill, and DRC
-  did not check density.
-- The clock report judges the lead on late arrivals, as the tree hook measures it; midway between early and late it
-  is 1.411 ns at the slow corner in release 1.0, still above 1.25 ns.
-- In OpenSTA, a parent whose registers are clocked as late as the block's register tree misses hold on the block's
-  outputs by up to 0.90 ns with the slow model (integration notes, Clocks).
+- The IR drop (0.104% in power-3) is fed at every TopMetal1 stripe, the block's supply pins, so it shows little. The
+  chip's TopMetal2 grid and its feed points are not known to the block and were not modelled. The GDS has no fill,
+  and DRC did not check density.
+- The clock report judges the lead on late arrivals, as the tree hook measures it. Without derate it is 1.611 ns at
+  the slow corner and 0.710 ns at the fast one in power-3 (1.411 ns at the slow corner in release 1.0), still inside
+  the bounds.
+- In OpenSTA, a parent whose registers are clocked late misses hold on the block's outputs with the slow model:
+  `make handoff`'s case at 2.9 ns misses by 0.69 ns at `scan_out[7]` and 0.26 ns at `scan_out[2]` (integration
+  notes, Clocks). Release 1.1's register tree is 4.6 ns deep at the slow corner, so a parent balanced to it would
+  miss by more.

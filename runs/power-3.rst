@@ -8,9 +8,9 @@ and placement were built in run power-1 from 8721a0c, the clock tree, routing, f
 power-2. ``make signoff`` kept every stage on its content hash (the log says "inputs unchanged" for each, from
 synthesis to ``eco-gds``), rebuilt the hand-off views and checked them, and ran the whole sign-off with ``--record``
 and the project's own checks. That took 86 minutes (5,182 s): 80 minutes of sign-off, of which the kit's DRC
-rules with the extra ones took most, and 6 minutes of own checks. A second clean checkout of 166a178 was building every
+rules with the extra ones took most, and 6 minutes of own checks. A second clean checkout (run power-3-clean) built every
 stage from an empty ``build/`` on eight threads beside it, as a check that the kept stages are what a clean build
-gives; it had not finished when this record was written. The RTL is
+gives; it is described at the end. The RTL is
 that of 85b735a. This run's database is power-2's, so its layout, flow figures and ECO round are those of
 ``runs/power-2.rst``.
 
@@ -62,6 +62,12 @@ shift, slow        setup      +4.671     ``u_ahb.hold_wdata[3]`` to ``u_regs.cp_
 shift, slow        removal    +1.686     ``rst_n`` to the core reset synchronizer
 shift, fast        hold       +0.111     as in ``func``
 =================  =========  =========  ======================================================================
+
+The hold figures at the fast corner (+0.111 ns) sit at the flow's repair margin of 0.1 ns plus what sign-off's own
+extraction adds: the repair stops once a path has its margin, so the margin is what limits them. ``shift`` has no
+setup path near its 40 ns period; its hold paths are those of ``func``, since the scan inputs are the same wires.
+The removal of ``hresetn`` at the bus reset synchronizer (+0.382 ns, fast) is limited by the 0.6 ns uncertainty of
+``hclk``.
 
 Sign-off's ``slack`` items name the worst path of each check, and no gate's enable is among them. The gating checks
 alone were read in an OpenSTA session of our own on sign-off's database, parasitics, Liberty files and SDC, one
@@ -180,3 +186,20 @@ ECO round
 The ECO round is power-2's: 20 repair buffers and 186 hold buffers added, one cell resized, 1,024 nets routed again
 (power-1: 31 and 284, three resized, 1,609 nets; release 1.0's eco-3: 39 buffers, 2 hold buffers, three resized).
 Of the hold buffers, the ones on scan paths between branches make most of them; the one on ``cell_ready`` is above.
+
+Clean build and release run
+---------------------------
+
+Run power-3-clean: ``make handoff`` in a clean checkout of f2d862b from an empty ``build/`` on eight threads, then
+the checkout moved to 166a178 (the views and documents only, no stage input) and ``make signoff`` there. Every stage
+was built in this run, from synthesis to the ECO round; the ECO round again added 206 cells, resized one and routed
+1,024 nets. The final netlist (``6_final.v``), the final DEF and the four committed views came out byte for byte
+equal to power-3's, so the stages that power-3 kept are what a clean build gives at this thread count. Sign-off gave
+SIGNOFF PASS with the same figures (``runs/signoff.csv`` identical), and every own check passed with its planted
+failure failing. Flow, ECO round and views took 1 h 49 min (6,567 s), sign-off and own checks 1 h 41 min (6,045 s),
+3 h 30 min in all, while power-3's sign-off, then the release run and CI, shared the machine.
+
+Release run: ``signoff run signoff/crozon_fep.toml --release`` at 0e85748, which adds power-3's record to 166a178,
+in power-3's checkout and build, gave SIGNOFF PASS: 31 checks passed, ``record`` (16 of 16 figures within 2%)
+among them; ``frozen``, ``levels`` and ``faults`` not applicable. It left out the kit's extra DRC rules, as the tool
+does for a release of over 10,000 cells; ``make signoff`` had run and passed them. It took 45 minutes.

@@ -133,8 +133,8 @@ Area is the standard-cell area without macros.
      - ``power-3.rst``
    * - power-3-clean
      - 85b735a (flow 3440950, views 166a178)
-     - ``make signoff`` at 166a178 from an empty ``build/``, every stage built; netlist, DEF and views equal to
-       power-3's; SIGNOFF PASS, every own check passing
+     - every stage built from an empty ``build/`` (``make handoff`` at f2d862b), then ``make signoff`` at 166a178;
+       netlist, DEF and views equal to power-3's; SIGNOFF PASS, every own check passing
      - +0.326 (sign-off)
      - 0.00
      - +0.111 (sign-off)

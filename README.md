@@ -12,16 +12,16 @@ macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
 | Release | Commit | What changed | Signed off by |
 |---|---|---|---|
 | 1.0 | f0a1504 | first release | `make signoff` at c795365 (run eco-3, SIGNOFF PASS and every own check), and at f0a1504, which adds only that run's record, `make signoff` again and `signoff run --release` (both PASS) |
-| 1.1 | 0e85748 | clock gates on every register group of low load duty (RTL of 85b735a), a clock tree built for power and levelled after the gates, the flow's own fixes for `rst_n` removal, hold margin and correlation; power on the 2K workload 16.87 mW against 40.96 mW | `make signoff` at 166a178 (run power-3, SIGNOFF PASS in `func` and `shift` at every corner, every own check passing, `runs/power-3.rst`), again from an empty `build/` (run power-3-clean, the same netlist, layout and views, SIGNOFF PASS and every own check), and `signoff run --release` at 0e85748, which adds only the record (SIGNOFF PASS) |
+| 1.1 | 0e85748 | clock gates on every register group of low load duty (RTL of 85b735a), a clock tree built for power and levelled after the gates, the flow's own fixes for `rst_n` removal, hold margin and correlation; power on the 2K workload 16.87 mW against 40.96 mW | `make signoff` at 166a178 (run power-3, SIGNOFF PASS in `func` and `shift` at every corner, every own check passing, `runs/power-3.rst`), again after building every stage from an empty `build/` (run power-3-clean, the same netlist, layout and views, SIGNOFF PASS and every own check), and `signoff run --release` at 0e85748, which adds only the run's record, documents and a report script (SIGNOFF PASS) |
 
 Release 1.1 is **signed off**. `make signoff` in a clean checkout of 166a178 gave
 SIGNOFF PASS in modes `func` and `shift` at the slow, typical and fast corners (30 checks passed, `rebuilt` and
 `goals` among them, DRC with the kit's extra rules clean, `signoff/pending` empty), and every one of the project's
 own checks passed (run power-3). Its flow stages, synthesis to the ECO round, came from run power-2's build of
 3440950, whose inputs equal 166a178's in content, and were kept on their content hash; 166a178 adds only the
-hand-off views of that database, run records and documents. A second `make signoff` at 166a178 from an empty
-`build/` (run power-3-clean) rebuilt every stage, gave the same final netlist, DEF and views byte for byte, and
-passed sign-off and every own check again. The release commit, 0e85748, adds only power-3's record
+hand-off views of that database, run records and documents. In a second checkout, run power-3-clean built every stage from
+an empty `build/` (`make handoff` at f2d862b, whose stage inputs equal 166a178's) and then ran `make signoff` at
+166a178: the same final netlist, DEF and views byte for byte, and sign-off and every own check passed again. The release commit, 0e85748, adds only power-3's record
 (`runs/signoff.csv`, written by its `--record`), its run record, documents and a report script; at it
 `signoff run signoff/crozon_fep.toml --release` gave SIGNOFF PASS (31 checks passed, `record` among them). Like
 release 1.0's, the release run leaves out the kit's extra DRC rules for a block of over 10,000 cells, which
@@ -135,7 +135,7 @@ failure. The parts run side by side, each with its log in `build/ci/`, and `make
 runs `signoff run signoff/crozon_fep.toml --record` and the project's own checks on the final database. From an empty
 `build/` it took 3 h 17 min on eight threads in run power-1 (1 h 30 min of flow and ECO round, then the views,
 93 minutes of sign-off, most of it the kit's extra DRC rules, and the own checks), while two other flows shared the
-machine. Run power-3-clean, from an empty `build/` at 166a178, took 3 h 30 min: 1 h 49 min of flow, ECO round and
+machine. Run power-3-clean, from an empty `build/`, took 3 h 30 min: 1 h 49 min of flow, ECO round and
 views, then 1 h 41 min of sign-off and own checks, with a release run and CI sharing the machine. With every flow
 stage kept, run power-3 took 86 minutes: 80 of sign-off and 6 of own checks.
 The flow's stages are kept when the content of their inputs has not changed.

@@ -157,10 +157,29 @@ if {$mode eq "shift"} {
 }
 set_input_delay {*}$core_reference -max $reset_input [get_ports rst_n]
 set_input_delay {*}$core_reference -min 0.0 [get_ports rst_n]
-if {$mode ne "shift"} {
+if {$mode eq "func"} {
   # rst_n asserts asynchronously and, outside scan, reaches only its two-stage synchronizer.
   # The bound keeps the assertion within one core cycle.
   set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports rst_n]
+} elseif {$mode eq "flow"} {
+  # With scan_mode free, rst_n also reaches every core flop through the synchronizer's bypass,
+  # a path that runs only under the 40 ns shift clock. The flow times it as it times the test
+  # pins, and keeps the one-cycle bound for the synchronizer alone.
+  set bypassed {}
+  set synchronizer {}
+  foreach register [all_registers -clock clk -cells] {
+    if {[string match u_rst_sync_clk.* [get_full_name $register]]} {
+      lappend synchronizer $register
+    } else {
+      lappend bypassed $register
+    }
+  }
+  if {[llength $synchronizer] != 2} {
+    error "crozon_fep.sdc: [llength $synchronizer] registers in the core reset synchronizer, expected 2"
+  }
+  set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports rst_n] -to $synchronizer
+  set_multicycle_path 3 -setup -from [get_ports rst_n] -to $bypassed
+  set_multicycle_path 2 -hold -from [get_ports rst_n] -to $bypassed
 }
 if {$mode eq "func"} {
   # Functional mode has no hold relation to keep at the synchronizer. The flow keeps the one

@@ -1,11 +1,16 @@
-# Latency of the gated branches. The tree builder balances a gated branch against the free tree
-# only coarsely: on the first whole run of the gated RTL the registers behind the FFT's gates
-# were clocked at 4.0 to 4.3 ns at the slow corner and the free tree's at 5.1 ns, so the port
-# registers spread 0.69 ns about their mean against a limit of 0.5 ns. Each gate whose own
-# registers arrive early gets delay cells ahead of its clock pin, outer gates first, until its
-# registers' mean is within 0.12 ns of the free tree's.
+# Latency of the gated branches, balanced from the leaves up. The tree builder's own balancing is
+# off (CTS_ARGS), since it lengthened every free branch towards the FFT's doubly gated registers
+# with chains of sg13g2_buf_16, a third of the tree's power. Here each clock net that a gate
+# drives, and then the register tree's root net, is balanced on its own: its children are its
+# gates, each already balanced inside, and its gate-free subtrees. The latest child sets the
+# target and the others get small delay cells at their own input, so that padding sits on a few
+# nets near the roots and never on the leaves.
 
-set ::balance_tolerance 0.12
+set ::balance_tolerance 0.10
+
+proc ::is_tree_buffer {master} {
+  expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}
+}
 
 # Register clock pins that a clock net reaches through buffers, and the gates it reaches
 proc ::branch_sinks {net} {
@@ -19,7 +24,7 @@ proc ::branch_sinks {net} {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_slgcp* $master]} {
       lappend gates $inst
-    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+    } elseif {[::is_tree_buffer $master]} {
       lassign [::branch_sinks [[$inst findITerm X] getNet]] below_registers below_gates
       lappend registers {*}$below_registers
       lappend gates {*}$below_gates
@@ -30,61 +35,52 @@ proc ::branch_sinks {net} {
   return [list $registers $gates]
 }
 
-proc ::slow_mean {pins} {
-  if {![llength $pins]} {
-    return ""
+# Every register below a gate, nested gates included
+proc ::gate_registers {gate} {
+  lassign [::branch_sinks [[$gate findITerm GCLK] getNet]] registers gates
+  foreach inner $gates {
+    lappend registers {*}[::gate_registers $inner]
   }
+  return $registers
+}
+
+# Children of a root net: {iterm registers} for each gate's clock pin and for the input of each
+# largest subtree that holds registers and no gate
+proc ::net_children {net} {
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp* $master]} {
+      set registers [::gate_registers $inst]
+      if {[llength $registers]} {
+        lappend children [list $iterm $registers]
+      }
+    } elseif {[::is_tree_buffer $master]} {
+      set out_net [[$inst findITerm X] getNet]
+      lassign [::branch_sinks $out_net] registers gates
+      if {[llength $gates]} {
+        lappend children {*}[::net_children $out_net]
+      } elseif {[llength $registers]} {
+        lappend children [list $iterm $registers]
+      }
+    } elseif {![$inst isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend children [list $iterm [list "[$inst getName]/CLK"]]
+    }
+  }
+  return $children
+}
+
+proc ::slow_mean {pins} {
   return [lindex [dict get [::arrival_spread $pins max] slow] 1]
 }
 
-# Delay cells ahead of a gate's clock pin, placed beside the gate
-proc ::delay_gate {gate masters} {
-  set block [ord::get_db_block]
-  set clock_pin [$gate findITerm CLK]
-  set feed_net [$clock_pin getNet]
-  lassign [$gate getLocation] x y
-  set step 0
-  foreach master $masters {
-    incr step
-    set name "[$gate getName]_balance$step"
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $inst setLocation [expr {$x - 2000 * $step}] $y
-    $inst setPlacementStatus PLACED
-    set new_net [odb::dbNet_create $block ${name}_net]
-    $new_net setSigType CLOCK
-    [$inst findITerm A] connect $feed_net
-    $clock_pin disconnect
-    $clock_pin connect $new_net
-    [$inst findITerm X] connect $new_net
-    set feed_net $new_net
-  }
-}
-
-proc ::gate_groups {root_net} {
-  lassign [::branch_sinks $root_net] free_registers pending
-  set groups {}
-  set depth {}
-  foreach gate $pending {
-    dict set depth [$gate getName] 0
-  }
-  set pending [lsort -unique $pending]
-  set order {}
-  while {[llength $pending]} {
-    set gate [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {[dict exists $groups [$gate getName]]} {
-      continue
-    }
-    lassign [::branch_sinks [[$gate findITerm GCLK] getNet]] registers nested
-    dict set groups [$gate getName] $registers
-    lappend order $gate
-    foreach inner $nested {
-      dict set depth [$inner getName] [expr {[dict get $depth [$gate getName]] + 1}]
-    }
-    lappend pending {*}$nested
-  }
-  return [list $free_registers $order $groups $depth]
-}
+# Nominal slow-corner delays of the padding cells, each driving the next or one tree buffer
+set ::cell_delay(sg13g2_dlygate4sd3_1) 0.75
+set ::cell_delay(sg13g2_buf_2) 0.10
 
 proc ::balance_cells {gap} {
   set masters {}
@@ -99,68 +95,118 @@ proc ::balance_cells {gap} {
   return $masters
 }
 
-# Mean slow-corner arrival of each gate's registers, in one sweep over their pins
-proc ::group_means {gates groups} {
-  set means {}
-  foreach gate $gates {
-    set registers [dict get $groups [$gate getName]]
-    if {[llength $registers]} {
-      dict set means [$gate getName] [::slow_mean $registers]
+# Delay cells ahead of one sink pin, placed beside its cell
+proc ::delay_sink {iterm masters} {
+  set block [ord::get_db_block]
+  set sink [$iterm getInst]
+  set feed_net [$iterm getNet]
+  lassign [$sink getLocation] x y
+  set step 0
+  foreach master $masters {
+    incr step
+    set name "[$sink getName]_balance$step"
+    while {[$block findInst $name] ne "NULL"} {
+      incr step
+      set name "[$sink getName]_balance$step"
     }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {$x - 2000 * $step}] $y
+    $inst setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block ${name}_net]
+    $new_net setSigType CLOCK
+    [$inst findITerm A] connect $feed_net
+    $iterm disconnect
+    $iterm connect $new_net
+    [$inst findITerm X] connect $new_net
+    set feed_net $new_net
   }
-  return $means
 }
 
-# Balance every gated branch under the register tree's root net against the free tree, outer
-# gates before the gates nested in them, in two passes. The second pass corrects the first.
-proc ::balance_gated_branches {root_net} {
-  lassign [::gate_groups $root_net] free_registers gates groups depth
-  set target [::slow_mean $free_registers]
-  puts "clock_balance.tcl: free tree [llength $free_registers] registers at [format %.3f $target] ns, [llength $gates] gates"
-  set ::cell_delay(sg13g2_dlygate4sd3_1) 0.75
-  set ::cell_delay(sg13g2_buf_2) 0.10
-  set deepest [tcl::mathfunc::max 0 {*}[dict values $depth]]
+# Balance the children of one root net against the latest of them. Returns the cells added.
+proc ::balance_net {net label} {
+  set children [::net_children $net]
+  if {[llength $children] < 2} {
+    return 0
+  }
+  set means {}
+  foreach child $children {
+    lappend means [::slow_mean [lindex $child 1]]
+  }
+  set target [tcl::mathfunc::max {*}$means]
+  set added 0
+  foreach child $children mean $means {
+    set gap [expr {$target - $mean}]
+    if {$gap <= $::balance_tolerance} {
+      continue
+    }
+    set masters [::balance_cells [expr {$gap - 0.03}]]
+    if {![llength $masters]} {
+      continue
+    }
+    set iterm [lindex $child 0]
+    puts "clock_balance.tcl: $label: [[$iterm getInst] getName], [llength [lindex $child 1]] registers at\
+      [format %.3f $mean] ns against [format %.3f $target]: $masters"
+    ::delay_sink $iterm $masters
+    incr added [llength $masters]
+  }
+  return $added
+}
+
+# Gates by nesting depth below the root net
+proc ::gate_depths {root_net} {
+  set depths {}
+  set pending [lmap gate [lindex [::branch_sinks $root_net] 1] {list $gate 0}]
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] gate depth
+    set pending [lrange $pending 1 end]
+    dict set depths [$gate getName] $depth
+    foreach inner [lindex [::branch_sinks [[$gate findITerm GCLK] getNet]] 1] {
+      lappend pending [list $inner [expr {$depth + 1}]]
+    }
+  }
+  return $depths
+}
+
+# Deepest gates first, then the root net, in two passes; the second corrects the first
+proc ::balance_tree {root_net} {
+  set block [ord::get_db_block]
+  set depths [::gate_depths $root_net]
+  set deepest [tcl::mathfunc::max -1 {*}[dict values $depths]]
   set added 0
   for {set pass 1} {$pass <= 2} {incr pass} {
-    for {set level 0} {$level <= $deepest} {incr level} {
-      set level_gates {}
-      foreach gate $gates {
-        if {[dict get $depth [$gate getName]] == $level} {
-          lappend level_gates $gate
-        }
-      }
-      set means [::group_means $level_gates $groups]
+    for {set level $deepest} {$level >= -1} {incr level -1} {
       set changed 0
-      foreach gate $level_gates {
-        if {![dict exists $means [$gate getName]]} {
-          continue
+      if {$level < 0} {
+        incr changed [::balance_net $root_net "pass $pass, register tree"]
+      } else {
+        dict for {name depth} $depths {
+          if {$depth == $level} {
+            set gate [$block findInst $name]
+            incr changed [::balance_net [[$gate findITerm GCLK] getNet] "pass $pass, $name"]
+          }
         }
-        set mean [dict get $means [$gate getName]]
-        if {$target - $mean <= $::balance_tolerance} {
-          continue
-        }
-        set masters [::balance_cells [expr {$target - $mean - 0.04}]]
-        if {![llength $masters]} {
-          set masters sg13g2_buf_2
-        }
-        puts "clock_balance.tcl: pass $pass [$gate getName], [llength [dict get $groups [$gate getName]]] registers at\
-          [format %.3f $mean] ns: $masters"
-        ::delay_gate $gate $masters
-        incr added [llength $masters]
-        incr changed
       }
       if {$changed} {
         detailed_placement
         estimate_parasitics -placement
+        incr added $changed
       }
     }
   }
-  set worst 0.0
-  dict for {name mean} [::group_means $gates $groups] {
-    if {abs($target - $mean) > $worst} {
-      set worst [expr {abs($target - $mean)}]
+  return $added
+}
+
+# Spread of the group means that balancing leaves: the register tree's gate-free part and each
+# gate's own registers
+proc ::group_report {root_net} {
+  lassign [::branch_sinks $root_net] free gates
+  set means [list [::slow_mean $free]]
+  set block [ord::get_db_block]
+  dict for {name depth} [::gate_depths $root_net] {
+    set registers [lindex [::branch_sinks [[[$block findInst $name] findITerm GCLK] getNet]] 0]
+    if {[llength $registers]} {
+      lappend means [::slow_mean $registers]
     }
   }
-  puts "clock_balance.tcl: $added delay cells; every gated branch within [format %.3f $worst] ns of the free tree"
-  return $added
+  return [list [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 }

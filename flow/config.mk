@@ -84,8 +84,9 @@ export MAX_ROUTING_LAYER = Metal5
 # repair. Extraction at the slow corner read a third above the global-route estimate on the
 # reset tree that the move stretched. With 50 ps of hold margin the routed design kept only 8 ps
 # at the fast corner, on hclk shift paths whose delay chains cover the 0.6 ns uncertainty, so
-# hold gets 0.1 ns.
-export SETUP_SLACK_MARGIN = 0.05
+# hold gets 0.1 ns. Setup is repaired to 0.3 ns: the global-route estimate read 0.31 ns below
+# sign-off's extraction in release 1.1, whose setup target is 0.6 ns.
+export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.1
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20

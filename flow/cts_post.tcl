@@ -88,8 +88,104 @@ foreach inst_x [lsort -integer [dict keys $columns]] x $column_x {
   incr column
 }
 
+# The tree builder's latency balancing, which cannot be turned off without losing its split of
+# each clock net into a gate tree and a register tree, pads every branch towards the FFT's
+# nested gates with chains of sg13g2_buf_16 (158 of them in release 1.1). They come out here, and
+# the branches are balanced below on their own structure.
+set delay_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    lappend delay_buffers [$inst getName]
+  }
+}
+foreach name $delay_buffers {
+  set inst [$block findInst $name]
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[[$iterm getInst] getName] eq $name} continue
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+puts "cts_post.tcl: [llength $delay_buffers] delay buffers of the tree builder removed"
+
 # Tree nets over the fanout limit
 puts "cts_post.tcl: [::repair_clock_fanout] buffers for clock nets over the fanout limit"
+
+# The tree builder gives a clock gate the same sg13g2_buf_2 leaf as eight registers, though the
+# gates of one net stand up to 1.5 mm apart. Such a leaf took 0.37 to 0.66 ns, twice on the FFT's
+# nested gates.
+set resized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  set gates 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+      incr gates
+    }
+  }
+  if {$gates && $driver ne "NULL" && [[$driver getMaster] getName] in {sg13g2_buf_2 sg13g2_buf_4}} {
+    $driver swapMaster [$db findMaster sg13g2_buf_8]
+    incr resized
+  }
+}
+puts "cts_post.tcl: $resized leaf buffers of clock gates now sg13g2_buf_8"
+
+# Register tree root beside the pin, so that the port drives one short wire
+set register_root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clkr_root]
+$register_root setLocation [::um [expr {$bterm_x / double($microns) + 15.0}]] [::um [expr {$channel_y + 8.0}]]
+$register_root setPlacementStatus PLACED
+set register_net [odb::dbNet_create $block clkr_root_net]
+$register_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "clkm_root"} continue
+  $iterm disconnect
+  $iterm connect $register_net
+}
+[$register_root findITerm A] connect $port_net
+[$register_root findITerm X] connect $register_net
+
+# A gate with gates below it has one gate level more than every other branch. It takes its clock
+# from the first net below the register root, through a buffer of its own, rather than from a
+# leaf of the gate tree.
+foreach gate [lindex [::branch_sinks $register_net] 1] {
+  if {![llength [lindex [::branch_sinks [[$gate findITerm GCLK] getNet]] 1]]} {
+    continue
+  }
+  set net [[$gate findITerm CLK] getNet]
+  set upper NULL
+  while {$net ne "NULL" && [$net getName] ne [$register_net getName]} {
+    set upper $net
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "cts_post.tcl: clock net [$net getName] has no driver"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$upper eq "NULL" || [$upper getName] eq [[[$gate findITerm CLK] getNet] getName]} {
+    continue
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  set feed [::branch_buffer "[$gate getName]_feed" sg13g2_buf_8 [expr {$gate_x / double($microns) - 6.0}] \
+    [expr {$gate_y / double($microns)}] $upper]
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $feed
+  puts "cts_post.tcl: [$gate getName] takes its clock from [$upper getName]"
+}
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -113,10 +209,12 @@ set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
-# Gated branches level with the free tree, ahead of the lead and the root delay
-::balance_gated_branches $port_net
+# Gated and free branches balanced, ahead of the lead and the root delay
+puts "cts_post.tcl: group means before balancing: [::group_report $register_net]"
+puts "cts_post.tcl: [::balance_tree $register_net] delay cells balance the tree"
 source $::env(PROJECT_SDC)
 estimate_parasitics -placement
+puts "cts_post.tcl: group means after balancing: [::group_report $register_net]"
 set lead [::macro_lead]
 puts "cts_post.tcl: register mean over latest macro pin before root delay: $lead"
 

@@ -9,7 +9,10 @@ set platform_rc [open $::env(PLATFORM_DIR)/setRC.tcl]
 set rc_lines [split [read $platform_rc] \n]
 close $platform_rc
 
-foreach {corner scale} {slow 1.12 fast 0.88} {
+foreach {rc_corner rc_scale} {slow 1.12 fast 0.88} {
+  if {[sta::find_scene $rc_corner] eq "NULL"} {
+    continue
+  }
   foreach line $rc_lines {
     set line [string trim $line]
     if {![regexp {^set_(layer|wire)_rc\s} $line]} {
@@ -20,7 +23,18 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
     if {$at < 0} {
       continue
     }
-    lset words [expr {$at + 1}] [expr {[lindex $words [expr {$at + 1}]] * $scale}]
-    {*}$words -corner $corner
+    lset words [expr {$at + 1}] [expr {[lindex $words [expr {$at + 1}]] * $rc_scale}]
+    {*}$words -corner $rc_corner
   }
+}
+
+# Clock nets route on Metal4 and Metal5 only (route_layers.tcl), whose resistance is a quarter
+# of the platform's clock estimate. With that estimate the tree builder's longest wires, from
+# the pin to the middle of the core, took 0.5 to 0.85 ns a segment.
+foreach {rc_corner rc_scale} {slow 1.12 fast 0.88} {
+  if {[sta::find_scene $rc_corner] eq "NULL"} {
+    continue
+  }
+  set_wire_rc -clock -corner $rc_corner -h_resistance 6.84051E-04 -h_capacitance [expr {8.57431E-05 * $rc_scale}] \
+    -v_resistance 6.31424E-04 -v_capacitance [expr {1.66454E-04 * $rc_scale}]
 }

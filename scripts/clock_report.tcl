@@ -23,8 +23,15 @@ if {![llength $libraries]} {
 }
 
 read_db $odb_file
-foreach library $libraries {
-  read_liberty $library
+if {[info exists ::env(CLOCK_RC)]} {
+  define_corners $corner
+  foreach library $libraries {
+    read_liberty -corner $corner $library
+  }
+} else {
+  foreach library $libraries {
+    read_liberty $library
+  }
 }
 
 proc is_routed {block} {
@@ -36,8 +43,13 @@ proc is_routed {block} {
   return 0
 }
 
-# Parasitics
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# Parasitics. Before routing, CLOCK_RC can name the flow's own wire settings.
+if {[info exists ::env(CLOCK_RC)]} {
+  set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/ihp-sg13g2
+  source $::env(CLOCK_RC)
+} else {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
 if {$spef_file ne ""} {
   read_spef $spef_file
   set parasitics "from [file tail $spef_file]"
@@ -137,6 +149,45 @@ foreach clock {clk hclk} {
   dict set groups "$clock register leaves" [spread [::register_clock_pins $clock]]
 }
 
+# Branches of the clk tree: the registers behind each clock gate (the nearest one up the tree)
+# and the free ones
+proc branch_of {pin} {
+  set block [ord::get_db_block]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return free
+    }
+    if {[string match sg13g2_slgcp* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return free
+    }
+    set net [$input getNet]
+  }
+  return free
+}
+
+set branches {}
+foreach pin [::register_clock_pins clk] {
+  dict lappend branches [branch_of $pin] $pin
+}
+set branch_means {}
+dict for {branch pins} $branches {
+  dict set branch_means $branch [lindex [spread $pins] 2]
+}
+set earliest [lindex [lsort -real -stride 2 -index 1 $branch_means] 0]
+set latest [lindex [lsort -real -stride 2 -index 1 -decreasing $branch_means] 0]
+
 # Report
 puts "Clock arrivals in [file tail $odb_file] at the $corner corner, mode func, parasitics $parasitics"
 puts "Liberty: [join [lmap library $libraries {file tail $library}] {, }]"
@@ -147,6 +198,13 @@ dict for {group figures} $groups {
   lassign $figures count min mean max
   puts [format "%-22s %6d %8.3f %8.3f %8.3f %8.3f" $group $count $min $mean $max [expr {$max - $min}]]
 }
+puts ""
+set free_mean [expr {[dict exists $branch_means free] ? [format %.3f [dict get $branch_means free]] : "none"}]
+puts [format "clk branches: %d (%d gates and the free tree), means from %.3f to %.3f ns, spread %.3f ns; free tree %s ns" \
+  [dict size $branch_means] [expr {[dict size $branch_means] - [dict exists $branch_means free]}] \
+  [dict get $branch_means $earliest] [dict get $branch_means $latest] \
+  [expr {[dict get $branch_means $latest] - [dict get $branch_means $earliest]}] $free_mean]
+puts "earliest branch $earliest, latest branch $latest"
 puts ""
 
 lassign [dict get $lead_limits $corner] lowest highest

@@ -16,10 +16,11 @@ def group_of(instance, cell):
         return "Clock gates"
     if instance.startswith("clkload"):
         return "Dummy clock loads"
-    if instance.startswith(("clkbuf_", "delaybuf_", "clkm_", "clkr_")) or "_balance" in instance:
-        # the builder's buffers and its latency-balancing delay buffers, the macro branch, the
-        # lead's delay cells and the cells that flow/clock_balance.tcl puts ahead of a gate
-        # (named after the gate)
+    if instance.startswith(("delaybuf_", "clkm_delay", "clkr_delay")) or "_balance" in instance:
+        # the builder's latency-balancing buffers (release 1.1), the lead's delay cells and the
+        # cells that flow/clock_balance.tcl puts ahead of a branch (named after its first cell)
+        return "Clock tree delay cells"
+    if instance.startswith(("clkbuf_", "clkm_", "clkr_")) or instance.endswith("_feed"):
         return "Clock tree buffers"
     if cell.startswith(FLOPS):
         return "Flops"

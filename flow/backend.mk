@@ -2,13 +2,13 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
-# Clock tree built for power: leaves of at most 8 sinks (the kit's fanout limit) on sg13g2_buf_2,
-# trunk buffers sg13g2_buf_8 every 300 um, sg13g2_buf_16 only at the roots, and no dummy loads.
-# On release 1.0's placement this tree took 1,491 buffers where the stock one took 1,753 of
-# sg13g2_buf_16 and 573 dummy loads, and its typical-corner power fell from 37.6 to 13.8 mW with
-# the same setup slack and macro lead. Repair follows in our own hooks.
+# Clock tree built for power and latency: leaves of at most 8 sinks (the kit's fanout limit) on
+# sg13g2_buf_2, and sg13g2_buf_8 every 300 um and at every root, with no dummy loads. With
+# sg13g2_buf_16 at the roots and branch points (749 of them) the tree's power at the clock tree
+# stage was 16.0 mW with every clock toggling, and 12.9 mW with buf_8, at the same 2.85 ns mean.
+# The tree hooks and timing repair follow in cts_post.tcl.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 300 \
-	-buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 \
+	-buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 \
 	-sink_clustering_buffer sg13g2_buf_2 -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl

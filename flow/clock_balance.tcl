@@ -78,19 +78,17 @@ proc ::slow_mean {pins} {
   return [lindex [dict get [::arrival_spread $pins max] slow] 1]
 }
 
-# Nominal slow-corner delays of the padding cells, each driving the next or one tree buffer
-set ::cell_delay(sg13g2_dlygate4sd3_1) 0.75
-set ::cell_delay(sg13g2_buf_2) 0.10
+# Slow-corner delays of the padding cells as placed, each driving the next or one tree buffer.
+# Fewer, slower cells keep the padding's power down, since every padded net toggles in every cycle.
+set ::padding_cells {sg13g2_dlygate4sd3_1 0.80 sg13g2_dlygate4sd2_1 0.42 sg13g2_dlygate4sd1_1 0.28 sg13g2_buf_2 0.10}
 
 proc ::balance_cells {gap} {
   set masters {}
-  while {$gap > $::cell_delay(sg13g2_dlygate4sd3_1) * 0.8} {
-    lappend masters sg13g2_dlygate4sd3_1
-    set gap [expr {$gap - $::cell_delay(sg13g2_dlygate4sd3_1)}]
-  }
-  while {$gap > $::cell_delay(sg13g2_buf_2) * 0.6} {
-    lappend masters sg13g2_buf_2
-    set gap [expr {$gap - $::cell_delay(sg13g2_buf_2)}]
+  foreach {master delay} $::padding_cells {
+    while {$gap > $delay * 0.8} {
+      lappend masters $master
+      set gap [expr {$gap - $delay}]
+    }
   }
   return $masters
 }

@@ -14,12 +14,13 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. constraints crozon_fep.sdc]
 estimate_parasitics -placement
 
-# Tree cells by kind and master: the builder's buffers and dummy loads, the macro branch and the
-# register root's delay cells
+# Tree cells by kind and master: the builder's buffers, delay buffers and dummy loads, the
+# balancing and lead delay cells, the macro branch, the register root and the gates
 set counts {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  foreach {kind pattern} {buffer clkbuf* dummy clkload* macro_branch clkm_* register_root clkr_* gate *u_cg_*} {
+  foreach {kind pattern} {buffer clkbuf* builder_delay delaybuf* dummy clkload* balance_delay *_balance* lead_delay clkm_delay*
+      lead_delay clkr_delay* macro_branch clkm_* register_root clkr_* feed *_feed gate *u_cg_*} {
     if {[string match $pattern $name]} {
       dict incr counts "$kind [[$inst getMaster] getName]"
       break

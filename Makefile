@@ -26,14 +26,22 @@ MUTANT_JOBS ?= 8
 mutants:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(MUTANT_JOBS) --out build/signoff/mutants
 
-# Proofs that mutants 95, 107 and 101 change no output, then the same proofs on a sequencer that
-# must fail them
+# Proofs that mutants 96, 109 and 101 of the sequencer and 13, 15, 90 and 18 behind the clock gates
+# change no output, then the same proofs on changed designs, each of which must fail at the check
+# that its change breaks
 mutant-proofs:
 	tests/mutants/fft_seq_equiv.sh build/mutants/proofs
+	tests/mutants/gate_mutant_equiv.sh build/mutants/gate-proofs
 	! tests/mutants/fft_seq_equiv.sh --bad build/mutants/proofs-bad > build/mutants/proofs-bad.log 2>&1
 	grep -q '^FAIL record_free_needed' build/mutants/proofs-bad.log
 	grep -q '^FAIL set_fetch_equal' build/mutants/proofs-bad.log
-	@echo "both proofs failed on the changed sequencer, as they must"
+	! tests/mutants/gate_mutant_equiv.sh --bad build/mutants/gate-proofs-bad > build/mutants/gate-proofs-bad.log 2>&1
+	grep -q '^FAIL twiddle_hold_equal (mutant 13): prove FAIL .*failed tw_equal' build/mutants/gate-proofs-bad.log
+	grep -q '^FAIL entry_write_equal (mutant 15): prove FAIL .*failed g_entry\[10\]\.entry_equal' build/mutants/gate-proofs-bad.log
+	grep -q '^FAIL entry_write_equal (mutant 90): prove FAIL .*failed g_entry\[4\]\.entry_equal' build/mutants/gate-proofs-bad.log
+	grep -q '^FAIL gate_written (mutants 15, 90): prove FAIL .*failed gate_written' build/mutants/gate-proofs-bad.log
+	grep -q '^FAIL read_register_equal (mutant 18): prove FAIL .*failed rdata_equal' build/mutants/gate-proofs-bad.log
+	@echo "every proof failed on its changed design, as it must"
 
 # The same testbench on builds with 8 and 32 operand entries
 entries:

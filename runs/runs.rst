@@ -240,16 +240,22 @@ same RTL and bench; 96.7% stood here before and was not a measured figure), with
      - Proved by the same script (8,260 equal signals).
    * - 13
      - ``fep_twiddle.sv``: a bit of the twiddle gate's hold counter stuck at 1, so the gate stays open longer
-     - Not proved. A power-saving enable held open longer gives the registers the edges they had in release 1.0,
-       whose load conditions are unchanged, so no output can change. Listed as a survivor.
+     - Proved by ``tests/mutants/gate_mutant_equiv.sh`` (``make mutant-proofs``) with ``scan_mode`` held steady:
+       PDR shows the twiddle unit and its mutant give equal outputs and macro pins from a reset at power-up, with
+       the gate modelled as the kit's latch cell. With ``scan_mode`` free the proof fails, because a pulse before the
+       table's first read loads the macro's power-up output into the read register and only the mutant's open
+       gate passes it on, so the mutant does change an output in test mode. Its bad run (a hold of 2) fails.
    * - 15, 90
      - ``fep_opfile.sv``: an operand entry's write condition stuck at 1, so the entry loads whenever its gate opens
-     - Not proved. The gate opens from ``entry_write_q``, which the sequencer computes a cycle ahead as the same
-       write, so the entry loads the same value. An assertion in the sequencer states it and passed in an
-       assertion-enabled build of the workload, ``size8k`` and ``stalls``; the bench build does not run
-       assertions. Listed as a survivor.
+     - Proved by the same script in functional mode (``scan_mode`` at 0), in two parts. k-induction (depth 4) shows
+       the operand file and its mutant equal while every gate opens only for a write of its entry in the next
+       cycle. A second k-induction (depth 16) proves that rule on the sequencer, whose ports the script checks.
+       With ``scan_mode`` at 1 the mutant loads an entry that was not written. The bad runs (the mutant's gate held
+       open, and a gate mask that takes the second lane of a one-lane load) fail.
    * - 18
      - ``fep_sram_2048x64.sv``: the deinterleaver macro's access flag stuck at 1, so its read register loads in
        every cycle as in release 1.0
-     - Not proved. The macro's output changes only on a read, so the extra loads take the value already held.
-       Listed as a survivor.
+     - Proved by the same script from the read register's first load on: PDR shows equal read data after it.
+       Before the first load the two designs show different power-up values, and that no consumer samples this
+       value (the cell output loads only on ``cell_wvalid``, the BIST compares only under ``check2``) is argued, not
+       proved. The bad run (the flag stuck at 0) fails.

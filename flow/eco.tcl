@@ -8,8 +8,6 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_IN)
 source $::env(LAYER_PARASITICS_FILE)
-set ::clock_tree_built 1
-source $::env(PROJECT_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
 
@@ -55,12 +53,37 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
     > $::env(LOG_DIR)/6_0_eco_extract_$corner.log
   read_spef -corner $corner $spef($corner)
 }
+
+# Port budgets count from the register nearest the tree's mean arrival, so the SDC is read once
+# the tree has its extracted wires. Read before them, it chose a register that the fast corner
+# clocks 0.09 ns earlier, and every input hold check was that much harder than at sign-off.
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+
+# Setup to 0.65 ns on the extracted wires, so that sign-off's own extraction keeps the 0.6 ns of
+# the release target
 repair_design -slew_margin 20 -cap_margin 20 -verbose
-repair_timing -setup -setup_margin 0.1 -verbose
+repair_timing -setup -setup_margin 0.65 -verbose
 
 # Hold on the same extracted wires. Repaired on placement estimates instead, a fast-corner hold
 # path kept 26 ps of the 100 ps margin at sign-off.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# A hold cell goes only where its path keeps 0.708 ns of setup after it, the cell_ready path's
+# slack in release 1.0 and more than the 0.6 ns of any other path, and never on the port net of
+# cell_ready, which all its paths share. One delay cell on that net had taken 0.38 ns of setup
+# for 0.04 ns of hold.
+set ready_net [get_nets cell_ready]
+set_dont_touch $ready_net
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.708 -verbose
+unset_dont_touch $ready_net
+
+# Hold left by the repair
+set hold_violations [sta::endpoint_violation_count min]
+puts "eco.tcl: $hold_violations hold violations left on the extracted wires"
+if {$hold_violations > 0} {
+  report_checks -path_delay min -slack_max 0 -group_path_count $hold_violations -endpoint_path_count 1 \
+    -format end -digits 3
+}
+report_worst_slack -min -digits 3
 detailed_placement
 
 # The hold buffers' nets have no extracted wires. A delay cell left to drive a long wire to a

@@ -53,8 +53,8 @@ $(HANDOFF_OUT)/crozon_fep_%.spef: $(HANDOFF_ODB) scripts/handoff_spef.tcl | $(HA
 # Liberty models in mode func, one session for each corner
 $(HANDOFF_OUT)/crozon_fep_%.lib: $(HANDOFF_OUT)/crozon_fep_%.spef $(HANDOFF_ODB) scripts/handoff_timing_model.tcl \
 		constraints/crozon_fep.sdc $(HANDOFF_SCRIPTS)
-	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_CORNER=$* HANDOFF_SPEF=$< HANDOFF_LIB=$@.part $(HANDOFF_OPENROAD) \
-		scripts/handoff_timing_model.tcl
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_CORNER=$* HANDOFF_SPEF=$< HANDOFF_LIB=$@.part \
+		HANDOFF_LATENCY=$(HANDOFF_OUT)/crozon_fep_$*.latency $(HANDOFF_OPENROAD) scripts/handoff_timing_model.tcl
 	mv $@.part $@
 
 $(HANDOFF_OUT)/crozon_fep.v $(HANDOFF_OUT)/crozon_fep_pg.v &: $(HANDOFF_ODB) scripts/handoff_netlist.tcl | $(HANDOFF_DATABASE)
@@ -106,32 +106,36 @@ handoff-bad: $(HANDOFF_OUT)/crozon_fep.pins $(HANDOFF_OUT)/crozon_fep.lef $(HAND
 	grep -q '^FAIL RM_IHPSG13_1P_256x48_c2_bm_bist:' $(HANDOFF_BAD)/gds.log
 	@echo "the pin comparison, the abstract check and the SRAM check rejected their planted faults, as they must"
 
-# The integration SDC in a small parent with the slow model, in both modes, with the model and as a black
-# box. With the parent's registers clocked at the edge at the block's pins, timing must be met. With
-# them clocked as late as the block's register tree, the figures are only reported. A parent clock
-# faster than the block's must be refused.
+# The integration SDC in a small parent with each corner's model, in both modes, with the model and as a
+# black box. Timing must be met with ideal parent clocks at no latency, which OpenSTA sets level with
+# the block's registers, and with propagated clocks that reach each parent register at its clock's
+# mean arrival in the block (a parent balanced to the block). With ideal clocks 2.9 ns late the
+# figures are only reported. A parent clock faster than the block's must be refused.
 HANDOFF_PARENT = $(HANDOFF_OUT)/parent
-HANDOFF_PARENT_RUN = PARENT_CORNER=slow PARENT_NETLIST=$(HANDOFF_PARENT)/crozon_parent.v \
-	PARENT_SDC=$(HANDOFF_OUT)/crozon_fep_integration.sdc PARENT_MODEL=$(HANDOFF_OUT)/crozon_fep_slow.lib \
+HANDOFF_PARENT_RUN = PARENT_NETLIST=$(HANDOFF_PARENT)/crozon_parent.v PARENT_SDC=$(HANDOFF_OUT)/crozon_fep_integration.sdc \
 	sta -no_init -no_splash -exit scripts/handoff_parent.tcl
-HANDOFF_PARENT_CASES = func,0,0,1 func,0,2.9,0 func,1,0,1 shift,0,0,1 shift,1,0,1
+HANDOFF_PARENT_CASES = slow,func,0,0,1 slow,func,0,2.9,0 slow,func,1,0,1 slow,shift,0,0,1 slow,shift,1,0,1 \
+	slow,func,0,balanced,1 slow,shift,0,balanced,1 fast,func,0,0,1 fast,shift,0,0,1 fast,func,0,balanced,1 \
+	fast,shift,0,balanced,1
 
 .PHONY: handoff-parent
 
-handoff-parent: $(HANDOFF_OUT)/crozon_fep_slow.lib $(HANDOFF_OUT)/crozon_fep_integration.sdc scripts/handoff_parent.py \
-		scripts/handoff_parent.tcl
+handoff-parent: $(HANDOFF_OUT)/crozon_fep_slow.lib $(HANDOFF_OUT)/crozon_fep_fast.lib $(HANDOFF_OUT)/crozon_fep_integration.sdc \
+		scripts/handoff_parent.py scripts/handoff_parent.tcl
 	@mkdir -p $(HANDOFF_PARENT)
 	python3 scripts/handoff_parent.py $(HANDOFF_OUT)/crozon_fep_slow.lib $(HANDOFF_PARENT)/crozon_parent.v
 	@for case in $(HANDOFF_PARENT_CASES); do \
-		set -- $$(echo $$case | tr , ' '); mode=$$1; box=$$2; latency=$$3; met=$$4; \
+		set -- $$(echo $$case | tr , ' '); corner=$$1; mode=$$2; box=$$3; latency=$$4; met=$$5; \
 		period=$$([ $$mode = func ] && echo 11.111 || echo 40); \
-		log=$(HANDOFF_PARENT)/$$mode-$$box-$$latency.log; \
-		PARENT_MODE=$$mode PARENT_BLACK_BOX=$$box PARENT_LATENCY=$$latency PARENT_CLK_PERIOD=$$period \
-			PARENT_REQUIRE_MET=$$met $(HANDOFF_PARENT_RUN) > $$log 2>&1 || { cat $$log; exit 1; }; \
+		log=$(HANDOFF_PARENT)/$$corner-$$mode-$$box-$$latency.log; \
+		PARENT_CORNER=$$corner PARENT_MODEL=$(HANDOFF_OUT)/crozon_fep_$$corner.lib \
+			PARENT_LATENCY_FILE=$(HANDOFF_OUT)/crozon_fep_$$corner.latency PARENT_MODE=$$mode PARENT_BLACK_BOX=$$box \
+			PARENT_LATENCY=$$latency PARENT_CLK_PERIOD=$$period PARENT_REQUIRE_MET=$$met $(HANDOFF_PARENT_RUN) \
+			> $$log 2>&1 || { cat $$log; exit 1; }; \
 		if grep -q 'unconstrained endpoints\|^Error\|^Warning' $$log; then grep 'unconstrained\|Error\|Warning' $$log; exit 1; fi; \
 		grep '^parent ' $$log || { echo "no result in $$log"; exit 1; }; \
 	done
-	! PARENT_MODE=func PARENT_BLACK_BOX=0 PARENT_LATENCY=0 PARENT_CLK_PERIOD=10 PARENT_REQUIRE_MET=1 $(HANDOFF_PARENT_RUN) \
-		> $(HANDOFF_PARENT)/fast-clock.log 2>&1
+	! PARENT_CORNER=slow PARENT_MODEL=$(HANDOFF_OUT)/crozon_fep_slow.lib PARENT_MODE=func PARENT_BLACK_BOX=0 PARENT_LATENCY=0 \
+		PARENT_CLK_PERIOD=10 PARENT_REQUIRE_MET=1 $(HANDOFF_PARENT_RUN) > $(HANDOFF_PARENT)/fast-clock.log 2>&1
 	grep -q 'faster than the block' $(HANDOFF_PARENT)/fast-clock.log
 	@echo "the integration SDC read in every case, and refused a parent clock of 10 ns, as it must"

@@ -35,6 +35,21 @@ set_propagated_clock [all_clocks]
 # The clocks' source latency belongs to the parent
 set_clock_latency -source 0 [all_clocks]
 
+# The macro branch is left out of the model. write_timing_model gives the clock pin the earliest
+# arrival at any clock sink as its minimum tree path, and OpenSTA times a parent's hold with it, so
+# the SRAMs' early branch made every output seem to change 1.7 ns early. The branch reaches no
+# pin's path: every SRAM input comes from a register and its read data goes into one.
+set_disable_timing [get_cells clkm_root]
+
+# Mean arrival of each clock at its registers, for a parent balanced to the block
+if {[info exists ::env(HANDOFF_LATENCY)]} {
+  set out [open $::env(HANDOFF_LATENCY) w]
+  foreach clock {clk hclk} {
+    puts $out "$clock [format %.3f [mean_clock_arrival $clock]]"
+  }
+  close $out
+}
+
 set model $::env(HANDOFF_LIB).model
 write_timing_model -library_name crozon_fep_$corner -cell_name crozon_fep $model
 

@@ -158,13 +158,13 @@ if {$mode eq "shift"} {
 set_input_delay {*}$core_reference -max $reset_input [get_ports rst_n]
 set_input_delay {*}$core_reference -min 0.0 [get_ports rst_n]
 if {$mode eq "func"} {
-  # rst_n asserts asynchronously and, outside scan, reaches only its two-stage synchronizer.
-  # The bound keeps the assertion within one core cycle.
+  # rst_n reaches only its two-stage synchronizer outside scan. The bound keeps the release at
+  # the synchronizer within one core cycle.
   set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports rst_n]
 } elseif {$mode eq "flow"} {
   # With scan_mode free, rst_n also reaches every core flop through the synchronizer's bypass,
-  # a path that runs only under the 40 ns shift clock. The flow times it as it times the test
-  # pins, and keeps the one-cycle bound for the synchronizer alone.
+  # a path that runs only in shift. The flow gives it what shift mode does, the 40 ns period
+  # less the pin's 10 ns, and keeps the one-cycle bound for the synchronizer alone.
   set bypassed {}
   set synchronizer {}
   foreach register [all_registers -clock clk -cells] {
@@ -178,8 +178,7 @@ if {$mode eq "func"} {
     error "crozon_fep.sdc: [llength $synchronizer] registers in the core reset synchronizer, expected 2"
   }
   set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports rst_n] -to $synchronizer
-  set_multicycle_path 3 -setup -from [get_ports rst_n] -to $bypassed
-  set_multicycle_path 2 -hold -from [get_ports rst_n] -to $bypassed
+  set_max_delay 30.0 -from [get_ports rst_n] -to $bypassed
 }
 if {$mode eq "func"} {
   # Functional mode has no hold relation to keep at the synchronizer. The flow keeps the one

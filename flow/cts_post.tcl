@@ -284,6 +284,11 @@ while {[dict get $lead fast] > $lead_ceiling} {
 if {[dict get $lead slow] < $lead_target} {
   error "cts_post.tcl: the lead at the slow corner fell to [dict get $lead slow] ns"
 }
+
+# The SRAMs' data and address pins need hold at the fast corner too, from the lead's floor there
+if {[dict get $lead fast] < 0.40} {
+  error "cts_post.tcl: the lead at the fast corner is [dict get $lead fast] ns, under its floor of 0.40 ns"
+}
 set ::macro_lead_after_tree $lead
 
 # Timing repair at both corners with the tree's latencies in the port budgets, hold with the

@@ -139,6 +139,31 @@ foreach net [$block getNets] {
 }
 puts "cts_post.tcl: $resized leaf buffers of clock gates now sg13g2_buf_8"
 
+# Tree buffers that drive a net spanning more than 400 um, the trunk and the upper levels of the
+# gate trees, become sg13g2_buf_16. There are few of them, and on Metal5 such a wire has more than
+# twice the capacitance that the layer's own figure gives.
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || [[$driver getMaster] getName] ni {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}} {
+    continue
+  }
+  set box [$net getTermBBox]
+  if {([$box dx] + [$box dy]) / double($microns) > 400.0} {
+    $driver swapMaster [$db findMaster sg13g2_buf_16]
+    incr upsized
+  }
+}
+puts "cts_post.tcl: $upsized tree buffers on nets over 400 um now sg13g2_buf_16"
+
 # Register tree root beside the pin, so that the port drives one short wire
 set register_root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clkr_root]
 $register_root setLocation [::um [expr {$bterm_x / double($microns) + 15.0}]] [::um [expr {$channel_y + 8.0}]]

@@ -28,13 +28,16 @@ foreach {rc_corner rc_scale} {slow 1.12 fast 0.88} {
   }
 }
 
-# Clock nets route on Metal4 and Metal5 only (route_layers.tcl), whose resistance is a quarter
-# of the platform's clock estimate. With that estimate the tree builder's longest wires, from
-# the pin to the middle of the core, took 0.5 to 0.85 ns a segment.
+# Clock nets route on Metal4 and Metal5 only (route_layers.tcl). Their resistance is a quarter of
+# the platform's clock estimate; with that estimate the tree builder's longest wires, from the pin
+# to the middle of the core, took 0.5 to 0.85 ns a segment. A routed clock wire on Metal5 has
+# 0.19 fF/um and 0.55 ohm/um with its via stacks in the extraction, against the platform's 0.086
+# fF/um and 0.68 ohm/um for the layer, so the long horizontal branches came out up to 0.5 ns later
+# than balanced.
 foreach {rc_corner rc_scale} {slow 1.12 fast 0.88} {
   if {[sta::find_scene $rc_corner] eq "NULL"} {
     continue
   }
-  set_wire_rc -clock -corner $rc_corner -h_resistance 6.84051E-04 -h_capacitance [expr {8.57431E-05 * $rc_scale}] \
+  set_wire_rc -clock -corner $rc_corner -h_resistance 5.5E-04 -h_capacitance [expr {1.9E-04 * $rc_scale}] \
     -v_resistance 6.31424E-04 -v_capacitance [expr {1.66454E-04 * $rc_scale}]
 }

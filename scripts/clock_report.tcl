@@ -205,6 +205,11 @@ puts [format "clk branches: %d (%d gates and the free tree), means from %.3f to 
   [dict get $branch_means $earliest] [dict get $branch_means $latest] \
   [expr {[dict get $branch_means $latest] - [dict get $branch_means $earliest]}] $free_mean]
 puts "earliest branch $earliest, latest branch $latest"
+if {[info exists ::env(CLOCK_BRANCHES)]} {
+  foreach {branch mean} [lsort -real -stride 2 -index 1 -decreasing $branch_means] {
+    puts [format "  branch %-55s %5d registers %8.3f" $branch [llength [dict get $branches $branch]] $mean]
+  }
+}
 puts ""
 
 lassign [dict get $lead_limits $corner] lowest highest

@@ -3,8 +3,8 @@
 # sinks are split in halves across their longer extent until each part has 8 or fewer, and each
 # part gets a buffer at its centre, so the whole branch gains one level.
 
-proc ::split_sinks {iterms} {
-  if {[llength $iterms] <= 8} {
+proc ::split_sinks {iterms {most 8}} {
+  if {[llength $iterms] <= $most} {
     return [list $iterms]
   }
   set points {}
@@ -17,7 +17,30 @@ proc ::split_sinks {iterms} {
   set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
   set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [::split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [::split_sinks [lrange $sorted $half end]]]
+  return [concat [::split_sinks [lrange $sorted 0 [expr {$half - 1}]] $most] [::split_sinks [lrange $sorted $half end] $most]]
+}
+
+# A buffer of sg13g2_buf_8 at the centre of some sinks of a clock net, which then drives them
+proc ::buffer_sinks {net group name} {
+  set block [ord::get_db_block]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $group {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  $inst setPlacementStatus PLACED
+  set part_net [odb::dbNet_create $block ${name}_net]
+  $part_net setSigType CLOCK
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $part_net
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $part_net
 }
 
 proc ::repair_clock_fanout {} {

@@ -234,6 +234,57 @@ set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
+# Clock slew. Sign-off allows 150 ps at the typical corner. A leaf of the free tree that spread
+# its registers over 1.5 mm reached 166 ps there, 0.255 ns in the slow corner's extraction and
+# 0.395 ns in its estimate here. A tree buffer whose loads see more than 0.30 ns at the slow
+# corner in the estimate is sized up; if it is already an sg13g2_buf_16, its loads are split in
+# two by position, each half behind an sg13g2_buf_8 at its centre.
+set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+for {set round 1} {$round <= 3} {incr round} {
+  set upsized 0
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver NULL
+    set worst 0.0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      lappend sinks $iterm
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$driver eq "NULL" || $worst <= 0.30} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {[dict exists $sizes $master]} {
+      $driver swapMaster [$db findMaster [dict get $sizes $master]]
+      incr upsized
+    } elseif {$master eq "sg13g2_buf_16" && [llength $sinks] > 1} {
+      set part 0
+      foreach group [::split_sinks $sinks [expr {([llength $sinks] + 1) / 2}]] {
+        ::buffer_sinks $net $group "[$driver getName]_span$round$part"
+        incr part
+      }
+      incr split
+    }
+  }
+  puts "cts_post.tcl: $upsized tree buffers sized up and $split nets split for clock slew"
+  if {!$upsized && !$split} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Gated and free branches balanced, ahead of the lead and the root delay
 puts "cts_post.tcl: group means before balancing: [::group_report $register_net]"
 puts "cts_post.tcl: [::balance_tree $register_net] delay cells balance the tree"

@@ -8,7 +8,10 @@ R11 come from the first review and R12 to R17 from the second. R18 and R19 are t
 change fixed, and R20 to R32 come from the third review. R33 is a fault found later in simulation. R34 to R39 come from a fourth review, of the
 clock tree and clock gating of release 1.1, by a reader who had the requirements and the changed sections of the plan
 (Clocks, gating and scan; Clock trees; Power) and read the RTL where the plan was not enough. That review ran while
-the gates were being written, and its findings were taken up in the runs power-0 to power-2. A row covered
+the gates were being written, and its findings were taken up in the runs power-0 to power-2. R40 to R53 come from a
+fifth review, of release 1.2's clock tree for latency, by a reader who had the requirements and the changed clock
+sections of the plan (Timing plan; Clocks, gating and scan; Clock trees; Gating; Gate timing) and read the hooks and
+the clock tree stage database of run cts-latency. R54 is a fault found in run latency-1. A row covered
 by "specification text" states a rule that no test can hold. Test names are the testbench runs (``+test=NAME``); a
 status of "open" means that the covering run has not passed yet (see the runs table).
 
@@ -293,9 +296,119 @@ status of "open" means that the covering run has not passed yet (see the runs ta
        through every gated flop.
      - ``scripts/scan_shift.sh`` on the final netlist: every chain shifts in power-1 and power-3, and its planted break
        fails.
+   * - R40
+     - A register behind two gates in series: the plan said the FFT's nested branch sets the tree's mean and that only
+       an RTL change could lower it. In the run the balanced tree had a mean of 2.68 ns, and the lead rule (the
+       latest macro pin, ``cpilot``'s at 1.37 ns, plus the 1.40 ns target) lifted it to 2.85 ns with a root delay.
+     - medium
+     - Plan corrected (Latency budget): two things set the mean, the nested branch through balancing and the lead
+       rule through the root delay; a faster macro column would lower the second.
+     - Clock tree stage of runs cts-latency and latency-1 (``scripts/clock_report.tcl``); sign-off's ``clocks``.
+   * - R41
+     - The plan's balancing cells and counts (185 ``buf_2`` and 8 ``dlygate4sd3_1``) were those of an older hook,
+       and the run it cited had no record.
+     - medium
+     - Plan updated from the current hook (padding from the slowest delay cell that fits); ``runs/cts-latency.rst``
+       records both trees.
+     - Specification text and ``runs/cts-latency.rst``.
+   * - R42
+     - 676 of the tree builder's branch-point buffers and 70 roots were ``sg13g2_buf_16``, 2,817 registers clocked
+       straight from one, against the plan's ``buf_16`` at the roots only; two register-tree roots drive a second
+       buffer 10 um away.
+     - medium
+     - The builder's root buffer is ``sg13g2_buf_8``, so its roots and branch points are ``buf_8`` (the tree's
+       all-toggling power at the clock tree stage fell from 16.0 to 12.9 mW). The two series pairs are kept and
+       listed: they are the builder's own split of a net into its gate and register trees.
+     - ``scripts/clock_power.tcl`` on the clock tree stage (cts-latency); sign-off's ``power`` in latency-1.
+   * - R43
+     - One column buffer drives the clock pins of ``twiddle`` and ``cpilot``, 1.5 mm apart, so ``cpilot`` is the
+       latest macro pin (1.37 ns against 1.17 ns) with a clock slew of 0.53 ns at the slow corner.
+     - medium
+     - Open: one buffer beside each short macro's pins, for the next tree. The slew and the SRAM hold it sets are
+       checked by sign-off (``electrical``, ``slack``).
+     - Sign-off in latency-1.
+   * - R44
+     - The lead had only a slow-corner floor and a fast-corner ceiling; at a fast lead of 0.40 ns about 295 SRAM
+       input pins would fall under +0.10 ns of hold. The plan's hold rule counted neither the hold uncertainty nor
+       the launching register's early arrival.
+     - medium
+     - The tree hook now fails below 0.40 ns at the fast corner (the specification's floor); the built tree has 0.56
+       to 0.64 ns. A fast-corner rule derived from the SRAMs' own hold is listed as open.
+     - Clock tree stage log (lead line) and sign-off ``slack`` at the fast corner.
+   * - R45
+     - Hold on scan paths between branches at the fast corner: 462 of 2,114 cross-group scan hops needed hold cells
+       at the clock tree stage, because only 0.04 ns of latency is common to two branches at that corner.
+     - medium
+     - Kept: the padding cells are not the cause (fast-to-slow ratios 0.42 to 0.45 for every tree cell); the cells
+       are counted against the 2.0% limit.
+     - ``scripts/hold_buffers.tcl`` (own check) in latency-1.
+   * - R46
+     - ``cell_ready`` could not reach +0.708 ns as built: +0.56 ns at the clock tree stage, from 0.38 ns of clock
+       term between its reference register (behind two FFT gates) and the capture flops, weak cells in its cone, and
+       an input budget of 7.222 ns where the interface rounds to 7.2.
+     - high
+     - Hold cells stay off its port net and go only where 0.708 ns of setup remains; the ECO round repairs setup to
+       0.65 ns on extracted wires.
+     - Sign-off ``slack`` on ``cell_ready`` in latency-1.
+   * - R47
+     - The port-budget reference register changes with the corners loaded, and 31 input hold endpoints at the fast
+       corner sit within 0.09 ns of the repair margin.
+     - medium
+     - The ECO round reads the SDC after the extracted parasitics, as sign-off does; the reference is sign-off's own
+       helper and is not changed.
+     - Sign-off ``slack`` (hold at the fast corner) in latency-1.
+   * - R48
+     - The ECO round has no limit on its size, repairs setup to 0.1 ns only, and cannot mend a hold miss on a path
+       with 0.6 to 0.708 ns of setup.
+     - medium
+     - Setup to 0.65 ns; the round prints its size and any hold it leaves, and the run record compares them with the
+       targets (at most 30 cells and 200 nets).
+     - ECO round log in latency-1.
+   * - R49
+     - Gate timing: the FFT's gate leads its registers by 2.06 ns, not about 1 ns, and the gate's own setup (0.33 to
+       0.80 ns) was missing.
+     - low
+     - Plan corrected (Gate timing); the enables keep +2.30 ns and more.
+     - Specification text; OpenSTA on the gates in latency-1.
+   * - R50
+     - The flow's mode gave ``rst_n``'s scan bypass 33.3 ns where shift gives 30 ns, and the func comment spoke of the
+       assertion where the bound constrains the release.
+     - low
+     - The flow's mode gives the bypass a 30 ns bound; one reset pin reads +22.99 ns there and +23.00 ns in shift.
+       Comment corrected.
+     - OpenSTA on the clock tree stage database of cts-latency, both modes.
+   * - R51
+     - The setup margin of 0.3 ns rested on the global-route estimate being pessimistic, which was measured on
+       release 1.1 only.
+     - high
+     - The run record compares the flow's figures at global route, after routing and after the ECO round with
+       sign-off's.
+     - ``runs/latency-1.rst``.
+   * - R52
+     - The budget table's branch row (2.3 to 2.9 ns) did not add up (1.93 + 1.10 = 3.03 ns), and registers reach 3.04
+       ns at the clock tree stage.
+     - low
+     - Table rebuilt from the current tree, with the registers' spread stated.
+     - Specification text.
+   * - R53
+     - The macro branch's read path leaves +2.15 ns at the 2048x64 macro, not 2.4 ns: the plan left out 0.3 ns of
+       clock-path derate and the Liberty's 9.29 ns at high slew.
+     - low
+     - Kept; the figure is the run's.
+     - Sign-off ``slack``.
+   * - R54
+     - After detailed routing the west branches (capture, symbol buffer ports and read registers) arrive up to 0.55 ns
+       later than the clock tree stage balanced them, so the branch means spread 0.46 ns at the slow corner. Their
+       long Metal5 wires have 0.19 fF/um in the extraction against the 0.086 fF/um the estimate used.
+     - high
+     - The clock wire estimate is taken from the extraction (latency-2).
+     - ``scripts/clock_report.tcl`` on the routed database of latency-1 and latency-2.
 
 Not taken up
 ------------
+
+The fifth review found the ``hclk`` tree and the crossings unchanged by the new ``clk`` tree: the crossing bounds
+ignore clock latency, and the two-cycle holding arguments hold with the 2.3 ns between the two trees.
 
 The first review found the channel to be 590 um tall inside the halos rather than 630; the plan was corrected. The
 area, utilization, pin counts per edge, the ``cell_ready`` logic depth and the IR drop estimate closed when

@@ -630,42 +630,118 @@ for the FIFO read pointer and the enables of about 50 output flops.
 Clock trees
 -----------
 
-The flow's tree builder makes the ``clk`` register tree with the sixteen macro clock pins (``A_CLK`` and
-``A_BIST_CLK``) taken off the net. The tree is built for power. A leaf is an ``sg13g2_buf_2`` that drives at most 8
-nearby sinks, the kit's fanout limit, and that is all it needs to keep the clock slew low over a short local wire.
-The trunk uses ``sg13g2_buf_8`` with a repeater every 300 um, and only the root of each tree and subtree gets an
-``sg13g2_buf_16``. The builder adds no dummy loads, since the branches below each gate are balanced by their own
-buffers well enough for the skew that the port budgets allow. In release 1.0 every one of the 1,753 tree buffers was
-an ``sg13g2_buf_16``, with a repeater every 100 um and 577 dummy loads, and the tree took nearly half of the block's
-power (see Power).
+The ``clk`` tree is built for latency as well as power: a register mean of about 3 ns at the slow corner, the free
+and gated branches within 0.25 ns of each other, and the macros leading the registers by at least 1.25 ns at the
+slow corner and 0.40 to 0.90 ns at the fast one. Release 1.0's tree of ``sg13g2_buf_16`` had 2.98 ns, and release
+1.1's 4.59 ns.
 
-The early branch is our own and taps the ``clk`` port ahead of that tree: a root buffer beside the pin, repeaters at
-most 700 um apart along the central channel to its middle, two mid-level buffers and one buffer for each macro
-column, which drives the four clock pins of its column. The branch is balanced by construction, since every column
-buffer sits the same wire distance from the middle. The hook then measures the lead of the register tree (its mean
-arrival) over the latest macro pin at the slow corner. If it is under 1.40 ns, delay cells go in at the register
-tree's root until it is not. With the smaller leaf buffers the register tree itself is slower, so the root needs
-fewer delay cells than before. Port budgets count from the register tree's mean arrival, so a root delay costs the
-ports nothing.
+The tree builder makes the register tree, with the sixteen macro clock pins (``A_CLK`` and ``A_BIST_CLK``) taken
+off the net. A leaf is an ``sg13g2_buf_2`` that drives at most 8 nearby registers (the kit's fanout limit), and the
+trunk, the branch points and the root of each tree and subtree use ``sg13g2_buf_8``, with a repeater every 300 um.
+The builder adds no dummy loads. With ``sg13g2_buf_16`` at the roots and branch points (749 of them, as in release
+1.1) the tree's power at the clock tree stage was 16.0 mW with every clock toggling, and with ``sg13g2_buf_8`` it
+is 12.9 mW at the same latency (run cts-latency). It splits each clock net into a tree for its gates and a tree
+for its registers, and it then balances their latencies with chains of delay buffers of the root buffer's size. In
+release 1.1 those were 158 ``sg13g2_buf_16`` cells, 2.36 mW of the tree's 6.49 mW, in chains of up to 20. Its
+balancing cannot be turned off without losing the split, so the tree hook removes every delay buffer (``delaybuf_*``)
+and balances the branches itself (below).
 
-The tree builder also balances latency on its own: it lengthens the free branches towards the latest gated branch
-with chains of delay buffers (``delaybuf_*``), which it takes from the root buffer size, ``sg13g2_buf_16``. Run
-power-3 has 158 of them, 2.36 mW of the tree's 6.49 mW; on the branch of the cell output registers, 26 of them make
-2.4 ns of the 4.5 ns latency at the slow corner. A smaller delay buffer is the next step for power (README, Open
-items). The tree builder
-balances the gated branches against the free tree only coarsely. After it, the tree hook splits any
-clock net that drives more than 8 sinks (a small gated branch gets no trunk at a 300 um repeater distance, so its
-root would drive all its leaves), and then levels every gated branch with the free tree. It measures the mean
-arrival of each gate's own registers at the slow corner and puts ``sg13g2_buf_2`` or ``sg13g2_dlygate4sd3_1`` cells
-ahead of the gate's clock pin until that mean is within 0.12 ns of the free tree's, outer gates first. The lead is
-measured after that. It also has a ceiling: if the register tree leads the macros by more than 0.85 ns at the fast
-corner, delay cells go in ahead of the macro branch's root, which lowers the lead at both corners together, as long
-as the slow corner keeps its 1.40 ns.
+Clock nets route on Metal4 and Metal5 only, and every stage estimates clock wires from the routed and extracted clock
+nets of run latency-1: 0.55 ohm/um and 0.19 fF/um for a horizontal wire on Metal5 (its via stacks included), and
+Metal4's own figures for a vertical one. The platform's clock estimate (2.5 ohm/um, a mix of the lower layers) had
+made the trunk from the pin to the middle of the core take 0.5 to 0.85 ns a segment. Metal4 and Metal5 alone, with the
+layers' own figures, still left Metal5's capacitance at less than half of the extraction's (0.086 fF/um), so the
+long horizontal branches of the west (capture, symbol buffer) came out up to 0.55 ns later than balanced, and the
+ECO round added 271 hold buffers for it. With the estimate taken from the extraction, the skew that the clock tree
+stage balances is the one that the routed design has.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+The budget below is the slow corner's late arrival (5% derate) at the clock tree stage of run latency-3, with the
+fast corner's in parentheses, on the clock wire estimate taken from the extraction.
+
+======================================================  ===================  =====================================
+Stage                                                   Delay, ns            Arrival, ns
+======================================================  ===================  =====================================
+``clk`` pin on the west edge, one root delay cell and   0.45 (0.17)          0.45 (0.17)
+the register root beside the pin (``clkr_root``)
+Trunk to 1 mm into the core                             0.29 (0.15)          0.74 (0.32)
+Trunk on towards the middle (a buffer that the clock    0.35 (0.18)          1.09 (0.50)
+slew repair adds)
+Gate tree: root in the middle of the core, two levels,  0.81 to 0.86         1.90 to 1.95 (0.81 to 0.86)
+a leaf beside the gates
+Padding ahead of the gate                               0 to 0.56
+Clock gate (``sg13g2_slgcp_1``)                         0.19 to 0.43
+Branch below the gate: 3 levels for 59 registers,       0.50 to 1.05         3.1 to 3.3 (1.3 to 1.4)
+5 levels for 1,184
+FFT's nested branch: own feed, outer gate, its gate     2.32 (0.99)          3.06 (1.31)
+tree, inner gate, 2 levels
+Free registers: trunk, padding, 9 levels                2.39 (1.01)          3.13 (1.33)
+Macro branch: root beside the pin, three repeaters to   1.45 to 1.68         (0.62 to 0.72)
+the middle, mid-level and column buffers
+======================================================  ===================  =====================================
+
+At that stage the register mean is 3.147 ns at the slow corner and 1.324 ns at the fast one, and the branch means
+lie within 0.179 ns (0.095 ns). The estimate reads long horizontal wires at their extracted capacitance, which is
+the right figure for the trunk and the west branches but a little high for shorter ones: in run latency-2, whose
+tree had no slew repair, the routed and extracted mean came out 0.15 ns under the estimate's.
+
+Two things set the mean. Balancing pads every branch up to the latest one, and the lead rule then lifts the
+registers to 1.40 ns over the latest macro pin with delay cells at the register root (one ``buf_2`` here). The
+latest branches are the pilot unit's and the free registers': their trees are deep (5 to 9 levels) and hang below
+the trunk's slew buffer. The clock slew repair (Balancing, step 7) put that buffer on the trunk, which moved every
+branch 0.3 ns later; in latency-2, without it, the mean was 2.76 ns after routing but a free-tree leaf broke
+sign-off's 150 ps clock slew. The FFT's nested branch, with its two gates in series, is no longer the latest since
+its outer gate takes an early feed; below its 3.06 ns only one gate where two stand in series (an RTL change) would
+go.
+
+Lead: the registers' mean less the latest macro pin gives 1.47 ns at the slow corner and 0.61 ns at the fast one.
+The hook fails if the fast corner's lead falls under 0.40 ns, where the SRAMs' data and address pins would start to
+need hold cells.
+
+Balancing
+~~~~~~~~~
+
+The hook works on the built tree in this order:
+
+1. The delay buffers of the tree builder come out.
+2. Clock nets over the fanout limit of 8 are split (a small gated branch gets no trunk at a 300 um repeater
+   distance, so its root would drive all its leaves).
+3. Every leaf buffer that drives clock gates becomes an ``sg13g2_buf_8``. The builder gives a gate the same
+   ``sg13g2_buf_2`` leaf as eight registers, though the gates on one net stand up to 1.5 mm apart, and such a leaf
+   took 0.37 to 0.66 ns (twice on the FFT's nested branch).
+4. Every tree buffer that drives a net spanning more than 400 um (the trunk and the upper levels of the gate trees,
+   133 cells) becomes an ``sg13g2_buf_16``. With the extracted wire capacitance the branch means were 3.21 to 3.36 ns
+   without this, and 2.82 to 2.96 ns with it.
+5. An ``sg13g2_buf_16`` beside the pin becomes the register tree's root, so that the port drives one short wire.
+6. A gate that has gates below it takes its clock from the first net below that root, through an ``sg13g2_buf_8``
+   of its own placed beside it, rather than from a leaf of the gate tree. That is only the FFT's gate
+   (``u_cg_fft``), which gains 0.65 ns.
+7. Clock slew: a tree buffer whose loads see more than 0.30 ns at the slow corner in the estimate is sized up, and the
+   loads of an ``sg13g2_buf_16`` that still does are split in two by position, each half behind an ``sg13g2_buf_8``.
+   Sign-off allows 150 ps at the typical corner, and a free-tree leaf over 1.5 mm had 166 ps there (0.395 ns in the
+   estimate). In latency-3 this split four nets, the trunk among them, and sized up one buffer.
+8. Branches are balanced from the leaves up. For each net that a gate drives, deepest gates first, and then for
+   the register root, the children are the gates on it (each already balanced inside) and its largest subtrees
+   that hold registers and no gate. The latest child's mean register arrival at the slow corner is the target, and
+   each child more than 0.10 ns earlier gets delay cells at its own input until it is within 0.10 ns, the slowest
+   that fit first: ``sg13g2_dlygate4sd3_1`` (0.80 ns as placed), ``dlygate4sd2_1`` (0.42 ns), ``dlygate4sd1_1``
+   (0.28 ns) and ``sg13g2_buf_2`` (0.10 ns). A second pass corrects the first. Padding thus sits on one net per gate
+   or subtree, never on the leaves, and every padded net toggles in every cycle, so fewer cells cost less power. On
+   release 1.1's placement the padding took 94 cells (52 ``buf_2``, 23, 14 and 5 delay cells), where ``buf_2``
+   alone had taken 193.
+9. The lead is measured. Delay cells go in at the register root until it is at least 1.40 ns at the slow corner,
+   and ahead of the macro branch's root while it is over 0.85 ns at the fast corner.
+
+The macro branch is our own and taps the ``clk`` port ahead of the register tree: a root buffer beside the pin,
+repeaters at most 700 um apart along the central channel to its middle, two mid-level buffers and one buffer for each
+macro column, which drives the four clock pins of its column. Port budgets count from the register tree's mean
+arrival, so a root delay costs the ports nothing.
 
 ``hclk`` clocks only the AHB slave, whose cells are moved into the west zone after global placement, so its tree
-stays there. The clock gates sit in the ``clk`` register tree, each at the root of the branch that it gates. After
-the trees the SDC is read again, so that the port budgets follow the tree, and setup and hold are repaired at both
-corners.
+stays there. After the trees the SDC is read again, so that the port budgets follow the tree, and setup and hold are
+repaired at both corners, setup to a margin of 0.3 ns.
 
 Floorplan
 ---------
@@ -792,11 +868,14 @@ as much as three flops.
 Gate timing
 ~~~~~~~~~~~
 
-A gate sits at the root of its branch, so it is clocked earlier than its registers by the branch below it, about 1 ns
-at the slow corner. The latch inside the gate closes on the rising edge at the gate, so an enable has about 11.1 ns
-less that lead, clock-to-output, setup uncertainty and derate, about 9.2 ns. Each enable is a register or a cone
-of a few gates from registers. The operand file's write decode, which would be the deepest, is registered one cycle
-ahead (``entry_write_q``). ``cell_ready``, the worst path of release 1.0 (+0.708 ns), is in no enable cone.
+A gate sits at the root of its branch, so it is clocked earlier than its registers by the branch below it: about
+1 ns at the slow corner for most gates, and 2.0 ns for the FFT's gate, which takes its clock from the trunk. The
+latch inside the gate closes on the rising edge at the gate, so an enable has 11.1 ns less that lead,
+clock-to-output, the gate's own setup (0.33 to 0.80 ns), setup uncertainty and derate, about 8 ns. Each enable is a
+register or a cone of a few gates from registers. The operand file's write decode, which would be the deepest, is
+registered one cycle ahead (``entry_write_q``). At the clock tree stage of run cts-latency the FFT's gate had
++2.30 ns of enable setup and the pilot unit's +6.51 ns. ``cell_ready``, the worst path of release 1.0 (+0.708 ns),
+is in no enable cone.
 
 Open items
 ----------

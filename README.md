@@ -31,6 +31,15 @@ other target are those of release 1.0, and the RTL differs from it only in clock
 Power). The `cell_ready` path has +0.326 ns against release 1.0's +0.708 ns, which the plan asked not to happen;
 the cause is in the open items.
 
+Release 1.2 is **in progress and not signed off**. It keeps release 1.1's function, ports, pin file, outline, clocks
+and locked limits and rebuilds the clock tree for latency as well as power (plan, Clock trees). Three whole runs of
+the new tree, latency-1 to latency-3 (`runs/latency-1.rst` and the two after it), each went through the ECO round and
+a partial sign-off. Power (13.97 to 14.28 mW), setup (`cell_ready` +0.812 ns and more), hold, the register mean and
+the lead meet their targets; the ECO round's size does not, and the clock slew and branch spread were met only in the
+last run. No `make signoff` from an empty `build/` has been made at one commit, the hand-off views in `views/` are
+still release 1.1's (listed in `signoff/pending`), and the integration notes still describe release 1.1. The targets
+table below gives each figure with its run.
+
 Release 1.0 is signed off by run eco-3 (`runs/eco-3.rst`) at c795365, and f0a1504 adds only that run's record. The
 release run there left out the kit's extra DRC rules for a block of over 10,000 cells, which `make signoff` runs and
 passes. The repository carries no tag; releases are named by commit.
@@ -166,35 +175,35 @@ budgets, boot sequence, test access and power.
 
 ## Open items
 
-`signoff/pending` is empty: release 1.1 has no sign-off miss. The items below are limits and weaknesses of the
-design, the flow or the checks, found by the runs or by reading them.
+Release 1.1 has no sign-off miss. `signoff/pending` lists `rebuilt`, since `views/` holds release 1.1's views,
+which the current flow does not rebuild. The items below are limits and weaknesses of the design, the flow or the
+checks, found by the runs or by reading them.
 
-- The `cell_ready` path got longer, against the plan: +0.326 ns in power-3 against +0.708 ns in release 1.0. Sign-off's
-  path shows two causes (`runs/power-3.rst`). The ECO round put one `sg13g2_dlygate4sd3_1` on the port's own net
-  (0.588 ns at the slow corner) to give the port's hold check its 0.1 ns margin at the fast corner, where it needed
-  some 0.04 ns. And the port budget counts from a register whose late arrival is 0.32 ns after the capturing
-  register's early one, the 5% derate on a tree 4.6 ns deep at the slow corner instead of 3.0 ns. A hold repair
-  that weighs the setup side of port paths, and a shallower tree (next item), would each give most of it back.
-- The tree builder levels the free branches with the latest gated one (the FFT's registers sit behind two gates) by
-  chains of up to 20 `sg13g2_buf_16` delay buffers, 158 in all, 2.36 mW of the tree's 6.49 mW in power-3. On the
-  cell output registers' branch, 26 of them make 2.4 ns of its 4.5 ns at the slow corner. Earlier records counted them under other logic; `scripts/power_table.py` now puts
-  them under the tree. A smaller delay buffer, or levelling from the gated branch's side, is the next step for power.
-- The ECO round reads its SDC before the extracted parasitics, so the register that port budgets count from is chosen
-  on unextracted latencies. On power-2's database that register's early arrival at the fast corner was 0.07 ns
-  before the one chosen after extraction, which makes input hold checks 0.07 ns harder in the ECO round than at
-  sign-off. The round should read the SDC again after the parasitics.
-- With the hold relation on `rst_n` kept in the flow's mode, the ECO round's hold buffers on the reset tree broke
-  the flow-only 11.1 ns bound from `rst_n` through the synchronizers' bypass (-0.845 ns in power-2, the database of
-  power-3). Sign-off's modes have no such path and pass; the flow's mode should time the bypass as `shift` does.
-- The ECO round added 186 hold buffers in power-2 (284 in power-1), most of them on scan shift paths between gated
-  and free branches, whose routed clock skew differs from the global-route estimate. The flow's own stages do not
-  repair hold after detailed routing.
-- The gates' test pin is on `scan_mode`, so scan capture never observes an enable (design review R37). The mutants
-  13, 15, 18 and 90 of release 1.1's draw, each a power-saving enable or load condition held at 1, survive the
-  sign-off mutant check, whose own proof gives up after a minute; each changes no output by the reasoning in
-  `runs/runs.rst`, which no proof covers yet. The sequencer mutants 96, 109 and 101 are proved by
-  `tests/mutants/fft_seq_equiv.sh`. The test that catches the stale-move mutant rests on a one-cycle latency of the
-  pilot unit; if that changes, the run still passes but no longer catches it.
+- Release 1.1's signed-off database keeps the weaknesses its record lists (`runs/power-3.rst`): `cell_ready` at
+  +0.326 ns, the tree builder's 158 `sg13g2_buf_16` delay buffers, the ECO round reading its SDC before the
+  extracted parasitics, the flow-only `rst_n` bound through the synchronizers' bypass and 186 ECO hold buffers. The
+  current flow mends each of them (`runs/latency-1.rst` and after), but no release carries that flow yet.
+- Release 1.2's ECO round is far over its target of 30 cells and 200 nets: 323 cells and 1,173 nets in latency-1,
+  193 and 704 in latency-2 (`runs/latency-2.rst`). Most are hold buffers on scan paths whose clocks moved between
+  the global-route estimate and the extraction, and repair buffers for slew and capacitance on the extracted wires.
+  The clock wire estimate taken from the extraction cut them by two fifths; what is left are errors of about 0.1 ns on single
+  branches and the 20% slew and capacitance margins that the round keeps.
+- The clock wire estimate of the tree stages uses one figure for every horizontal clock wire on Metal5 (0.19 fF/um,
+  the long wires' extracted value), which is high for short ones: latency-2's routed mean came out 0.15 ns under the
+  estimate's. A per-length figure, or balancing again after global routing, would narrow the branch spread further.
+- The clock slew repair put an `sg13g2_buf_8` on the trunk towards the middle of the core (latency-3), which moved
+  every branch about 0.3 ns later; a stronger trunk there would give it back.
+- The flow's own setup figure after the ECO round is 0.16 ns under sign-off's in latency-1 and 0.33 ns in latency-2,
+  because the flow's mode also times scan and test paths; its hold figure agrees within 0.01 ns.
+- The gates' test pin is on `scan_mode`, so scan capture never observes an enable (design review R37). The
+  mutants 13, 15, 18 and 90 of release 1.1's draw survive the sign-off mutant check, whose own proof gives up after a
+  minute. `make mutant-proofs` proves them with the gates modelled as the kit's latch cell, each within a stated
+  condition (`runs/runs.rst`): 13 with `scan_mode` steady (a `scan_mode` pulse before the twiddle table's first read
+  does change an output), 15 and 90 in functional mode, and 18 from the read register's first load on (before it
+  the two designs show different power-up values, which no consumer samples by argument only). The sequencer
+  mutants 96, 109 and 101 are proved by `tests/mutants/fft_seq_equiv.sh`. The test that catches the stale-move
+  mutant rests on a one-cycle latency of the pilot unit; if that changes, the run still passes but no longer catches
+  it.
 - Power on the workload rose from 36.7 mW (eco-1) to 40.96 mW (eco-3) in release 1.0. The records show 375 more
   flops, most of them from synthesis keeping registers that it used to merge (`flow/synth_registers.tcl`), and a
   clock tree that grew beyond that count; eco-3's tree contents were not recorded (`runs/power-1.rst`).
@@ -218,7 +227,8 @@ design, the flow or the checks, found by the runs or by reading them.
 - The clock report judges the lead on late arrivals, as the tree hook measures it. Without derate it is 1.611 ns at
   the slow corner and 0.710 ns at the fast one in power-3 (1.411 ns at the slow corner in release 1.0), still inside
   the bounds.
-- In OpenSTA, a parent whose registers are clocked late misses hold on the block's outputs with the slow model:
-  `make handoff`'s case at 2.9 ns misses by 0.69 ns at `scan_out[7]` and 0.26 ns at `scan_out[2]` (integration
-  notes, Clocks). Release 1.1's register tree is 4.6 ns deep at the slow corner, so a parent balanced to it would
-  miss by more.
+- In OpenSTA with ideal clocks, a parent whose registers are clocked later than the block's misses hold on the
+  block's outputs: `make handoff`'s case at 2.9 ns misses by 1.84 ns with latency-2's models. A parent balanced to the
+  block (propagated clocks, its registers at each clock's mean arrival in the block) passes at both corners. The
+  models now leave the macro branch out of their clock tree paths, which made that late case read 0.69 ns in release
+  1.1. The integration notes still describe release 1.1's parent cases.

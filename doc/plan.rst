@@ -718,10 +718,11 @@ The hook works on the built tree in this order:
 6. A gate that has gates below it takes its clock from the first net below that root, through an ``sg13g2_buf_8``
    of its own placed beside it, rather than from a leaf of the gate tree. That is only the FFT's gate
    (``u_cg_fft``), which gains 0.65 ns.
-7. Clock slew: a tree buffer whose loads see more than 0.30 ns at the slow corner in the estimate is sized up, and the
+7. Clock slew: a tree buffer whose loads see more than 0.22 ns at the slow corner in the estimate is sized up, and the
    loads of an ``sg13g2_buf_16`` that still does are split in two by position, each half behind an ``sg13g2_buf_8``.
    Sign-off allows 150 ps at the typical corner, and a free-tree leaf over 1.5 mm had 166 ps there (0.395 ns in the
-   estimate). In latency-3 this split four nets, the trunk among them, and sized up one buffer.
+   estimate). With a threshold of 0.30 ns (latency-3) this split four nets, the trunk among them, and sized up one
+   buffer, and missed the capture unit's leaf (160 ps at sign-off); 0.22 ns catches it at the clock tree stage.
 8. Branches are balanced from the leaves up. For each net that a gate drives, deepest gates first, and then for
    the register root, the children are the gates on it (each already balanced inside) and its largest subtrees
    that hold registers and no gate. The latest child's mean register arrival at the slow corner is the target, and

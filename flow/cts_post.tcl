@@ -234,11 +234,11 @@ set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
-# Clock slew. Sign-off allows 150 ps at the typical corner. A leaf of the free tree that spread
-# its registers over 1.5 mm reached 166 ps there, 0.255 ns in the slow corner's extraction and
-# 0.395 ns in its estimate here. A tree buffer whose loads see more than 0.30 ns at the slow
-# corner in the estimate is sized up; if it is already an sg13g2_buf_16, its loads are split in
-# two by position, each half behind an sg13g2_buf_8 at its centre.
+# Clock slew. Sign-off allows 150 ps at the typical corner, about 0.25 ns in the slow corner's
+# extraction, and the estimate here reads a leaf anywhere from 3% under that to 40% over it (the
+# capture unit's leaf: 0.258 estimated, 0.266 extracted, 160 ps). A tree buffer whose loads see
+# more than 0.22 ns at the slow corner in the estimate is sized up; if it is already an
+# sg13g2_buf_16, its loads are split in two by position, each half behind an sg13g2_buf_8.
 set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 for {set round 1} {$round <= 3} {incr round} {
   set upsized 0
@@ -261,7 +261,7 @@ for {set round 1} {$round <= 3} {incr round} {
         set worst [expr {max($worst, [get_property $pin slew_max])}]
       }
     }
-    if {$driver eq "NULL" || $worst <= 0.30} {
+    if {$driver eq "NULL" || $worst <= 0.22} {
       continue
     }
     set master [[$driver getMaster] getName]

@@ -142,6 +142,49 @@ Area is the standard-cell area without macros.
      - 0 (main and extra rules)
      - 1.19e6
      - ``power-3.rst``
+   * - cts-latency
+     - 85b735a (flows 88c0d98 and 844fbe3)
+     - clock tree stage on release 1.1's placement; tree A also routed and extracted
+     - +0.17 (flow, clock tree stage, tree A)
+     - 0.00
+     - +0.10 (flow)
+     - 0 (tree A)
+     - not run
+     - not recorded
+     - ``cts-latency.rst``
+   * - latency-1
+     - 85b735a (flow 88c0d98, tree and ECO round of 3abf435)
+     - ECO round and GDS, ``signoff --only`` without DRC, LVS and the benches; ``clocks`` failed on clock slew
+       (166 ps); 13.97 mW
+     - +0.812 (sign-off, slow, ``func``, ``cell_ready``)
+     - 0.00
+     - +0.107 (sign-off, fast)
+     - 0
+     - not run
+     - 1.16e6
+     - ``latency-1.rst``
+   * - latency-2
+     - 85b735a (flow 753b1c5)
+     - every stage from an empty ``build/``, hand-off views, ``signoff --only`` as latency-1; ``clocks`` failed on clock
+       slew (161 ps); 14.28 mW
+     - +0.922 (sign-off, ``cell_ready``)
+     - 0.00
+     - +0.107 (sign-off, fast)
+     - 0
+     - not run
+     - 1.16e6
+     - ``latency-2.rst``
+   * - latency-3
+     - 85b735a (flow ef8a221)
+     - stages from the clock tree on (synthesis and placement of latency-2), hand-off views, ``signoff --only`` as
+       latency-2 with ``rebuilt`` passing; ``clocks`` failed on clock slew (160 ps); 14.38 mW
+     - +0.662 (sign-off, slow, ``func``)
+     - 0.00
+     - +0.108 (sign-off, fast)
+     - 0
+     - not run
+     - 1.16e6
+     - ``latency-3.rst``
 
 Function runs
 -------------

@@ -324,9 +324,10 @@ status of "open" means that the covering run has not passed yet (see the runs ta
      - One column buffer drives the clock pins of ``twiddle`` and ``cpilot``, 1.5 mm apart, so ``cpilot`` is the
        latest macro pin (1.37 ns against 1.17 ns) with a clock slew of 0.53 ns at the slow corner.
      - medium
-     - Open: one buffer beside each short macro's pins, for the next tree. The slew and the SRAM hold it sets are
-       checked by sign-off (``electrical``, ``slack``).
-     - Sign-off in latency-1.
+     - Open as designed: the clock slew repair of the tree hook splits that column's loads (latency-3), which gives
+       each short macro a buffer of its own. The slew and the SRAM hold it sets are checked by sign-off
+       (``electrical``, ``slack``).
+     - Sign-off in latency-1 to latency-3 (``electrical`` and ``slack`` pass).
    * - R44
      - The lead had only a slow-corner floor and a fast-corner ceiling; at a fast lead of 0.40 ns about 295 SRAM
        input pins would fall under +0.10 ns of hold. The plan's hold rule counted neither the hold uncertainty nor
@@ -349,7 +350,8 @@ status of "open" means that the covering run has not passed yet (see the runs ta
      - high
      - Hold cells stay off its port net and go only where 0.708 ns of setup remains; the ECO round repairs setup to
        0.65 ns on extracted wires.
-     - Sign-off ``slack`` on ``cell_ready`` in latency-1.
+     - Sign-off ``slack``: +0.812 ns (latency-1) and +0.922 ns (latency-2) on ``cell_ready``; in latency-3 the worst
+       setup path is elsewhere (+0.662 ns) and the flow's extraction gives ``cell_ready`` +0.84 ns.
    * - R47
      - The port-budget reference register changes with the corners loaded, and 31 input hold endpoints at the fast
        corner sit within 0.09 ns of the repair margin.
@@ -383,7 +385,8 @@ status of "open" means that the covering run has not passed yet (see the runs ta
      - high
      - The run record compares the flow's figures at global route, after routing and after the ECO round with
        sign-off's.
-     - ``runs/latency-1.rst``.
+     - ``runs/latency-1.rst`` to ``runs/latency-3.rst``: sign-off's setup came out 0.16 to 0.33 ns above the flow's
+       final figure and +0.662 ns or more in every run; hold agreed within 0.01 ns.
    * - R52
      - The budget table's branch row (2.3 to 2.9 ns) did not add up (1.93 + 1.10 = 3.03 ns), and registers reach 3.04
        ns at the clock tree stage.
@@ -402,7 +405,8 @@ status of "open" means that the covering run has not passed yet (see the runs ta
        long Metal5 wires have 0.19 fF/um in the extraction against the 0.086 fF/um the estimate used.
      - high
      - The clock wire estimate is taken from the extraction (latency-2).
-     - ``scripts/clock_report.tcl`` on the routed database of latency-1 and latency-2.
+     - ``scripts/clock_report.tcl`` on the routed databases: spread 0.451 ns (latency-1), 0.278 ns (latency-2),
+       0.239 ns (latency-3).
 
 Not taken up
 ------------

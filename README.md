@@ -34,11 +34,12 @@ the cause is in the open items.
 Release 1.2 is **in progress and not signed off**. It keeps release 1.1's function, ports, pin file, outline, clocks
 and locked limits and rebuilds the clock tree for latency as well as power (plan, Clock trees). Three whole runs of
 the new tree, latency-1 to latency-3 (`runs/latency-1.rst` and the two after it), each went through the ECO round and
-a partial sign-off. Power (13.97 to 14.28 mW), setup (`cell_ready` +0.812 ns and more), hold, the register mean and
-the lead meet their targets; the ECO round's size does not, and the clock slew and branch spread were met only in the
-last run. No `make signoff` from an empty `build/` has been made at one commit, the hand-off views in `views/` are
-still release 1.1's (listed in `signoff/pending`), and the integration notes still describe release 1.1. The targets
-table below gives each figure with its run.
+a partial sign-off (`signoff run --only` without DRC, LVS and the benches). In the last of them every target on the
+tree, timing and power is met, and the hand-off views rebuild equal (`rebuilt`), but two are not: sign-off's clock
+slew (160 ps at the typical corner against 150 ps, on the capture unit's leaf) and the ECO round's size (145 cells
+and 573 nets against 30 and 200). The tree hook's slew threshold was lowered after that run and has had no whole
+run. No `make signoff` from an empty `build/` has been made at one commit, `views/` is still release 1.1's (listed
+in `signoff/pending` with the slew miss), and the integration notes still describe release 1.1.
 
 Release 1.0 is signed off by run eco-3 (`runs/eco-3.rst`) at c795365, and f0a1504 adds only that run's record. The
 release run there left out the kit's extra DRC rules for a block of over 10,000 cells, which `make signoff` runs and
@@ -52,6 +53,35 @@ enables and nothing else (85b735a). The outline was fixed at freeze: the core is
 4,010.88 x 2,022.30 um (8.11 mm2), 2:1, sized for 53% utilization with the macros counted.
 
 ## Targets and results
+
+### Release 1.2 (in progress)
+
+Each figure is from sign-off's partial run (`signoff run --only`) or, where named, from `scripts/clock_report.tcl`
+and `scripts/hold_buffers.tcl` on the run's final database with the flow's extraction. Runs and commits:
+latency-1 (flow 88c0d98, tree and ECO round of 3abf435), latency-2 (753b1c5), latency-3 (ef8a221).
+
+| Target | Requirement | latency-1 | latency-2 | latency-3 | Met |
+|---|---|---|---|---|---|
+| Mean `clk` arrival at the registers, slow | at most 3.2 ns | 2.807 ns (late, clock report: 2.976) | 2.595 (2.756) | 2.686 (2.852) | yes |
+| Free and gated branches' means, slow / fast | within 0.25 ns | 0.451 / 0.181 ns | 0.278 / 0.119 | 0.239 / 0.132 | latency-3 |
+| Macro lead, slow / fast | at least 1.25; 0.40 to 0.90 ns | 1.547 / 0.634 | 1.418 / 0.602 | 1.363 / 0.567 | yes |
+| Port skew, slow / typical / fast | under 0.5 ns | 0.249 / 0.154 / 0.102 | 0.097 / 0.077 / 0.062 | 0.116 / 0.098 / 0.079 | yes |
+| `buf_16` delay buffer chains | none | none | none | none | yes |
+| Power on the 2K workload | at most 15.0 mW | 13.97 mW | 14.28 | 14.38 | yes |
+| Worst setup, `func`, slow | at least +0.60 ns | +0.812 | +0.922 | +0.662 | yes |
+| `cell_ready` setup | at least +0.708 ns | +0.812 | +0.922 | +0.84 (flow's extraction; sign-off's worst path, +0.662, is elsewhere) | yes |
+| Hold, both modes, every corner | at least +0.10 ns | +0.107 | +0.107 | +0.108 | yes |
+| Hold buffers | at most 2.0% of cell area | 1.31% | 1.23% | 1.19% | yes |
+| Clock slew, typical (sign-off's `clocks`) | at most 150 ps | 166 ps | 161 | 160 | no |
+| ECO round | at most 30 cells and 200 nets | 323 cells, 1,173 nets | 193, 704 | 145, 573 | no |
+| Flow's final figures against sign-off's | within 0.05 ns | setup 0.158 off, hold 0.007 | 0.334, 0.009 | 0.226, 0.009 | hold only |
+| Balanced parent (`make handoff`), slow and fast | setup and hold met in `func` and `shift` | not run | met | met | yes |
+| `rebuilt` | the views equal | not run | not validly run | 4 of 4 | latency-3 |
+
+The three attempts at the branch spread were the tree on Metal4 and Metal5 with the layers' own estimate
+(latency-1), the estimate taken from the extraction with `buf_16` on long tree nets (latency-2), and the clock slew
+repair (latency-3). The ECO round's size and the clock slew stay open with these best figures; what limits each is in
+the open items.
 
 ### Release 1.1
 
@@ -176,15 +206,20 @@ budgets, boot sequence, test access and power.
 ## Open items
 
 Release 1.1 has no sign-off miss. `signoff/pending` lists `rebuilt`, since `views/` holds release 1.1's views,
-which the current flow does not rebuild. The items below are limits and weaknesses of the design, the flow or the
+which the current flow does not rebuild, and the clock slew that release 1.2's runs miss. The items below are limits and weaknesses of the design, the flow or the
 checks, found by the runs or by reading them.
 
 - Release 1.1's signed-off database keeps the weaknesses its record lists (`runs/power-3.rst`): `cell_ready` at
   +0.326 ns, the tree builder's 158 `sg13g2_buf_16` delay buffers, the ECO round reading its SDC before the
   extracted parasitics, the flow-only `rst_n` bound through the synchronizers' bypass and 186 ECO hold buffers. The
   current flow mends each of them (`runs/latency-1.rst` and after), but no release carries that flow yet.
+- Sign-off's clock slew fails in every release 1.2 run: 166, 161 and 160 ps at the typical corner against 150 ps,
+  on a leaf whose registers are scattered (the BIST's, then the capture unit's in the west zone). The tree hook
+  judges slew on its estimate, which reads such leaves from 3% under to 40% over the extraction; its threshold of
+  0.30 ns missed the capture leaf, and the 0.22 ns of 7c19a96 catches it at the clock tree stage but has had no
+  whole run.
 - Release 1.2's ECO round is far over its target of 30 cells and 200 nets: 323 cells and 1,173 nets in latency-1,
-  193 and 704 in latency-2 (`runs/latency-2.rst`). Most are hold buffers on scan paths whose clocks moved between
+  193 and 704 in latency-2, 145 and 573 in latency-3 (`runs/latency-3.rst`). Most are hold buffers on scan paths whose clocks moved between
   the global-route estimate and the extraction, and repair buffers for slew and capacitance on the extracted wires.
   The clock wire estimate taken from the extraction cut them by two fifths; what is left are errors of about 0.1 ns on single
   branches and the 20% slew and capacitance margins that the round keeps.

@@ -100,7 +100,7 @@ Every figure is from run power-3 (`make signoff` at 166a178, `runs/power-3.rst`)
 | Same at 8 and 32 entries | at most 20,318 cycles at 8 | 13,152 and 7,751, as in release 1.0 | `make entries` at 85b735a |
 | Bit-exact against the model | every cell and pilot | 16 of 16 bench items; 24 of 24 gate-level items on the synthesized and final netlists | power-3 |
 | Coverage | 90% of lines and branches | 98.6% of lines, 96.2% of branches | power-3 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 90% and 80%; survivors in `runs/runs.rst` (96, 109 and 101 proved by `make mutant-proofs`) | power-3 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90% and 80%; survivors in `runs/runs.rst` (96, 109 and 101 proved by `make mutant-proofs`, and since 7ac6052 13, 15, 90 and 18 within stated conditions) | power-3 |
 | Equivalence and RTL | final netlist equal to the synthesized one and to the RTL | `equiv` and `rtl` pass | power-3 |
 | Cells | about 33,000 planned, corrected to about 53,000 (specification, Cell count and throughput) | 63,524 logic cells, 7,166 registers; 131,768 synthesized with buffers (`size` passes) | power-3 |
 | Outline and utilization | about 2:1, 53%, macros counted | core 3,986.88 x 1,992.06 um; 54.8% (fill left out) | power-3 |
@@ -165,7 +165,7 @@ numpy and pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 ## Commands
 
 The test command, run by CI, is `make ci`: the model's self-tests, `signoff run --only
-lock,design,bench,coverage,mutants`, the mutant proofs, the testbench on 8- and 32-entry builds (and a planted failure
+lock,design,bench,coverage,mutants`, the mutant proofs (about 7 minutes), the testbench on 8- and 32-entry builds (and a planted failure
 of that script), the flow through global placement with its checks, the placed design, the early sign-off run on it,
 the floorplan check, and the scan shift and reset simulations on the placed netlist, each check with its planted
 failure. The parts run side by side, each with its log in `build/ci/`, and `make ci` prints a table of their times.
@@ -188,10 +188,10 @@ The flow's stages are kept when the content of their inputs has not changed.
 | `make eco-gds` | the ECO round on the routed database and its GDS, the database that is signed off |
 | `make signoff` | all of the above, the whole sign-off and `make own-checks` |
 | `make own-checks` | floorplan and scan targets, scan shift, four-state reset, hold-buffer area and clock arrivals on the final database, each followed by its planted failure |
-| `make handoff` | the hand-off views in `build/handoff/`: GDS with the SRAMs merged, abstract LEF, Liberty at the slow and fast corners, netlists with and without supply pins, SPEF at both corners, integration SDC and pin file, each checked as it is built, and the integration SDC read in a small parent |
+| `make handoff` | the hand-off views in `build/handoff/`: GDS with the SRAMs merged, abstract LEF, Liberty at the slow and fast corners, netlists with and without supply pins, SPEF at both corners, integration SDC and pin file, each checked as it is built, and the integration SDC read in a small parent at both corners, with ideal clocks and balanced to the block |
 | `make handoff-views` | copy the abstract, both timing models and the pin file into `views/` and regenerate the pin table of the integration notes |
 | `make handoff-bad` | the view checks, each shown to fail on a planted fault |
-| `make mutant-proofs` | the proofs that mutants 95, 107 and 101 change no output, and their failing runs on a changed sequencer |
+| `make mutant-proofs` | the proofs that mutants 96, 109 and 101 of the sequencer and 13, 15, 90 and 18 behind the clock gates change no output, each within its stated condition, and their failing runs on changed designs |
 | `make flow-ci` | the flow through global placement, failing on unconstrained endpoints, unmatched constraints, illegal macros or unconnected supplies |
 | `make early` | `signoff run --early` on the placed database |
 

@@ -627,6 +627,14 @@ Every other path is planned for 9.5 ns of logic after clock-to-output, setup, sc
 complex multipliers take two pipeline stages. ``cell_ready`` arrives 7.2 ns into the cycle and leaves about 3.5 ns
 for the FIFO read pointer and the enables of about 50 output flops.
 
+Hold is repaired with 0.1 ns of margin at every stage from the clock tree on, and last in the ECO round on the
+extracted wires. There a hold cell goes only where its path keeps 0.708 ns of setup after it, ``cell_ready``'s slack
+in release 1.0 and above the 0.6 ns asked of every other path, and never on the port net of ``cell_ready``, which all
+its paths share. A hold need on a port path is then mended after its fan-out, on the branch of the register that
+needs it: in release 1.1 one delay cell on the port net had taken 0.38 ns of setup for 0.04 ns of hold. The round
+reads the SDC after the extracted parasitics, so that the port budgets count from the extracted tree as they do at
+sign-off, and repairs setup to 0.65 ns.
+
 Clock trees
 -----------
 

@@ -356,8 +356,8 @@ status of "open" means that the covering run has not passed yet (see the runs ta
      - The port-budget reference register changes with the corners loaded, and 31 input hold endpoints at the fast
        corner sit within 0.09 ns of the repair margin.
      - medium
-     - The ECO round reads the SDC after the extracted parasitics, as sign-off does; the reference is sign-off's own
-       helper and is not changed.
+     - The ECO round reads the SDC after the extracted parasitics, as sign-off does; the reference register is chosen by
+       sign-off's own SDC procedure (``at_mean_arrival``) and is not changed.
      - Sign-off ``slack`` (hold at the fast corner) in latency-1.
    * - R48
      - The ECO round has no limit on its size, repairs setup to 0.1 ns only, and cannot mend a hold miss on a path

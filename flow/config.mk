@@ -8,6 +8,11 @@ export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow
 
 # Kit views
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The standard cells' Liberty is the flow platform's copy of the kit's (revision 0.1.3), the one that
+# sign-off reads. The kit's own revision 0.1.4 is about 2% slower: on latency-3's routed database and
+# parasitics it gave the worst setup path +0.436 ns where sign-off gave +0.662 ns, and the platform's
+# copy gives +0.662 ns. The SRAMs' timing is the same in both (the platform has no 1024x32 view).
+STDCELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAMS = RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 
 export TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -16,11 +21,11 @@ export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)
 export GDS_FILES = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
 
-export SLOW_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+export SLOW_LIB_FILES = $(STDCELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
-export FAST_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+export FAST_LIB_FILES = $(STDCELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
-export TYP_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+export TYP_LIB_FILES = $(STDCELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
                        $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
 
 # Synthesis and every later stage see the slow corner first; hold is also judged at the fast one.
@@ -84,10 +89,15 @@ export MAX_ROUTING_LAYER = Metal5
 # repair. Extraction at the slow corner read a third above the global-route estimate on the
 # reset tree that the move stretched. With 50 ps of hold margin the routed design kept only 8 ps
 # at the fast corner, on hclk shift paths whose delay chains cover the 0.6 ns uncertainty, so
-# hold gets 0.1 ns. Setup is repaired to 0.3 ns: the global-route estimate read 0.31 ns below
-# sign-off's extraction in release 1.1, whose setup target is 0.6 ns.
-export SETUP_SLACK_MARGIN = 0.3
-export HOLD_SLACK_MARGIN = 0.1
+# hold got 0.1 ns. Routing then took up to 0.16 ns of that back (latency-3: -0.064 ns of hold
+# before the ECO round, whose 106 hold buffers were most of its size), so the flow's stages
+# repair hold to 0.15 ns and the ECO round to the release target's 0.1 ns (ECO_HOLD_MARGIN).
+# Setup: the global-route estimate read 0.31 ns below sign-off in release 1.1, 0.2 ns of it
+# from the kit's slower Liberty revision (above); with sign-off's Liberty the stages repair to
+# 0.5 ns, the same paths as 0.3 ns did before, towards the release target of 0.6 ns.
+export SETUP_SLACK_MARGIN = 0.5
+export HOLD_SLACK_MARGIN = 0.15
+export ECO_HOLD_MARGIN = 0.1
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS = 0

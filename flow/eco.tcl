@@ -60,6 +60,43 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 
+# Clock slew at the clock pins on the extracted wires. Sign-off allows 150 ps at the typical
+# corner; on latency-3's extraction a clock pin's typical slew was 0.615 to 0.74 times its slow
+# one, so 0.22 ns at the slow corner is at most about 163 ps and, on the slow leaves that matter
+# (ratio 0.615), about 135 ps. The tree stage judges slew on estimates, which read a leaf 3% under
+# to 40% over the extraction; this catches what it missed. A buffer that drives a clock pin over
+# 0.22 ns is sized up one step, keeping its place and its net's wires; a pin still over after
+# three steps is listed.
+set clock_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+for {set round 1} {$round <= 3} {incr round} {
+  set over {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= 0.22} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {$driver eq ""} {
+      continue
+    }
+    dict set over [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin]
+  }
+  set upsized 0
+  dict for {name pin} $over {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $clock_sizes $master]} {
+      replace_cell $name [dict get $clock_sizes $master]
+      incr upsized
+    } else {
+      puts "eco.tcl: clock slew over 0.22 ns at the slow corner at $pin, behind $name ($master), not sized"
+    }
+  }
+  puts "eco.tcl: [dict size $over] clock drivers over 0.22 ns of slew at the slow corner, $upsized sized up"
+  if {!$upsized} {
+    break
+  }
+}
+
 # Setup to 0.65 ns on the extracted wires, so that sign-off's own extraction keeps the 0.6 ns of
 # the release target
 repair_design -slew_margin 20 -cap_margin 20 -verbose
@@ -73,7 +110,7 @@ repair_timing -setup -setup_margin 0.65 -verbose
 # for 0.04 ns of hold.
 set ready_net [get_nets cell_ready]
 set_dont_touch $ready_net
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.708 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.708 -verbose
 unset_dont_touch $ready_net
 
 # Hold left by the repair

@@ -2,8 +2,9 @@
 # Clock nets toggle every cycle, so the clock group needs no workload; the other groups use
 # default activity here and are not a power figure. Usage: CLOCK_POWER_ODB=4_cts.odb openroad -exit -no_init scripts/clock_power.tcl
 
+# The standard cells' Liberty that the flow and sign-off read (flow/config.mk)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 foreach size {2048x64 1024x32 256x48} {
   read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_typ_1p20V_25C.lib
 }

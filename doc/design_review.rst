@@ -11,7 +11,8 @@ clock tree and clock gating of release 1.1, by a reader who had the requirements
 the gates were being written, and its findings were taken up in the runs power-0 to power-2. R40 to R53 come from a
 fifth review, of release 1.2's clock tree for latency, by a reader who had the requirements and the changed clock
 sections of the plan (Timing plan; Clocks, gating and scan; Clock trees; Gating; Gate timing) and read the hooks and
-the clock tree stage database of run cts-latency. R54 is a fault found in run latency-1. A row covered
+the clock tree stage database of run cts-latency. R54 is a fault found in run latency-1, and R55 to R57 are faults
+found by reading latency-3's paths and slews against sign-off's. A row covered
 by "specification text" states a rule that no test can hold. Test names are the testbench runs (``+test=NAME``); a
 status of "open" means that the covering run has not passed yet (see the runs table).
 
@@ -407,6 +408,30 @@ status of "open" means that the covering run has not passed yet (see the runs ta
      - The clock wire estimate is taken from the extraction (latency-2).
      - ``scripts/clock_report.tcl`` on the routed databases: spread 0.451 ns (latency-1), 0.278 ns (latency-2),
        0.239 ns (latency-3).
+   * - R55
+     - The flow timed the standard cells with the kit's Liberty revision 0.1.4 and sign-off with the flow platform's
+       copy, revision 0.1.3. On latency-3's routed database, with the same parasitics, the worst setup path read
+       +0.436 ns in the flow and +0.662 ns at sign-off, cell by cell about 2% slower; the flow's final figure missed
+       sign-off's by 0.16 to 0.33 ns in all three runs, and the 0.3 ns setup margin (R51) rested on that gap.
+     - high
+     - The flow reads the Liberty that sign-off reads; setup is repaired to 0.5 ns in the flow's stages (plan,
+       Timing plan).
+     - The signing run latency-4: the flow's final setup and hold against sign-off's.
+   * - R56
+     - The tree stage judges clock slew on its estimate, which reads a leaf 3% under to 40% over the extraction, and
+       nothing later looks at it: sign-off found 160 to 166 ps against 150 ps at the typical corner in latency-1 to
+       latency-3, on one leaf of eight registers behind an ``sg13g2_buf_2`` each time.
+     - high
+     - The ECO round sizes up a buffer that drives a clock pin over 0.22 ns of slew at the slow corner on the
+       extracted wires (plan, Timing plan). On latency-3's routed database it sized up the capture unit's leaf
+       buffer and left no pin over.
+     - Sign-off ``clocks`` in latency-4.
+   * - R57
+     - The flow's stages and the ECO round repaired hold to the same 0.1 ns, so every path that routing moved below
+       it got a hold cell in the ECO round: 106 of latency-3's 145 ECO cells.
+     - medium
+     - The flow's stages repair hold to 0.15 ns, the ECO round to 0.1 ns.
+     - The ECO round's size in latency-4.
 
 Not taken up
 ------------

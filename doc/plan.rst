@@ -611,6 +611,11 @@ Timing plan
 The slow corner is 1.08 V and 125 C with maximum RC; hold is also checked at the fast corner (1.32 V, -40 C, minimum
 RC). Every path is timed with 5% on-chip variation, 0.33 ns setup and 0.05 ns hold uncertainty on ``clk``.
 
+The flow times the standard cells with the Liberty that sign-off reads, the flow platform's copy of the kit's
+library (revision 0.1.3). Until release 1.2's signing run it read the kit's own revision 0.1.4, which is about 2%
+slower: on latency-3's routed database and parasitics the worst setup path read +0.436 ns in the flow against
++0.662 ns at sign-off, and +0.662 ns with the platform's copy. The SRAMs' views time alike in both.
+
 The 2048x64 macro's clock-to-output is 9.05 ns at the slow corner, so its read data goes straight into a register on
 the macro's pin edge. Its data and mask pins need about 1.1 ns of hold at the slow corner with a real clock slew and
 0.41 ns at the fast one. All eight macros are clocked from an early branch of the ``clk`` tree:
@@ -627,13 +632,17 @@ Every other path is planned for 9.5 ns of logic after clock-to-output, setup, sc
 complex multipliers take two pipeline stages. ``cell_ready`` arrives 7.2 ns into the cycle and leaves about 3.5 ns
 for the FIFO read pointer and the enables of about 50 output flops.
 
-Hold is repaired with 0.1 ns of margin at every stage from the clock tree on, and last in the ECO round on the
-extracted wires. There a hold cell goes only where its path keeps 0.708 ns of setup after it, ``cell_ready``'s slack
+Hold is repaired with 0.15 ns of margin at every stage from the clock tree on, and last in the ECO round on the
+extracted wires to the 0.1 ns of the release target. Routing took up to 0.16 ns of hold back from the global-route
+estimate (latency-3: -0.064 ns before the ECO round), and those paths were most of the ECO round's cells; the
+difference of the two margins is meant to leave the round fewer. In the ECO round a hold cell goes only where its path keeps 0.708 ns of setup after it, ``cell_ready``'s slack
 in release 1.0 and above the 0.6 ns asked of every other path, and never on the port net of ``cell_ready``, which all
 its paths share. A hold need on a port path is then mended after its fan-out, on the branch of the register that
 needs it: in release 1.1 one delay cell on the port net had taken 0.38 ns of setup for 0.04 ns of hold. The round
 reads the SDC after the extracted parasitics, so that the port budgets count from the extracted tree as they do at
-sign-off, and repairs setup to 0.65 ns.
+sign-off, and repairs setup to 0.65 ns. Before any repair it sizes up, one step at a time and at most three times,
+each buffer that drives a clock pin with more than 0.22 ns of slew at the slow corner on the extracted wires: a
+clock pin's typical slew, which sign-off holds to 150 ps, was 0.615 to 0.74 times its slow one in latency-3.
 
 Clock trees
 -----------
@@ -750,7 +759,8 @@ arrival, so a root delay costs the ports nothing.
 
 ``hclk`` clocks only the AHB slave, whose cells are moved into the west zone after global placement, so its tree
 stays there. After the trees the SDC is read again, so that the port budgets follow the tree, and setup and hold are
-repaired at both corners, setup to a margin of 0.3 ns.
+repaired at both corners, setup to a margin of 0.5 ns (0.3 ns until release 1.2's signing run, on the kit's slower
+Liberty revision, which read the same paths about 0.2 ns worse; Timing plan).
 
 Floorplan
 ---------

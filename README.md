@@ -160,7 +160,9 @@ Every figure is from run eco-3 at commit c795365 unless the row names another ru
 
 The project needs the machine's `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts
 (`$FLOW_HOME`), OpenSTA (`sta`), Yosys with `read_slang` and ABC, Verilator, Icarus Verilog, KLayout, Python 3 with
-numpy and pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
+numpy and pytest, and the IHP SG13G2 kit in `$PDK_ROOT`. The standard cells' Liberty is taken from the flow
+platform's copy of the kit (`$FLOW_HOME/platforms/ihp-sg13g2/lib`, revision 0.1.3), which is the one sign-off reads;
+the kit's own revision 0.1.4 times the cells about 2% slower (plan, Timing plan).
 
 ## Commands
 

@@ -387,7 +387,8 @@ status of "open" means that the covering run has not passed yet (see the runs ta
      - The run record compares the flow's figures at global route, after routing and after the ECO round with
        sign-off's.
      - ``runs/latency-1.rst`` to ``runs/latency-3.rst``: sign-off's setup came out 0.16 to 0.33 ns above the flow's
-       final figure and +0.662 ns or more in every run; hold agreed within 0.01 ns.
+       final figure and +0.662 ns or more in every run; hold agreed within 0.01 ns. Most of the gap was the Liberty
+       revision (R55); in latency-4 the margin is 0.5 ns and the final figure equals sign-off's +0.711 ns.
    * - R52
      - The budget table's branch row (2.3 to 2.9 ns) did not add up (1.93 + 1.10 = 3.03 ns), and registers reach 3.04
        ns at the clock tree stage.
@@ -416,7 +417,7 @@ status of "open" means that the covering run has not passed yet (see the runs ta
      - high
      - The flow reads the Liberty that sign-off reads; setup is repaired to 0.5 ns in the flow's stages (plan,
        Timing plan).
-     - The signing run latency-4: the flow's final setup and hold against sign-off's.
+     - The signing run latency-4: the flow's final setup and hold (+0.711 and +0.107 ns) equal sign-off's.
    * - R56
      - The tree stage judges clock slew on its estimate, which reads a leaf 3% under to 40% over the extraction, and
        nothing later looks at it: sign-off found 160 to 166 ps against 150 ps at the typical corner in latency-1 to
@@ -425,13 +426,14 @@ status of "open" means that the covering run has not passed yet (see the runs ta
      - The ECO round sizes up a buffer that drives a clock pin over 0.22 ns of slew at the slow corner on the
        extracted wires (plan, Timing plan). On latency-3's routed database it sized up the capture unit's leaf
        buffer and left no pin over.
-     - Sign-off ``clocks`` in latency-4.
+     - Sign-off ``clocks`` in latency-4: 129 ps at the typical corner. The tree hook's threshold of 0.22 ns already
+       caught every leaf there, and the ECO round found none over.
    * - R57
      - The flow's stages and the ECO round repaired hold to the same 0.1 ns, so every path that routing moved below
        it got a hold cell in the ECO round: 106 of latency-3's 145 ECO cells.
      - medium
      - The flow's stages repair hold to 0.15 ns, the ECO round to 0.1 ns.
-     - The ECO round's size in latency-4.
+     - The ECO round's size in latency-4: 17 hold buffers of 40 cells (latency-3: 106 of 145).
 
 Not taken up
 ------------

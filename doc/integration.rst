@@ -7,11 +7,12 @@ Metal5, and its supply on vertical TopMetal1 stripes that the chip feeds from it
 registers are specified in the Crozon-FEP interface, and the function behind them in the Crozon-FEP block
 specification.
 
-Release 1.1 of the block is signed off by run power-3 (``runs/power-3.rst``), ``make signoff`` at commit 166a178,
-with SIGNOFF PASS in modes ``func`` and ``shift`` at the slow, typical and fast corners. Figures below come from that
-run and from the views that ``make handoff`` builds from its database, unless they name another run. Release 1.0
-(run eco-3) had the same ports, pins, outline, supply, budgets and function; its clock and power figures are given
-beside release 1.1's where they changed.
+Release 1.2 of the block is signed off by run latency-4 (``runs/latency-4.rst``), ``make signoff`` at commit d886a60,
+with SIGNOFF PASS in modes ``func`` and ``shift`` at the slow, typical and fast corners. Its flow stages were built
+from an empty ``build/`` at 7e62e91, whose stage inputs equal d886a60's. Figures below come from that run and from
+the views that ``make handoff`` builds from its database, unless they name another run. Releases 1.1 (run power-3)
+and 1.0 (run eco-3) had the same ports, pins, outline, supply, budgets and function. Their clock and power figures
+are given beside release 1.2's where they changed.
 
 Views
 -----
@@ -33,6 +34,8 @@ File                            Contents                                        
 ``crozon_fep_slow.spef``        parasitics at the slow extraction corner                     no
 ``crozon_fep_fast.spef``        parasitics at the fast extraction corner                     no
 ``crozon_fep_integration.sdc``  constraints for the parent                                   no
+``crozon_fep_slow.latency``     each clock's mean arrival at its registers, slow corner      no
+``crozon_fep_fast.latency``     each clock's mean arrival at its registers, fast corner      no
 ==============================  ==========================================================  ==========
 
 Each view is checked as it is built. The GDS must hold each SRAM with exactly the kit's geometry on every layer, every
@@ -57,8 +60,8 @@ west edge, cell and pilot pins on the east edge, both on Metal3 and within the c
 (y = 684 to 1,338 um). Scan and BIST pins are on the south edge on Metal2, within the west zone (x = 20 to 364 um).
 The north edge has no pin.
 
-The table below is generated from the committed pin file, which gives every bit; power-3's pins are those of
-release 1.0. Order counts from
+The table below is generated from the committed pin file, which gives every bit. Latency-4's pins are those of
+releases 1.0 and 1.1. Order counts from
 1, south to north on the west and east edges and west to east on the south edge, and a bus runs from bit 0 upward.
 
 .. include:: integration_pins.rst
@@ -87,15 +90,16 @@ The chip feeds the stripes from its own TopMetal2 grid. Its horizontal TopMetal2
 each net, with TopVia2 cuts at each crossing of the same net, at a pitch of 500 um or less along the stripes (five
 crossings or more over the block's height). The block has no shape on TopMetal2 or TopVia2.
 
-The static drop is 0.104% on ``VDD`` (1.25 mV) and 0.074% on ``VSS`` (0.89 mV), at the workload's power below
-(release 1.0: 0.064% and 0.051%; the grid is the same, and the peak now sits at the tree's delay buffers).
-That figure assumes each stripe held at the supply voltage over its whole length, so it covers the block's own grid
-from TopMetal1 down and nothing of the chip's. The drop along a stripe between TopMetal2 crossings adds to it. At
-16.9 mW each of the 53 stripes carries about 0.27 mA on average, spread over 1,992 um, and TopMetal1 (0.021 ohm
-per square) gives 9.5 mohm per um of stripe. Crossings 500 um apart then add about 0.04 mV (0.003%), and crossings
-at the two ends only about 0.6 mV (0.05%). A chip that keeps release 1.0's 41.0 mW budget for the block has 2.5
-times these figures. The limit is 3% per rail for block and chip together. We take 0.5% for the block,
-measured at the TopMetal2 crossings, which leaves 2.5% (30 mV at 1.2 V) for the chip's grid, bumps and package.
+The static drop is 0.0355% on ``VDD`` (0.426 mV) and 0.0364% on ``VSS`` (0.437 mV), at the workload's power below
+(release 1.1: 0.104% and 0.074%, release 1.0: 0.064% and 0.051%). The grid is the same in all three releases. The
+peaks sit in the middle of the core, at the macro branch's centre buffer on ``VDD`` and at a ``clk`` tree buffer on
+``VSS``. The figure assumes each stripe held at the supply voltage over its whole length, so it covers the block's
+own grid from TopMetal1 down and nothing of the chip's. The drop along a stripe between TopMetal2 crossings adds to
+it. At 14.3 mW each of the 53 stripes carries about 0.23 mA on average, spread over 1,992 um, and TopMetal1 (0.021
+ohm per square) gives 9.5 mohm per um of stripe. Crossings 500 um apart then add about 0.03 mV (0.003%), and
+crossings at the two ends only about 0.5 mV (0.04%). A chip that keeps release 1.0's 41.0 mW budget for the block has
+2.9 times these figures. The limit is 3% per rail for block and chip together. We take 0.5% for the block, measured
+at the TopMetal2 crossings, which leaves 2.5% (30 mV at 1.2 V) for the chip's grid, bumps and package.
 
 Keep-outs and layers
 --------------------
@@ -120,49 +124,98 @@ Clocks
 Both clocks enter on the west edge. Their trees start at the pins, and the Liberty models carry the insertion delay
 in every arc, so the parent times the block from the clock at its pins.
 
-==========================================  =================  =================  ===========================
-ns                                          Slow (1.08 V)      Fast (1.32 V)      Release 1.0, slow / fast
-==========================================  =================  =================  ===========================
-``clk`` to the registers, mean              4.59               1.96               2.98 / 1.32
-``clk`` to the SRAM clock pins, mean        2.97               1.36               1.54 / 0.75
-Lead of the registers over the SRAMs        1.73               0.77               1.50 / 0.66
-``hclk`` to the registers, mean             0.56               0.23               0.63 / 0.27
-``clk`` pin capacitance                     0.177 pF           0.147 pF           0.178 / 0.153 pF
-``hclk`` pin capacitance                    0.040 pF           0.038 pF           0.040 / 0.038 pF
-==========================================  =================  =================  ===========================
+======================================  =============  =============  ========================  ========================
+ns                                      Slow (1.08 V)  Fast (1.32 V)  Release 1.1, slow / fast  Release 1.0, slow / fast
+======================================  =============  =============  ========================  ========================
+``clk`` to the registers, mean          2.81           1.23           4.59 / 1.96               2.98 / 1.32
+``clk`` to the SRAM clock pins, mean    1.32           0.67           2.97 / 1.36               1.54 / 0.75
+Lead of the registers over the SRAMs    1.40           0.60           1.73 / 0.77               1.50 / 0.66
+``hclk`` to the registers, mean         0.51           0.21           0.56 / 0.23               0.63 / 0.27
+``clk`` pin capacitance                 0.052 pF       0.052 pF       0.177 / 0.147 pF          0.178 / 0.153 pF
+``hclk`` pin capacitance                0.033 pF       0.029 pF       0.040 / 0.038 pF          0.040 / 0.038 pF
+======================================  =============  =============  ========================  ========================
 
-Sign-off measures 0.370 ns of skew at the ``clk`` port registers at the slow corner (0.224 ns at typical, 0.186 ns at
-fast; its bar is 0.5 ns), 0.006 ns at the ``hclk`` ones, and a clock slew of 125 ps at the typical corner. The
-register means are sign-off's, midway between early and late arrival. The SRAM and lead figures are late arrivals
-from ``scripts/clock_report.tcl``. In the Liberty models the macro branch appears as ``min_clock_tree_path`` (2.50
-to 2.57 ns slow, 1.10 to 1.13 ns fast) and the register tree as ``max_clock_tree_path`` (4.71 to 5.00 ns slow, 2.10
-to 2.21 ns fast).
+Sign-off measures 0.112 ns of skew at the ``clk`` port registers at the slow corner (0.071 ns at typical and
+0.059 ns at fast, against a bar of 0.5 ns), 0.016 ns at the ``hclk`` ones, and a clock slew of 129 ps at the typical
+corner (bar 150 ps). Release 1.1 had 0.370, 0.224 and 0.186 ns of port skew and 125 ps of slew. The register means are
+sign-off's, midway between early and late arrival. The SRAM and lead figures are late arrivals from
+``scripts/clock_report.tcl``. The ``clk`` pin drives only two ``sg13g2_buf_16`` beside it, the roots of the
+register tree and of the macro branch, so its capacitance is under a third of release 1.1's. In the Liberty models
+the register tree appears as ``min_clock_tree_path`` (2.45 ns slow, 1.07 to 1.08 ns fast) and
+``max_clock_tree_path`` (3.15 to 3.23 ns slow, 1.39 to 1.40 ns fast). Release 1.1's models took their
+``min_clock_tree_path`` from the macro branch (2.50 to 2.57 ns slow), and their ``max_clock_tree_path`` was 4.71 to
+5.00 ns slow.
 
-Release 1.1 builds the ``clk`` tree for power, with small leaf buffers and 67 clock gates whose branches are levelled
-with the free tree, so the register tree is about 1.6 ns deeper at the slow corner than in release 1.0, and its
-power on the workload fell from 20.6 mW to 6.6 mW. The latency belongs to the block: the port budgets count from the
-registers' mean arrival, and the models carry it in every arc.
+Release 1.2 builds the ``clk`` tree for latency as well as power. The tree hook (``flow/cts_post.tcl``) takes out the
+tree builder's chains of ``sg13g2_buf_16`` delay buffers (163 at this run's clock tree stage), clock nets route on
+Metal4 and Metal5 only, and the gated and free branches are balanced from the leaves up with 100 small delay cells
+(``sg13g2_buf_2`` and three sizes of delay gate), each on the input of a whole branch. The register tree is about
+1.8 ns shallower at the slow corner than release 1.1's and a little shallower than release 1.0's, its 68 branches (67
+gates and the free tree) lie within 0.19 ns of each other at the slow corner and 0.12 ns at the fast one, and the
+clock network takes 4.15 mW on the workload (release 1.1: 6.62 mW, release 1.0: 20.64 mW). The register tree's root
+takes delay cells beside the pin when the registers lead the macros by less than 1.40 ns at the slow corner. This
+run's balanced tree led by 1.55 ns at the clock tree stage, so its root took none. The latency belongs to the block:
+the port budgets count from the registers' mean arrival, and the models carry it in every arc.
 
-The SRAMs are clocked from an early branch of the ``clk`` tree, about 1.7 ns ahead of the registers at the slow
-corner. The 2048x64 macro needs about 1.1 ns of hold on its data and mask pins at the slow corner. Data from a
-register reaches a macro input about 0.33 ns after that register's clock, so with 0.25 ns of derate the macro clock
-must lead by at least 1.02 ns. The branch is built for 1.25 ns or more at the slow corner and at most 0.85 ns at the
-fast one, under the specification's 0.90 ns, and the macro's 9.05 ns read access then leaves about 2.6 ns before the
-read register at the slow corner. The parent sees only the two tree paths above.
+The SRAMs are clocked from an early branch of the ``clk`` tree, 1.40 ns ahead of the registers at the slow corner
+and 0.60 ns at the fast one. The 2048x64 macro needs about 1.1 ns of hold on its data and mask pins at the slow
+corner. Data from a register reaches a macro input about 0.33 ns after that register's clock, so with 0.25 ns of
+derate the macro clock must lead by at least 1.02 ns. The tree hook builds at least 1.40 ns at the slow corner and
+at most 0.85 ns at the fast one in its estimate (1.55 and 0.63 ns in this run), and the routed tree has 1.40 and
+0.60 ns, within the specification's 1.25 ns and 0.40 to 0.90 ns. The macro's 9.05 ns read access then leaves about
+2.6 ns before the read register at the slow corner. The models leave this branch out, because no pin's path passes
+through it. Every SRAM input comes from a register, and its read data goes into one. The parent sees only the
+register tree's two paths above.
 
 The models' setup and hold values count from the clock at the block's registers, after its tree, and OpenSTA takes
-the model's tree path off them when it times a parent. For ``cell_ready`` the slow model holds 2.63 ns of hold and
-4.71 ns of tree, so the input may change from 2.08 ns before the clock edge at the pin; ``smp_valid`` likewise from
-1.94 ns before it. (Release 1.0's notes read these values as hold after the pin edge; OpenSTA does not read them so.)
-The parent should time the block with the models in its own STA rather than balance its tree to the block's register
-tree. ``make handoff`` reads the integration SDC in OpenSTA with the slow model in a small parent that has one
-register on each pin (``scripts/handoff_parent.tcl``). With the parent's registers clocked at the edge at the block's
-pins, setup and hold are met (+8.52 and +0.29 ns, the hold being the parent's own; at the block's inputs
-``cell_ready`` keeps +2.33 ns of hold and ``smp_valid`` +2.19 ns). Clocked 2.9 ns later, the case that ``make handoff`` runs, the parent's registers capture the block's
-outputs with up to 0.69 ns of hold missing (``scan_out[7]`` on ``hclk``, and 0.26 ns at ``scan_out[2]``), since
-OpenSTA takes the earliest output arrival from the model, 2.14 ns after the pin on ``hclk``. Clocked 4.6 ns later, as
-deep as release 1.1's register tree, the same script gives -2.39 ns. A parent that clocks the block's neighbours late
-must read the output hold from these models, not from the release 1.0 figures.
+the model's tree path off them when it times a parent. The values below are the larger of rise and fall:
+
+==========================  =========  =========  =====================
+ns                          Slow       Fast       Release 1.1, slow
+==========================  =========  =========  =====================
+``cell_ready`` setup        -0.53      -0.37      -1.60
+``cell_ready`` hold         1.84       0.86       2.63
+``smp_valid`` setup         -1.50      -0.76      -2.51
+``smp_valid`` hold          1.67       0.82       2.77
+==========================  =========  =========  =====================
+
+For ``cell_ready`` the slow model holds 1.84 ns of hold and 3.23 ns of tree, so the input may change from 1.39 ns
+before the clock edge at the pin (0.54 ns at the fast corner). ``smp_valid`` may likewise change from 1.56 ns before
+it (0.58 ns fast). Release 1.1's models gave 2.08 and 1.94 ns at the slow corner. (Release 1.0's notes read these
+values as hold after the pin edge; OpenSTA does not read them so.)
+
+The parent should time the block with the models in its own STA. ``make handoff`` reads the integration SDC in
+OpenSTA with each model in a small parent that has one register on each pin (``scripts/handoff_parent.tcl``). With
+ideal clocks OpenSTA takes the model's tree path off its arcs, so a parent register clocked at the edge at the
+block's pins stands level with the block's registers. A balanced parent has propagated clocks instead, and each of
+its registers is clocked at its clock's mean arrival in the block, from the ``.latency`` file of that corner
+(``clk`` 2.70 ns slow and 1.19 ns fast, ``hclk`` 0.43 and 0.18 ns, measured in the models' own sessions and a
+little under sign-off's means). The worst slack of each case, from latency-4's views:
+
+=================  =====  =====  ======================  =============================================================
+Parent registers   Model  Mode   Setup (ns), endpoint    Hold (ns), endpoint
+=================  =====  =====  ======================  =============================================================
+At the pin edge    slow   func   +8.65, ``bist_fail``    +0.29, the parent's own
+At the pin edge    slow   shift  +37.54, ``bist_fail``   +0.29, the parent's own
+At the pin edge    fast   func   +10.26, ``bist_fail``   +0.12, the parent's own
+At the pin edge    fast   shift  +39.15, ``bist_fail``   +0.12, the parent's own
+2.9 ns late        slow   func   +6.04, ``cell_ready``   -1.94, ``cell_i[14]``, and -0.34, ``ahb_rdata[2]`` (``hclk``)
+Balanced           slow   func   +8.12, ``bist_fail``    +0.29, the parent's own
+Balanced           slow   shift  +37.01, ``bist_fail``   +0.29, the parent's own
+Balanced           fast   func   +10.05, ``bist_fail``   +0.12, the parent's own
+Balanced           fast   shift  +38.94, ``bist_fail``   +0.12, the parent's own
+=================  =====  =====  ======================  =============================================================
+
+A setup endpoint named by a block output is the parent register that captures it. At the pin edge, at the block's
+inputs, ``cell_ready`` keeps +1.64 ns of hold and ``smp_valid`` +1.85 ns with the slow model (release 1.1: +2.33
+and +2.19 ns), and +0.64 and +0.71 ns with the fast one. Balanced to the block, the parent meets setup and hold in
+both modes with both models. The case 2.9 ns late is run with the slow model in ``func`` only, and ``make handoff``
+reports it without requiring it to pass. There every one of the 112 ``clk`` outputs misses hold at the parent's
+register, by 0.09 ns (``bist_fail``) to 1.94 ns (``cell_i[14]``), and four of the 35 ``hclk`` outputs by up to
+0.34 ns (``ahb_rdata[2]``), since OpenSTA takes the earliest output arrival from the model, 0.83 ns after the edge
+on ``clk`` and 2.50 ns on ``hclk``. (The counts come from the same script with every failing endpoint listed.)
+Release 1.1's models missed up to 0.69 ns there (``scan_out[7]`` on ``hclk``). A parent that clocks the block's
+neighbours late must read the output hold from these models, not from the release 1.0 figures.
 
 ``clk`` and ``hclk`` are asynchronous. The block crosses between them only through its own two-stage synchronizers
 and a four-phase handshake.
@@ -288,14 +341,14 @@ Full scan has eight chains, stitched by location. Chains 0 to 6 are clocked by `
 ============  ==========  ==================
 Chain         Clock       Flops
 ============  ==========  ==================
-0 to 6        ``clk``     1,005, 1,005, 1,004, 1,005, 1,004, 1,005, 1,004
+0 to 6        ``clk``     1,011, 1,010, 1,011, 1,010, 1,011, 1,010, 1,010
 7             ``hclk``    93
 ============  ==========  ==================
 
 Shift runs at 25 MHz (40 ns) on both clocks, with ``scan_mode`` and ``scan_en`` high and 10 ns budgets on every port.
 For capture the tester lowers ``scan_en`` and keeps ``scan_mode`` high. Capture is not a mode of its own in sign-off.
 ``scan_mode`` bypasses both reset synchronizers and opens all 67 clock gates, so the tester drives ``rst_n`` and
-``hresetn`` directly. A full load takes 1,005 shift cycles, 40.2 us. In functional use ``scan_en`` and ``scan_mode`` are
+``hresetn`` directly. A full load takes 1,011 shift cycles, 40.44 us. In functional use ``scan_en`` and ``scan_mode`` are
 tied low. All eight chains shift with exactly their traced lengths in a zero-delay gate-level simulation
 (``scripts/scan_shift.sh``). The project has no ATPG patterns, so fault coverage has not been measured.
 
@@ -305,21 +358,21 @@ Power on the 2K workload
 Power on the testbench's sustained 2K workload (guard interval 1/128) at 90 MHz, from the final netlist with
 its parasitics, at the typical corner (1.2 V, 25 C):
 
-======================  ==========  ====================
-Group                   mW          Release 1.0 (mW)
-======================  ==========  ====================
-Clock network           6.62        20.64
-Sequential              5.00        14.96
-SRAMs                   1.97        2.06
-Combinational           3.28        3.30
-Total                   16.87       40.96
-======================  ==========  ====================
+======================  ==========  ====================  ====================
+Group                   mW          Release 1.1 (mW)      Release 1.0 (mW)
+======================  ==========  ====================  ====================
+Clock network           4.15        6.62                  20.64
+Sequential              5.02        5.00                  14.96
+SRAMs                   1.97        1.97                  2.06
+Combinational           3.18        3.28                  3.30
+Total                   14.32       16.87                 40.96
+======================  ==========  ====================  ====================
 
-Of the total, 11.69 mW is internal, 5.16 mW switching and 0.03 mW leakage; the workload runs 3.70 ms and takes
-62.5 uJ. The specification's goal is at most 28.0 mW. The clock network still takes 39%; 2.36 mW of it are the tree
-builder's delay buffers (``runs/power-3.rst``). The clock gates follow the units' load duty, so a workload with more
-symbols per second, 8K symbols or frequent table loads spends more. The activity comes from a simulation without
-cell delays, so glitch power is left out.
+Of the total, 9.61 mW is internal, 4.68 mW switching and 0.03 mW leakage. The workload runs 3.70 ms and takes
+53.0 uJ. The specification's goal is at most 28.0 mW. The clock network now takes 29%, and the 100 delay cells that
+balance its branches take 0.23 mW of it, where release 1.1's delay buffers had taken 2.36 mW (``runs/power-3.rst``).
+The clock gates follow the units' load duty, so a workload with more symbols per second, 8K symbols or frequent table
+loads spends more. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 Known limits and open items
 ---------------------------
@@ -327,13 +380,14 @@ Known limits and open items
 =================================================================  ==================================================
 Item                                                               Figure, run
 =================================================================  ==================================================
-Hold margin at the fast corner                                     +0.111 ns, power-3
-IR drop measured with each stripe held ideal over its length       0.104% on ``VDD``, power-3, chip grid not modelled
-No metal or active fill in the GDS, density not checked            power-3
-LEF antenna areas leave out the block's wire from pin to cell      power-3 views
+Hold margin at the fast corner                                     +0.107 ns, latency-4
+IR drop measured with each stripe held ideal over its length       0.0364% on ``VSS``, latency-4, chip grid not
+                                                                   modelled
+No metal or active fill in the GDS, density not checked            latency-4
+LEF antenna areas leave out the block's wire from pin to cell      latency-4 views
 Liberty models for mode ``func`` only                              ``shift`` is given by the SDC budgets
-Output hold at a parent clocked late                               0.69 ns missing at 2.9 ns, 2.39 ns at 4.6 ns,
-                                                                   in OpenSTA, see Clocks
+Output hold at a parent clocked late                               up to 1.94 ns missing at 2.9 ns, in OpenSTA,
+                                                                   see Clocks
 Tone reservation in data symbols and MISO are not supported        block specification, Open items
 ``FRAME.CLOSING`` is not checked against the mode                  interface, Registers
 2K PP7 closing symbol gives 1,633 cells, the standard lists 1,632  block specification, Open items
@@ -343,6 +397,6 @@ compared with an independent source
 No ATPG patterns, fault coverage not measured                      scan chains shift in simulation only
 =================================================================  ==================================================
 
-The views in ``views/`` were written from power-3's database (that of run power-2) by ``make handoff`` and
-committed at 166a178, and ``make signoff`` proves them equal to what it builds (``rebuilt`` passed in power-3). The
-pin table above, which ``make handoff-views`` regenerates, is unchanged from release 1.0, since the pin file is.
+The views in ``views/`` were written from latency-4's database by ``make handoff`` and committed at d886a60, and
+``make signoff`` proves them equal to what it builds (``rebuilt`` passed in latency-4). The pin table above, which
+``make handoff-views`` regenerates, is unchanged from release 1.0, since the pin file is.

@@ -185,6 +185,17 @@ Area is the standard-cell area without macros.
      - not run
      - 1.16e6
      - ``latency-3.rst``
+   * - latency-4
+     - 85b735a (flow 7e62e91, ``make signoff`` at d886a60)
+     - every stage from an empty ``build/``, ECO round, views, whole sign-off: SIGNOFF PASS, own checks pass;
+       14.32 mW; ECO round 40 cells and 118 nets
+     - +0.711 (sign-off, slow, ``func``)
+     - 0.00
+     - +0.107 (sign-off, fast)
+     - 0
+     - 0
+     - 1.16e6
+     - ``latency-4.rst``
 
 Function runs
 -------------

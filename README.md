@@ -5,7 +5,7 @@ a memory-based 2K/4K/8K FFT, common-phase and timing tracking from the pilots, a
 an AHB-Lite slave for configuration. It is one flat block, `crozon_fep`, in IHP SG13G2 at 90 MHz, with eight SRAM
 macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Signed-off layout of release 1.1](runs/power-3.png)
+![Signed-off layout of release 1.2](runs/latency-4.png)
 
 ## Releases
 
@@ -31,15 +31,18 @@ other target are those of release 1.0, and the RTL differs from it only in clock
 Power). The `cell_ready` path has +0.326 ns against release 1.0's +0.708 ns, which the plan asked not to happen;
 the cause is in the open items.
 
-Release 1.2 is **in progress and not signed off**. It keeps release 1.1's function, ports, pin file, outline, clocks
-and locked limits and rebuilds the clock tree for latency as well as power (plan, Clock trees). Three whole runs of
-the new tree, latency-1 to latency-3 (`runs/latency-1.rst` and the two after it), each went through the ECO round and
-a partial sign-off (`signoff run --only` without DRC, LVS and the benches). In the last of them every target on the
-tree, timing and power is met, and the hand-off views rebuild equal (`rebuilt`), but two are not: sign-off's clock
-slew (160 ps at the typical corner against 150 ps, on the capture unit's leaf) and the ECO round's size (145 cells
-and 573 nets against 30 and 200). The tree hook's slew threshold was lowered after that run and has had no whole
-run. No `make signoff` from an empty `build/` has been made at one commit, `views/` is still release 1.1's (listed
-in `signoff/pending` with the slew miss), and the integration notes still describe release 1.1.
+Release 1.2 is **signed off**. `make signoff` at d886a60 gave SIGNOFF PASS in modes `func` and `shift` at the
+slow, typical and fast corners (30 checks passed, `rebuilt`, `clocks` and `goals` among them, DRC with the kit's
+extra rules clean, `signoff/pending` empty), and every one of the project's own checks passed (run latency-4,
+`runs/latency-4.rst`). Every flow stage of that database was built from an empty `build/` at 7e62e91 in the same
+checkout; d886a60 adds only the hand-off views of that database, the emptied pending list and documents, so
+`make signoff` kept every stage on its content hash. Release 1.2 keeps release 1.1's function, RTL, ports, pin
+file, outline, clocks and locked limits and rebuilds the clock tree for latency as well as power (plan, Clock
+trees). The mean `clk` arrival at the registers is 2.813 ns at the slow corner (1.1: 4.589 ns), power on the
+workload 14.32 mW (1.1: 16.87 mW), worst setup +0.711 ns and `cell_ready` +1.005 ns (1.1: +0.326 ns). Every
+target of the release is met but one: the ECO round added 40 cells against 30 (below, and in the open items). The
+flow now times the standard cells with the Liberty that sign-off reads (plan, Timing plan), and its final figures
+equal sign-off's.
 
 Release 1.0 is signed off by run eco-3 (`runs/eco-3.rst`) at c795365, and f0a1504 adds only that run's record. The
 release run there left out the kit's extra DRC rules for a block of over 10,000 cells, which `make signoff` runs and
@@ -54,34 +57,38 @@ enables and nothing else (85b735a). The outline was fixed at freeze: the core is
 
 ## Targets and results
 
-### Release 1.2 (in progress)
+### Release 1.2
 
-Each figure is from sign-off's partial run (`signoff run --only`) or, where named, from `scripts/clock_report.tcl`
-and `scripts/hold_buffers.tcl` on the run's final database with the flow's extraction. Runs and commits:
-latency-1 (flow 88c0d98, tree and ECO round of 3abf435), latency-2 (753b1c5), latency-3 (ef8a221).
+Every figure is from run latency-4 (`make signoff` at d886a60, every flow stage built from an empty `build/` at
+7e62e91, `runs/latency-4.rst`): sign-off's items, or where named `scripts/clock_report.tcl`,
+`scripts/hold_buffers.tcl`, an OpenSTA session of our own on sign-off's database, or the flow's logs. The earlier
+runs latency-1 (flow 88c0d98, tree and ECO round of 3abf435), latency-2 (753b1c5) and latency-3 (ef8a221) were
+partial sign-offs; their figures are in their records.
 
-| Target | Requirement | latency-1 | latency-2 | latency-3 | Met |
-|---|---|---|---|---|---|
-| Mean `clk` arrival at the registers, slow | at most 3.2 ns | 2.807 ns (late, clock report: 2.976) | 2.595 (2.756) | 2.686 (2.852) | yes |
-| Free and gated branches' means, slow / fast | within 0.25 ns | 0.451 / 0.181 ns | 0.278 / 0.119 | 0.239 / 0.132 | latency-3 |
-| Macro lead, slow / fast | at least 1.25; 0.40 to 0.90 ns | 1.547 / 0.634 | 1.418 / 0.602 | 1.363 / 0.567 | yes |
-| Port skew, slow / typical / fast | under 0.5 ns | 0.249 / 0.154 / 0.102 | 0.097 / 0.077 / 0.062 | 0.116 / 0.098 / 0.079 | yes |
-| `buf_16` delay buffer chains | none | none | none | none | yes |
-| Power on the 2K workload | at most 15.0 mW | 13.97 mW | 14.28 | 14.38 | yes |
-| Worst setup, `func`, slow | at least +0.60 ns | +0.812 | +0.922 | +0.662 | yes |
-| `cell_ready` setup | at least +0.708 ns | +0.812 | +0.922 | +0.84 (flow's extraction; sign-off's worst path, +0.662, is elsewhere) | yes |
-| Hold, both modes, every corner | at least +0.10 ns | +0.107 | +0.107 | +0.108 | yes |
-| Hold buffers | at most 2.0% of cell area | 1.31% | 1.23% | 1.19% | yes |
-| Clock slew, typical (sign-off's `clocks`) | at most 150 ps | 166 ps | 161 | 160 | no |
-| ECO round | at most 30 cells and 200 nets | 323 cells, 1,173 nets | 193, 704 | 145, 573 | no |
-| Flow's final figures against sign-off's | within 0.05 ns | setup 0.158 off, hold 0.007 | 0.334, 0.009 | 0.226, 0.009 | hold only |
-| Balanced parent (`make handoff`), slow and fast | setup and hold met in `func` and `shift` | not run | met | met | yes |
-| `rebuilt` | the views equal | not run | not validly run | 4 of 4 | latency-3 |
+| Target | Requirement | Measured | Run, commit |
+|---|---|---|---|
+| Mean `clk` arrival at the registers, slow | at most 3.2 ns | 2.813 ns (sign-off); 2.855 ns late (clock report) | latency-4, d886a60 |
+| Free and gated branches' means, slow / fast | within 0.25 ns | 0.191 / 0.123 ns (clock report) | latency-4 |
+| Macro lead, slow / fast | at least 1.25; 0.40 to 0.90 ns | 1.398 / 0.600 ns (clock report) | latency-4 |
+| Port skew, slow / typical / fast | under 0.5 ns | 0.112 / 0.071 / 0.059 ns | latency-4 |
+| Clock slew, typical | at most 150 ps (sign-off's `clocks`) | 129 ps (latency-1 to latency-3: 166, 161, 160 ps) | latency-4 |
+| `buf_16` delay buffer chains | none; every delay cell counted with its power | none; 100 delay cells, 0.23 mW (56 `buf_2`, 44 delay gates) | latency-4, sign-off's power per instance |
+| Power on the 2K workload | at most 15.0 mW | 14.32 mW (1.1: 16.87) | latency-4 |
+| Worst setup, `func`, slow | at least +0.60 ns | +0.711 ns | latency-4 |
+| `cell_ready` setup, slow | at least +0.708 ns | +1.005 ns (own OpenSTA session on sign-off's database) | latency-4 |
+| Hold, both modes, every corner | at least +0.10 ns | +0.107 ns | latency-4 |
+| Hold buffers | at most 2.0% of cell area | 1.941% (1,383 cells) | latency-4, `scripts/hold_buffers.tcl` |
+| ECO round, cells added or resized | at most 30 | **40** (23 repair and 17 hold buffers) and 10 antenna diodes; not met | latency-4, flow log |
+| ECO round, nets routed again | at most 200 | 118 | latency-4, flow log |
+| Flow's final setup and hold against sign-off's | within 0.05 ns | +0.711 / +0.107 ns, equal to sign-off's | latency-4, flow's final report |
+| Balanced parent (`make handoff`), slow and fast models | setup and hold met in `func` and `shift` | met (hold +0.29 ns slow, +0.12 ns fast) | latency-4 |
+| `rebuilt` | the views equal | 4 of 4 | latency-4 |
+| Sign-off | SIGNOFF PASS, every own check | SIGNOFF PASS (30 checks), own checks pass | latency-4, d886a60 |
 
-The three attempts at the branch spread were the tree on Metal4 and Metal5 with the layers' own estimate
-(latency-1), the estimate taken from the extraction with `buf_16` on long tree nets (latency-2), and the clock slew
-repair (latency-3). The ECO round's size and the clock slew stay open with these best figures; what limits each is in
-the open items.
+The ECO round's size is the one target missed. Latency-1's round added 323 cells, and three later runs each tried
+a different change against it: the clock wire estimate taken from the extraction (latency-2, 193 cells), the clock
+slew repair (latency-3, 145), and the flow's hold margin above the ECO round's with sign-off's Liberty (latency-4,
+40). What is left is in the open items.
 
 ### Release 1.1
 
@@ -178,7 +185,9 @@ runs `signoff run signoff/crozon_fep.toml --record` and the project's own checks
 93 minutes of sign-off, most of it the kit's extra DRC rules, and the own checks), while two other flows shared the
 machine. Run power-3-clean, from an empty `build/`, took 3 h 30 min: 1 h 49 min of flow, ECO round and
 views, then 1 h 41 min of sign-off and own checks, with a release run and CI sharing the machine. With every flow
-stage kept, run power-3 took 86 minutes: 80 of sign-off and 6 of own checks.
+stage kept, run power-3 took 86 minutes: 80 of sign-off and 6 of own checks. Run latency-4 built every stage from an
+empty `build/` in 1 h 38 min (flow, ECO round and views, with CI sharing the machine at first), and sign-off and own
+checks then took 73 minutes.
 The flow's stages are kept when the content of their inputs has not changed.
 
 | Command | What it does |
@@ -207,31 +216,31 @@ budgets, boot sequence, test access and power.
 
 ## Open items
 
-Release 1.1 has no sign-off miss. `signoff/pending` lists `rebuilt`, since `views/` holds release 1.1's views,
-which the current flow does not rebuild, and the clock slew that release 1.2's runs miss. The items below are limits and weaknesses of the design, the flow or the
-checks, found by the runs or by reading them.
+Releases 1.1 and 1.2 have no sign-off miss, and `signoff/pending` is empty. The items below are limits and
+weaknesses of the design, the flow or the checks, found by the runs or by reading them.
 
+- Release 1.2's ECO round added 40 cells against its target of 30 (118 nets routed again against 200): 18 buffers
+  for slew, fanout and capacitance on the extracted wires, 17 hold buffers and 5 buffers on the hold buffers' nets,
+  and the antenna repair then added 10 diodes. The repair buffers come from the 20% slew and capacitance margins
+  that the round keeps on the extracted wires, where routing has added to nets that the flow's stages left just
+  inside them; the hold buffers from routing taking about 0.11 ns of hold from the global-route estimate. Repairing
+  electrical limits after global route on the routed layers' figures, or a wider margin in the flow's stages than
+  in the round, would leave it fewer; neither has had a run.
+- Release 1.2's hold buffers are 1.941% of the cell area, against the release target of 2.0%: the flow's stages
+  repair hold to 0.15 ns, which added 1,221 of them at the clock tree stage.
 - Release 1.1's signed-off database keeps the weaknesses its record lists (`runs/power-3.rst`): `cell_ready` at
   +0.326 ns, the tree builder's 158 `sg13g2_buf_16` delay buffers, the ECO round reading its SDC before the
-  extracted parasitics, the flow-only `rst_n` bound through the synchronizers' bypass and 186 ECO hold buffers. The
-  current flow mends each of them (`runs/latency-1.rst` and after), but no release carries that flow yet.
-- Sign-off's clock slew fails in every release 1.2 run: 166, 161 and 160 ps at the typical corner against 150 ps,
-  on a leaf whose registers are scattered (the BIST's, then the capture unit's in the west zone). The tree hook
-  judges slew on its estimate, which reads such leaves from 3% under to 40% over the extraction; its threshold of
-  0.30 ns missed the capture leaf, and the 0.22 ns of 7c19a96 catches it at the clock tree stage but has had no
-  whole run.
-- Release 1.2's ECO round is far over its target of 30 cells and 200 nets: 323 cells and 1,173 nets in latency-1,
-  193 and 704 in latency-2, 145 and 573 in latency-3 (`runs/latency-3.rst`). Most are hold buffers on scan paths whose clocks moved between
-  the global-route estimate and the extraction, and repair buffers for slew and capacitance on the extracted wires.
-  The clock wire estimate taken from the extraction cut them by two fifths; what is left are errors of about 0.1 ns on single
-  branches and the 20% slew and capacitance margins that the round keeps.
+  extracted parasitics, the flow-only `rst_n` bound through the synchronizers' bypass and 186 ECO hold buffers.
+  Release 1.2 mends each of them.
+- The flow reads the flow platform's copy of the kit's standard-cell Liberty (revision 0.1.3), since sign-off reads
+  that one; the kit's own revision 0.1.4 is about 2% slower on the same cells. A chip that times the block with the
+  newer revision will read its paths that much longer (latency-3's worst path 0.226 ns).
 - The clock wire estimate of the tree stages uses one figure for every horizontal clock wire on Metal5 (0.19 fF/um,
-  the long wires' extracted value), which is high for short ones: latency-2's routed mean came out 0.15 ns under the
-  estimate's. A per-length figure, or balancing again after global routing, would narrow the branch spread further.
-- The clock slew repair put an `sg13g2_buf_8` on the trunk towards the middle of the core (latency-3), which moved
-  every branch about 0.3 ns later; a stronger trunk there would give it back.
-- The flow's own setup figure after the ECO round is 0.16 ns under sign-off's in latency-1 and 0.33 ns in latency-2,
-  because the flow's mode also times scan and test paths; its hold figure agrees within 0.01 ns.
+  the long wires' extracted value), which is high for short ones: the routed mean came out 0.3 to 0.4 ns under the
+  clock tree stage's estimate in latency-3 and latency-4. The clock slew repair splits trunk nets with
+  `sg13g2_buf_8` (eight in latency-4), each a level more on every branch behind it; a stronger trunk there would
+  give some of that latency back. A per-length figure, or balancing again after global
+  routing, would narrow the branch spread further.
 - The gates' test pin is on `scan_mode`, so scan capture never observes an enable (design review R37). The
   mutants 13, 15, 18 and 90 of release 1.1's draw survive the sign-off mutant check, whose own proof gives up after a
   minute. `make mutant-proofs` proves them with the gates modelled as the kit's latch cell, each within a stated
@@ -258,14 +267,14 @@ checks, found by the runs or by reading them.
 - The reset simulation covers both resets together from an unknown state with one clock phase; each reset alone is
   covered by the RTL testbench only. The scan shift simulation is zero-delay and two-state, and there are no ATPG
   patterns, so fault coverage has not been measured.
-- The IR drop (0.104% in power-3) is fed at every TopMetal1 stripe, the block's supply pins, so it shows little. The
+- The IR drop (0.036% in latency-4) is fed at every TopMetal1 stripe, the block's supply pins, so it shows little. The
   chip's TopMetal2 grid and its feed points are not known to the block and were not modelled. The GDS has no fill,
   and DRC did not check density.
-- The clock report judges the lead on late arrivals, as the tree hook measures it. Without derate it is 1.611 ns at
-  the slow corner and 0.710 ns at the fast one in power-3 (1.411 ns at the slow corner in release 1.0), still inside
+- The clock report judges the lead on late arrivals, as the tree hook measures it. Without derate it is 1.332 ns at
+  the slow corner and 0.572 ns at the fast one in latency-4 (1.411 ns at the slow corner in release 1.0), still inside
   the bounds.
 - In OpenSTA with ideal clocks, a parent whose registers are clocked later than the block's misses hold on the
-  block's outputs: `make handoff`'s case at 2.9 ns misses by 1.84 ns with latency-2's models. A parent balanced to the
+  block's outputs: `make handoff`'s case at 2.9 ns misses by 1.94 ns with latency-4's models. A parent balanced to the
   block (propagated clocks, its registers at each clock's mean arrival in the block) passes at both corners. The
   models now leave the macro branch out of their clock tree paths, which made that late case read 0.69 ns in release
-  1.1. The integration notes still describe release 1.1's parent cases.
+  1.1. The integration notes give every case with latency-4's models.

@@ -45,7 +45,10 @@ TopMetal2, and the pin file must equal the pins that ``flow/pins.tcl`` places ag
 
 The Liberty models are written with ``write_timing_model`` from the routed database and its own extraction at that
 corner, one session per corner. They are written without the SDC's driving cell, since a driver at ``clk`` would add
-its delay to every arc (0.29 ns at the slow corner, measured on run eco-1 of release 1.0). The SPEF uses the kit's extraction
+its delay to every arc (0.29 ns at the slow corner, measured on run eco-1 of release 1.0). Since release 1.2 the
+models, like the flow and sign-off, time the standard cells with the flow platform's copy of the kit's Liberty
+(revision 0.1.3). The kit's own revision 0.1.4 is about 2% slower on the same cells, so a chip that times its own
+logic with it should expect the block's paths to be that much longer than the models say. The SPEF uses the kit's extraction
 rules, which hold a typical corner, with capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one, as sign-off does. The
 netlist without supply pins leaves out fill and antenna diodes and equals the flow's own. The one with supply pins
 keeps the diodes.

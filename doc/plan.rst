@@ -713,6 +713,11 @@ sign-off's 150 ps clock slew. The FFT's nested branch, with its two gates in ser
 its outer gate takes an early feed; below its 3.06 ns only one gate where two stand in series (an RTL change) would
 go.
 
+In the signing run, latency-4, the tree stage put the branch means between 3.18 and 3.33 ns at the slow corner, and
+the routed tree came out at 2.855 ns (late, clock report) and 2.813 ns at sign-off, with the branch means within
+0.191 ns (0.123 ns at the fast corner). Its balanced tree already led the macros by 1.55 ns, so the register root
+took no delay cell.
+
 Lead: the registers' mean less the latest macro pin gives 1.47 ns at the slow corner and 0.61 ns at the fast one.
 The hook fails if the fast corner's lead falls under 0.40 ns, where the SRAMs' data and address pins would start to
 need hold cells.

@@ -257,4 +257,14 @@ What was not done
 
 The ECO round added 40 cells against a target of 30; the four attempts are in the README's open items. The hand-off
 parent clocked 2.9 ns late still misses output hold (integration notes, Clocks), as in every release; the balanced
-parent passes. The release run (``signoff run --release``) is recorded in the README.
+parent passes.
+
+Release run
+-----------
+
+``signoff run signoff/crozon_fep.toml --release`` at 6240672, which adds this run's record, ``runs/signoff.csv`` and
+documents to d886a60, in a clean clone of it with this run's build, gave SIGNOFF PASS: 31 checks passed, ``record``
+(16 of 16 figures) among them; ``frozen``, ``levels`` and ``faults`` not applicable. It left out the kit's extra DRC
+rules, as the tool does for a release of over 10,000 cells; ``make signoff`` had run and passed them. It took
+49 minutes, while CI shared the machine. CI (``.ci/run`` in a clean clone of 6240672 with an empty HOME) passed in
+1,087 s.

@@ -13,6 +13,7 @@ macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
 |---|---|---|---|
 | 1.0 | f0a1504 | first release | `make signoff` at c795365 (run eco-3, SIGNOFF PASS and every own check), and at f0a1504, which adds only that run's record, `make signoff` again and `signoff run --release` (both PASS) |
 | 1.1 | 0e85748 | clock gates on every register group of low load duty (RTL of 85b735a), a clock tree built for power and levelled after the gates, the flow's own fixes for `rst_n` removal, hold margin and correlation; power on the 2K workload 16.87 mW against 40.96 mW | `make signoff` at 166a178 (run power-3, SIGNOFF PASS in `func` and `shift` at every corner, every own check passing, `runs/power-3.rst`), again after building every stage from an empty `build/` (run power-3-clean, the same netlist, layout and views, SIGNOFF PASS and every own check), and `signoff run --release` at 0e85748, which adds only the run's record, documents and a report script (SIGNOFF PASS) |
+| 1.2 | 6240672 | the clock tree rebuilt for latency as well as power (no `buf_16` delay chains, clock nets on Metal4 and Metal5, branches balanced from the leaves with small delay cells, clock slew repair), the flow on sign-off's Liberty with its own hold margin above the ECO round's; mean `clk` arrival 2.813 ns against 4.589 ns, 14.32 mW against 16.87 mW, `cell_ready` +1.005 ns | `make signoff` at d886a60 (run latency-4, every flow stage built from an empty `build/` at 7e62e91 with equal inputs, SIGNOFF PASS in `func` and `shift` at every corner, every own check passing, `runs/latency-4.rst`), and `signoff run --release` at 6240672, which adds only the run's record, `runs/signoff.csv` and documents (SIGNOFF PASS) |
 
 Release 1.1 is **signed off**. `make signoff` in a clean checkout of 166a178 gave
 SIGNOFF PASS in modes `func` and `shift` at the slow, typical and fast corners (30 checks passed, `rebuilt` and
@@ -42,7 +43,10 @@ trees). The mean `clk` arrival at the registers is 2.813 ns at the slow corner (
 workload 14.32 mW (1.1: 16.87 mW), worst setup +0.711 ns and `cell_ready` +1.005 ns (1.1: +0.326 ns). Every
 target of the release is met but one: the ECO round added 40 cells against 30 (below, and in the open items). The
 flow now times the standard cells with the Liberty that sign-off reads (plan, Timing plan), and its final figures
-equal sign-off's.
+equal sign-off's. The release commit, 6240672, adds only latency-4's record (`runs/signoff.csv`, written by its
+`--record`), its run record and documents; at it `signoff run signoff/crozon_fep.toml --release` gave SIGNOFF PASS
+(31 checks passed, `record` among them, in 49 minutes). Like releases 1.0 and 1.1, the release run leaves out the kit's
+extra DRC rules for a block of over 10,000 cells, which `make signoff` ran and passed.
 
 Release 1.0 is signed off by run eco-3 (`runs/eco-3.rst`) at c795365, and f0a1504 adds only that run's record. The
 release run there left out the kit's extra DRC rules for a block of over 10,000 cells, which `make signoff` runs and

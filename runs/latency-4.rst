@@ -65,6 +65,11 @@ Cells added or resized 193                  145                  40 (and 10 diod
 Nets routed again      704                  573                  118
 =====================  ===================  ===================  ===================
 
+The six fanout violations were on placement's own buffers (``place29884`` at fanout 12, ``place30970`` at 10 or 11,
+and four at 9, against the Liberty's 8). The report after global route already lists five of them, but that stage's
+``repair_design`` counted only slew (75) and capacitance (11) violations and left them; the cause was not found. The
+SDC sets no fanout limit of its own.
+
 The target is at most 30 cells and 200 nets. The nets are met; the cells are not. The 23 repair buffers are most of
 what is left: the round keeps 20% of the slew and capacitance limits on the extracted wires, as the flow's stages
 do on their estimates, so what routing adds to a net near the margin comes back here.

@@ -227,7 +227,10 @@ weaknesses of the design, the flow or the checks, found by the runs or by readin
   for slew, fanout and capacitance on the extracted wires, 17 hold buffers and 5 buffers on the hold buffers' nets,
   and the antenna repair then added 10 diodes. The repair buffers come from the 20% slew and capacitance margins
   that the round keeps on the extracted wires, where routing has added to nets that the flow's stages left just
-  inside them; the hold buffers from routing taking about 0.11 ns of hold from the global-route estimate. Repairing
+  inside them; the hold buffers from routing taking about 0.11 ns of hold from the global-route estimate. Six of
+  the round's fanout repairs are on placement's own buffers (fanout 9 to 12 against the Liberty's 8), which the
+  report after global route already lists but the stage's `repair_design` did not count or mend; why is not known.
+  Repairing
   electrical limits after global route on the routed layers' figures, or a wider margin in the flow's stages than
   in the round, would leave it fewer; neither has had a run.
 - Release 1.2's hold buffers are 1.941% of the cell area, against the release target of 2.0%: the flow's stages

@@ -55,15 +55,15 @@ none resized, and 118 nets routed again. Antenna repair on the rerouted nets add
 over 0.22 ns of slew, so the new step changed nothing here. Latency-3's round had 145 cells and 573 nets, 106 of
 the cells hold buffers.
 
-=====================  ===================  ===================  ===================
-ECO round              latency-2            latency-3            latency-4
-=====================  ===================  ===================  ===================
-Repair buffers         not recorded         33                   23
-Hold buffers           not recorded         106                  17
-Resized cells          not recorded         6                    0
-Cells added or resized 193                  145                  40 (and 10 diodes)
-Nets routed again      704                  573                  118
-=====================  ===================  ===================  ===================
+========================  ==============  ===========  ====================
+ECO round                 latency-2       latency-3    latency-4
+========================  ==============  ===========  ====================
+Repair buffers            not recorded    33           23
+Hold buffers              not recorded    106          17
+Resized cells             not recorded    6            0
+Cells added or resized    193             145          40 (and 10 diodes)
+Nets routed again         704             573          118
+========================  ==============  ===========  ====================
 
 The six fanout violations were on placement's own buffers (``place29884`` at fanout 12, ``place30970`` at 10 or 11,
 and four at 9, against the Liberty's 8). The report after global route already lists five of them, but that stage's
@@ -108,27 +108,25 @@ The project's own checks all passed on the final database, and each planted fail
 Targets of release 1.2
 ----------------------
 
-=============================================  ==========================  ==================  ====
-Target                                         Requirement                 latency-4           Met
-=============================================  ==========================  ==================  ====
-Mean ``clk`` arrival, slow (sign-off)          at most 3.2 ns              2.813 ns            yes
-Mean late arrival, slow (clock report)         at most 3.2 ns              2.855 ns            yes
-Branch means' spread, slow / fast              within 0.25 ns              0.191 / 0.123 ns    yes
-Lead, slow / fast                              1.25; 0.40 to 0.90 ns       1.398 / 0.600 ns    yes
-Port skew, slow / typical / fast               under 0.5 ns                0.112 / 0.071 /     yes
-                                                                           0.059 ns
-Clock slew, typical (sign-off)                 at most 150 ps              129 ps              yes
-``buf_16`` delay buffer chains                 none                        none                yes
-``power_mw``                                   at most 15.0 mW             14.32 mW            yes
-Worst setup, ``func`` slow                     at least +0.60 ns           +0.711 ns           yes
-``cell_ready`` setup, slow                     at least +0.708 ns          +1.005 ns           yes
-Worst hold, both modes, every corner           at least +0.10 ns           +0.107 ns           yes
-Hold buffers                                   at most 2.0% of cell area   1.941%              yes
-ECO round, cells                               at most 30                  40 (and 10 diodes)  no
-ECO round, nets routed again                   at most 200                 118                 yes
-Flow's final setup / hold against sign-off's   within 0.05 ns              +0.711 / +0.107     yes
-                                                                           (0.000 / 0.000 off)
-=============================================  ==========================  ==================  ====
+============================================  =========================  =========================  ===
+Target                                        Requirement                latency-4                  Met
+============================================  =========================  =========================  ===
+Mean ``clk`` arrival, slow (sign-off)         at most 3.2 ns             2.813 ns                   yes
+Mean late arrival, slow (clock report)        at most 3.2 ns             2.855 ns                   yes
+Branch means' spread, slow / fast             within 0.25 ns             0.191 / 0.123 ns           yes
+Lead, slow / fast                             1.25; 0.40 to 0.90 ns      1.398 / 0.600 ns           yes
+Port skew, slow / typical / fast              under 0.5 ns               0.112 / 0.071 / 0.059 ns   yes
+Clock slew, typical (sign-off)                at most 150 ps             129 ps                     yes
+``buf_16`` delay buffer chains                none                       none                       yes
+``power_mw``                                  at most 15.0 mW            14.32 mW                   yes
+Worst setup, ``func`` slow                    at least +0.60 ns          +0.711 ns                  yes
+``cell_ready`` setup, slow                    at least +0.708 ns         +1.005 ns                  yes
+Worst hold, both modes, every corner          at least +0.10 ns          +0.107 ns                  yes
+Hold buffers                                  at most 2.0% of cell area  1.941%                     yes
+ECO round, cells                              at most 30                 40 (and 10 diodes)         no
+ECO round, nets routed again                  at most 200                118                        yes
+Flow's final setup / hold against sign-off's  within 0.05 ns             +0.711 / +0.107 ns, equal  yes
+============================================  =========================  =========================  ===
 
 ``cell_ready``'s figure is from an OpenSTA session of our own on sign-off's database, parasitics, Liberty files and
 SDC at the slow corner (``cell_ready`` to ``u_cellout.cell_index[2]``); sign-off's worst setup path at that corner is
@@ -176,14 +174,14 @@ shift, fast        +0.240 hold     as in ``func``
 Flow against sign-off
 ---------------------
 
-=====================================  ==============  ==============
-Figure                                 Setup (ns)      Hold (ns)
-=====================================  ==============  ==============
-Global route (estimate)                +0.421          +0.134
-Routed, flow's extraction              +0.713          +0.025
-After the ECO round, flow's extraction +0.711          +0.107
-Sign-off                               +0.711          +0.107
-=====================================  ==============  ==============
+=======================================  ===========  ==========
+Figure                                   Setup (ns)   Hold (ns)
+=======================================  ===========  ==========
+Global route (estimate)                  +0.421       +0.134
+Routed, flow's extraction                +0.713       +0.025
+After the ECO round, flow's extraction   +0.711       +0.107
+Sign-off                                 +0.711       +0.107
+=======================================  ===========  ==========
 
 With the same Liberty files the flow's final figures equal sign-off's to the picosecond. Latency-1 to latency-3 had
 been 0.16 to 0.33 ns apart on setup. Routing still takes hold down by about 0.11 ns from the global-route estimate

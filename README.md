@@ -56,7 +56,7 @@ passes. The repository carries no tag; releases are named by commit.
 each with its reason in the commit and a row in `doc/design_review.rst`: the 2K odd-symbol deinterleaver wiring
 (047f341), a core reset in the middle of a BIST march (7b50b94), and the P2 and frame-closing symbols with their
 reserved carriers (82b0581). Release 1.0's RTL is that of 82b0581. Release 1.1 adds the clock gates and their
-enables and nothing else (85b735a). The outline was fixed at freeze: the core is 3,986.88 x 1,992.06 um and the die
+enables and nothing else (85b735a), and release 1.2 changes no RTL. The outline was fixed at freeze: the core is 3,986.88 x 1,992.06 um and the die
 4,010.88 x 2,022.30 um (8.11 mm2), 2:1, sized for 53% utilization with the macros counted.
 
 ## Targets and results

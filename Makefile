@@ -11,6 +11,7 @@ include flow/flow.mk
 include scripts/sims.mk
 include scripts/phys.mk
 include scripts/handoff.mk
+include eco/eco.mk
 
 cases:
 	$(PYTHON) -m model.gen_cases
@@ -18,12 +19,12 @@ cases:
 test-model:
 	$(PYTHON) -m pytest -q tests/model
 
-bench:
+bench: eco-rtl
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
 MUTANT_JOBS ?= 8
 
-mutants:
+mutants: eco-rtl
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(MUTANT_JOBS) --out build/signoff/mutants
 
 # Proofs that mutants 96, 109 and 101 of the sequencer and 13, 15, 90 and 18 behind the clock gates
@@ -44,15 +45,15 @@ mutant-proofs:
 	@echo "every proof failed on its changed design, as it must"
 
 # The same testbench on builds with 8 and 32 operand entries
-entries:
-	scripts/run_entries.sh 8 32
+entries: eco-rtl
+	DESIGN=$(ECO_DESIGN) scripts/run_entries.sh 8 32
 
 # An 8-entry build held to a limit below its figure must fail
-entries-bad:
-	! BUSY_LIMIT=10000 scripts/run_entries.sh 8
+entries-bad: eco-rtl
+	! DESIGN=$(ECO_DESIGN) BUSY_LIMIT=10000 scripts/run_entries.sh 8
 	@echo "run_entries rejected the 8-entry build at a 10,000-cycle limit, as it must"
 
-early: place
+early: place eco-rtl
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
 # Scan shift and reset simulations with their planted failures, on the placed netlist, side by side

@@ -2,7 +2,8 @@
 # Builds the top-level testbench with Verilator and runs the named tests.
 # Usage: scripts/run_bench.sh BUILD_DIR ENTRIES TEST [TEST ...]
 # ENTRIES sets the operand file size of the build; a copy of the top with that default is compiled, and the bench
-# is told the size so that it holds the busy-cycle figures of that build.
+# is told the size so that it holds the busy-cycle figures of that build. DESIGN names the design file
+# (default design.json).
 set -euo pipefail
 out=$1
 entries=$2
@@ -10,13 +11,14 @@ shift 2
 mkdir -p "$out/logs"
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+files=$(python3 -c "import json; print(' '.join(json.load(open('${DESIGN:-design.json}'))['files']))")
+top=$(printf '%s\n' $files | grep '/crozon_fep\.sv$')
 
 # Operand file size of this build
 top_copy=$out/crozon_fep.sv
-sed -E "s/(parameter int OPERAND_ENTRIES = )[0-9]+/\1$entries/" rtl/crozon_fep.sv > "$top_copy"
+sed -E "s/(parameter int OPERAND_ENTRIES = )[0-9]+/\1$entries/" "$top" > "$top_copy"
 grep -q "OPERAND_ENTRIES = $entries\b" "$top_copy" || { echo "could not set OPERAND_ENTRIES"; exit 1; }
-files=${files/rtl\/crozon_fep.sv/$top_copy}
+files=${files/$top/$top_copy}
 
 # A build is kept while its sources are unchanged
 stamp=$(cat $files tb/models/sg13g2_slgcp_1.v tb/crozon_fep_tb.sv "$0" | sha256sum | cut -d' ' -f1)

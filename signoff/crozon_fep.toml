@@ -1,5 +1,6 @@
 include = "signoff/crozon_fep.limits.toml"
-design = "design.json"
+# Release 1.3's RTL: rtl/ with eco/scan_en_test_pin.patch, written by make eco-rtl
+design = "build/eco/design.json"
 patience = 4
 
 # The database to judge: the final one of the ECO round for sign-off; an earlier one

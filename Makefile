@@ -8,10 +8,10 @@ PYTHON ?= python3
 all: place
 
 include flow/flow.mk
+include eco/eco.mk
 include scripts/sims.mk
 include scripts/phys.mk
 include scripts/handoff.mk
-include eco/eco.mk
 
 cases:
 	$(PYTHON) -m model.gen_cases
@@ -65,13 +65,14 @@ ci-sims: place
 # which with the benches' builds keeps the machine's 15 cores about full. Each part's log is
 # printed when it ends, then the table of times; ci fails when any part fails.
 CI_PARTS = test-model mutants mutant-proofs entries entries-bad global-place flow-ci place early check-floorplan \
-	check-floorplan-bad ci-sims
+	check-floorplan-bad ci-sims base-sources-check patch-logic-check
 CI_LOGS = build/ci
 
 .PHONY: $(addprefix ci-part-,$(CI_PARTS))
 
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS) && date +%s > $(CI_LOGS)/start
+	@$(MAKE) --no-print-directory eco-rtl
 	@$(MAKE) --no-print-directory -k -j 8 -O $(addprefix ci-part-,$(CI_PARTS)); status=$$?; \
 	echo "part                 start s  wall s  exit"; cat $(CI_LOGS)/times; \
 	echo "ci: $$(( $$(date +%s) - $$(cat $(CI_LOGS)/start) )) s, exit $$status"; exit $$status
@@ -80,6 +81,7 @@ ci:
 ci-part-entries-bad: ci-part-entries
 ci-part-flow-ci ci-part-place: ci-part-global-place
 ci-part-early ci-part-check-floorplan ci-part-check-floorplan-bad ci-part-ci-sims: ci-part-place
+ci-part-patch-logic-check: ci-part-global-place
 
 ci-part-mutants: CI_SETTINGS = MUTANT_JOBS=6
 
@@ -93,21 +95,26 @@ $(addprefix ci-part-,$(CI_PARTS)): ci-part-%:
 	cat $(CI_LOGS)/$*.log; \
 	exit $$status
 
-# From a clean checkout to GDS, then the whole sign-off and the project's own checks. Both
-# always run; the target fails if either does.
-signoff: eco-gds
+# From a clean checkout to GDS: release 1.2's base, checked against its netlist and DEF, the metal-only
+# patch of release 1.3 on it, then the whole sign-off and the project's own checks. Both always run;
+# the target fails if either does.
+signoff: metal-gds metal-report
 	$(SIGNOFF) -j 8 --record --out build/signoff/crozon_fep; echo $$? > build/signoff/crozon_fep.status
 	$(MAKE) -k own-checks; echo $$? > build/signoff/own_checks.status
 	@echo "signoff exit $$(cat build/signoff/crozon_fep.status), own checks exit $$(cat build/signoff/own_checks.status)"
 	test "$$(cat build/signoff/crozon_fep.status)" = 0 -a "$$(cat build/signoff/own_checks.status)" = 0
 
 # The project's own checks on the signed-off database: floorplan and scan targets, scan shift,
-# reset, hold-buffer area and clock arrivals, each followed by its planted failure
-SIGNED_OFF = build/flow/results/ihp-sg13g2/crozon_fep/eco
+# reset, hold-buffer area and clock arrivals, and the patch's base
+# and derivation, each followed by its planted failure
+SIGNED_OFF = $(METAL_RESULTS)
 
-own-checks: check-final-floorplan
+own-checks: metal-gds
+	CHECK_ODB=$(SIGNED_OFF)/6_final.odb CHECK_CONFIG=flow/config.mk \
+		openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 	$(MAKE) -k SIM_NETLIST=$(SIGNED_OFF)/6_final.v SIM_OUT=build/sims/final scan-shift scan-shift-bad reset-sim reset-sim-bad
 	$(MAKE) -k PHYS_ODB=$(SIGNED_OFF)/6_final.odb hold-buffers hold-buffers-bad clock-report clock-report-bad
+	$(MAKE) -k base-check-bad patch-logic-bad
 
 clean:
 	rm -rf build/*

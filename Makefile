@@ -27,20 +27,21 @@ MUTANT_JOBS ?= 8
 mutants: eco-rtl
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(MUTANT_JOBS) --out build/signoff/mutants
 
-# Proofs that mutants 96, 109 and 101 of the sequencer and 13, 15, 90 and 18 behind the clock gates
-# change no output, then the same proofs on changed designs, each of which must fail at the check
-# that its change breaks
-mutant-proofs:
-	tests/mutants/fft_seq_equiv.sh build/mutants/proofs
-	tests/mutants/gate_mutant_equiv.sh build/mutants/gate-proofs
-	! tests/mutants/fft_seq_equiv.sh --bad build/mutants/proofs-bad > build/mutants/proofs-bad.log 2>&1
+# Proofs on release 1.3's RTL that mutants 96, 109 and 101 of the sequencer and 13, 15, 90, 6 and 18
+# behind the clock gates change no output, then the same proofs on changed designs, each of which
+# must fail at the check that its change breaks
+mutant-proofs: eco-rtl eco-tests
+	$(ECO_TESTS)/fft_seq_equiv.sh build/mutants/proofs
+	$(ECO_TESTS)/gate_mutant_equiv.sh build/mutants/gate-proofs
+	! $(ECO_TESTS)/fft_seq_equiv.sh --bad build/mutants/proofs-bad > build/mutants/proofs-bad.log 2>&1
 	grep -q '^FAIL record_free_needed' build/mutants/proofs-bad.log
 	grep -q '^FAIL set_fetch_equal' build/mutants/proofs-bad.log
-	! tests/mutants/gate_mutant_equiv.sh --bad build/mutants/gate-proofs-bad > build/mutants/gate-proofs-bad.log 2>&1
+	! $(ECO_TESTS)/gate_mutant_equiv.sh --bad build/mutants/gate-proofs-bad > build/mutants/gate-proofs-bad.log 2>&1
 	grep -q '^FAIL twiddle_hold_equal (mutant 13): prove FAIL .*failed tw_equal' build/mutants/gate-proofs-bad.log
 	grep -q '^FAIL entry_write_equal (mutant 15): prove FAIL .*failed g_entry\[10\]\.entry_equal' build/mutants/gate-proofs-bad.log
 	grep -q '^FAIL entry_write_equal (mutant 90): prove FAIL .*failed g_entry\[4\]\.entry_equal' build/mutants/gate-proofs-bad.log
 	grep -q '^FAIL gate_written (mutants 15, 90): prove FAIL .*failed gate_written' build/mutants/gate-proofs-bad.log
+	grep -q '^FAIL read_register_equal (mutant 6): prove FAIL .*failed rdata_equal' build/mutants/gate-proofs-bad.log
 	grep -q '^FAIL read_register_equal (mutant 18): prove FAIL .*failed rdata_equal' build/mutants/gate-proofs-bad.log
 	@echo "every proof failed on its changed design, as it must"
 

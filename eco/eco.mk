@@ -9,7 +9,7 @@ METAL_RESULTS = build/flow/results/ihp-sg13g2/crozon_fep/metal
 METAL_SYNTH = build/flow/results/ihp-sg13g2/crozon_fep/metal_synth
 BASE_RESULTS = $(ECO_RESULTS)
 
-.PHONY: eco-rtl synth-metal patch-logic patch-logic-synth patch-logic-bad patch-logic-check patch-plan metal metal-gds metal-report \
+.PHONY: eco-rtl eco-tests synth-metal patch-logic patch-logic-synth patch-logic-bad patch-logic-check patch-plan metal metal-gds metal-report \
 	base-sources-check base-check base-check-bad
 
 # The new RTL: a copy of rtl/ with the patch, and a design file that names it. Files are replaced only
@@ -22,6 +22,18 @@ eco-rtl:
 		d['files'] = ['$(ECO_BUILD)/' + f for f in d['files']]; \
 		print(json.dumps(d, indent=2))" > $$stage/design.json && \
 	for file in $$stage/rtl/*.sv $$stage/design.json; do \
+		target=$(ECO_BUILD)/$${file#$$stage/}; mkdir -p $$(dirname $$target); \
+		cmp -s $$file $$target || { cp $$file $$target.$$$$ && mv $$target.$$$$ $$target; }; done; \
+	status=$$?; rm -rf $$stage; exit $$status
+
+# The mutant proofs for the new RTL: a copy of tests/mutants with mutant_proofs.patch, replaced as above
+ECO_TESTS = $(ECO_BUILD)/tests/mutants
+
+eco-tests:
+	@mkdir -p $(ECO_BUILD) && stage=$$(mktemp -d $(ECO_BUILD)/stage.XXXXXX) && \
+	mkdir -p $$stage/tests && cp -r tests/mutants $$stage/tests/ && \
+	patch -s -p1 -d $$stage < eco/mutant_proofs.patch && \
+	for file in $$stage/tests/mutants/*; do \
 		target=$(ECO_BUILD)/$${file#$$stage/}; mkdir -p $$(dirname $$target); \
 		cmp -s $$file $$target || { cp $$file $$target.$$$$ && mv $$target.$$$$ $$target; }; done; \
 	status=$$?; rm -rf $$stage; exit $$status

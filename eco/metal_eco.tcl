@@ -71,8 +71,9 @@ while {[set violations [check_antennas]] && $rounds < 3} {
   detailed_route {*}$route_args
   incr rounds
 }
-if {[check_antennas]} {
-  puts "metal_eco: antenna violations left after $rounds rounds of layer changes"
+# A net that layer changes cannot mend is left for sign-off's antenna check, with its ratios listed
+if {[set violations [check_antennas -report_file $::env(REPORTS_DIR)/6_metal_antenna.rpt]]} {
+  puts "metal_eco: $violations antenna violations left after $rounds rounds of layer changes, listed in 6_metal_antenna.rpt"
 }
 
 # The base layers must be as they were

@@ -7,6 +7,10 @@
 
 set max_loads 6
 
+# A test pin's gate (0.18 um2) with the antenna ratio of 200 allows about 180 um of Metal1-wide wire, and the
+# patch may add no diode, so a longer join must be planned by hand
+set max_join_um 100
+
 read_db $::env(PLAN_ODB)
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
@@ -185,6 +189,9 @@ foreach move [lsort -index 0 -command {apply {{a b} {string compare [pin_name $a
   }
   if {$best eq ""} {
     error "metal_eco_plan: no net of $to_port left for [pin_name $iterm]"
+  }
+  if {$best_distance > $max_join_um * $microns} {
+    error "metal_eco_plan: [pin_name $iterm] is [expr {$best_distance / $microns}] um from the nearest net of $to_port with room"
   }
   dict set used [$best getName] 1
   lappend rows [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName] [$best getName] \

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Nets whose wiring differs between the base's DEF and the patched one, by name.
-
-Each is listed as a net of the patch (its pins moved) or as one that the router moved on its own.
-Usage: rerouted_nets.py BASE_DEF PATCHED_DEF PATCH_TABLE
-"""
+# Usage: rerouted_nets.py BASE_DEF PATCHED_DEF PATCH_TABLE
 
 import re
 import sys
@@ -81,8 +77,13 @@ def main():
             patch_nets.update(fields[2:4])
     patch_nets = {name.replace("\\", "") for name in patch_nets}
 
+    status = 0
     if set(base) != set(patched):
-        print(f"nets only in one DEF: {sorted(set(base) ^ set(patched))}")
+        print(f"rerouted_nets: FAIL nets only in one DEF: {sorted(set(base) ^ set(patched))}")
+        status = 1
+    if not patch_nets:
+        print(f"rerouted_nets: FAIL no nets in {patch_table}")
+        status = 1
     changed = sorted(name for name in set(base) & set(patched) if base[name][1] != patched[name][1])
     in_patch = [name for name in changed if name.replace("\\", "") in patch_nets]
     moved = [name for name in changed if name.replace("\\", "") not in patch_nets]
@@ -103,11 +104,19 @@ def main():
         print(row(name))
     print(f"other nets whose wiring the router moved: {len(moved)}")
     print(header)
+    changes = []
     for name in moved:
         print(row(name))
+        changes.append(abs(length(patched[name][1], units) - length(base[name][1], units)))
+    clock_nets = [name for name in moved if name.startswith("clknet_") or name in ("clk", "hclk")]
+    if moved:
+        print(f"other nets: {len(moved)}, {len(clock_nets)} of them clock nets, length change "
+              f"{sum(changes):.1f} um in total, {max(changes):.1f} um at most")
     if unrouted:
-        print(f"nets of the patch with their old wiring: {' '.join(unrouted)}")
+        print(f"rerouted_nets: FAIL nets of the patch with their old wiring: {' '.join(unrouted)}")
+        status = 1
+    return status
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -13,6 +13,7 @@ include scripts/sims.mk
 include scripts/phys.mk
 include scripts/handoff.mk
 include scripts/capture.mk
+include scripts/capture_timing.mk
 
 cases:
 	$(PYTHON) -m model.gen_cases
@@ -107,7 +108,7 @@ signoff: metal-gds metal-report
 	test "$$(cat build/signoff/crozon_fep.status)" = 0 -a "$$(cat build/signoff/own_checks.status)" = 0
 
 # The project's own checks on the signed-off database: floorplan and scan targets, scan shift,
-# reset, scan capture, hold-buffer area and clock arrivals, and the patch's base
+# reset, scan capture and its timing, hold-buffer area and clock arrivals, and the patch's base
 # and derivation, each followed by its planted failure
 SIGNED_OFF = $(METAL_RESULTS)
 
@@ -116,6 +117,7 @@ own-checks: metal-gds
 		openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 	$(MAKE) -k SIM_NETLIST=$(SIGNED_OFF)/6_final.v SIM_OUT=build/sims/final scan-shift scan-shift-bad reset-sim reset-sim-bad
 	$(MAKE) -k CAPTURE_NETLIST=$(SIGNED_OFF)/6_final.v capture-test capture-test-bad
+	$(MAKE) -k capture-timing capture-timing-bad
 	$(MAKE) -k PHYS_ODB=$(SIGNED_OFF)/6_final.odb hold-buffers hold-buffers-bad clock-report clock-report-bad
 	$(MAKE) -k base-check-bad patch-logic-bad
 

@@ -12,7 +12,9 @@ the gates were being written, and its findings were taken up in the runs power-0
 fifth review, of release 1.2's clock tree for latency, by a reader who had the requirements and the changed clock
 sections of the plan (Timing plan; Clocks, gating and scan; Clock trees; Gating; Gate timing) and read the hooks and
 the clock tree stage database of run cts-latency. R54 is a fault found in run latency-1, and R55 to R57 are faults
-found by reading latency-3's paths and slews against sign-off's. A row covered
+found by reading latency-3's paths and slews against sign-off's. R58 to R69 come from a sixth review, of release
+1.3's metal-only ECO, by a reader who had the requirements and the plan's section on it (Metal-only ECO) and read
+the patch scripts, the RTL patch and the sign-off configuration where the plan was not enough. A row covered
 by "specification text" states a rule that no test can hold. Test names are the testbench runs (``+test=NAME``); a
 status of "open" means that the covering run has not passed yet (see the runs table).
 
@@ -278,10 +280,11 @@ status of "open" means that the covering run has not passed yet (see the runs ta
      - With the gates' test pin on ``scan_mode``, the gates are open in scan capture too, so no scan pattern
        observes an enable, and an enable stuck at 1 behaves like release 1.0 in every test.
      - medium
-     - Kept, as the plan states: ``scan_mode`` keeps full scan and the shift simulation as they were. An enable stuck
-       at 1 changes no output; sign-off replaces such a mutant when its proof finishes, and the ones it left as
-       survivors are listed (runs table, mutants). Fault coverage of the enables is not measured (no ATPG).
-     - Mutant run of release 1.1 (90% and 80%); listed in the README's open items.
+     - Kept in releases 1.1 and 1.2. Release 1.3 moves every gate's test pin to ``scan_en`` as a metal-only ECO on
+       release 1.2's database (plan, Metal-only ECO), so a gate is open while the chains shift and follows its
+       enable in capture. Fault coverage of the enables is still not measured (no ATPG).
+     - Release 1.3's run metal-1: sign-off ``equiv``, ``rtl`` and ``frozen``, the gate-level capture test (which
+       fails on release 1.2's netlist) and the capture timing.
    * - R38
      - The plan's gate table had a placeholder for the register, twiddle and BIST gates, "Clocks, gating and scan"
        still spoke of two gates, and the SRAM wrappers' row counted 472 gated flops where 464 are gated and 8 (the
@@ -435,8 +438,106 @@ status of "open" means that the covering run has not passed yet (see the runs ta
      - The flow's stages repair hold to 0.15 ns, the ECO round to 0.1 ns.
      - The ECO round's size in latency-4: 17 hold buffers of 40 cells (latency-3: 106 of 145).
 
+   * - R58
+     - Fanout and capacitance on the touched nets are judged by nothing. Every touched net is on the ``scan_en`` or
+       ``scan_mode`` tree, both sign-off modes hold these pins constant, and OpenSTA leaves a net held by case
+       analysis out of its max fanout and max capacitance checks (a ``sg13g2_buf_1`` driving 40 inverters reads
+       fanout 40 against 8 with its input free, and nothing once the input has ``set_case_analysis 0``). A
+       ``scan_en`` net pushed to 9 loads would pass every check the plan listed.
+     - medium
+     - The capture timing frees ``scan_en`` and judges slew, capacitance and fanout on both test trees against the
+       Liberty's limits, and fails over them. Plan, Checks.
+     - Capture timing at both corners, and its planted failure with the fanout limit lowered below the largest
+       load count.
+   * - R59
+     - The nearest-net rule had no distance bound. A gate whose nearby ``scan_en`` nets are full joins the next net
+       with room however far, and a test pin's gate area (0.18 um2) at the antenna ratio of 200 allows about 180 um
+       of Metal1-wide wire before a layer change, with no diode allowed. After three rounds of layer changes the
+       metal stage only printed a line.
+     - low
+     - The plan stops on a join over 100 um. The metal stage writes the antennas it could not mend, with their
+       ratios, to ``6_metal_antenna.rpt``, and sign-off's ``antenna`` judges them.
+     - Run metal-1: longest join 28.4 um; sign-off ``antenna``.
+   * - R60
+     - Antenna diodes stay on ``scan_mode`` when the pin they protect moves, so the new ``scan_en`` wire to that pin
+       has no diode and the ``scan_mode`` wire still runs to the diode.
+     - low
+     - Kept. A diode on the old net still protects that net's rerouted wire, and the new joins are short enough to
+       meet the ratio by layer changes. Reconnecting a diode's pin to the new net is the fallback where they are not.
+     - Sign-off ``antenna`` in run metal-1.
+   * - R61
+     - The plan named only the gate's setup check for a falling ``scan_en``. A fall inside the latch's hold window
+       after the last shift edge can cut that edge's pulse short, and a rise inside the hold window after the
+       capture edge can open a closed gate late.
+     - low
+     - Plan, Checks: ``scan_en`` meets every gate's setup and hold on both edges around capture, and the capture
+       timing reports all four limits.
+     - Capture timing at both corners (integration notes, Test).
+   * - R62
+     - Capture is timed by the project's own OpenSTA session, not by sign-off, so sign-off's ``slack``,
+       ``electrical`` and ``exceptions`` never see it.
+     - medium
+     - Not taken up. Sign-off's modes are the specification's ``func`` and ``shift``. The capture timing is the
+       project's own check for what they leave out, with its planted failure.
+     - Capture timing and ``capture-timing-bad`` in ``make signoff``'s own checks.
+   * - R63
+     - The only checks that see the ``SCE`` pins were not wired in: ``equiv`` and ``rtl`` hold ``scan_en`` at 0, so
+       a test pin left on a tie or a wrong net passes both, and the capture test and capture timing were not
+       included by the Makefile while ``own-checks`` called them.
+     - medium
+     - Both make fragments included, with their planted failures in ``own-checks``.
+     - ``make signoff`` of run metal-1: both pass on the patched database and fail on release 1.2's.
+   * - R64
+     - The restated mutant proofs dropped mutant 18 (the deinterleaver's read register loading at every edge)
+       because sign-off now sets it aside, and proved only mutant 6, the same change in the pilot table's wrapper.
+       The 2048x64 wrapper, with six instances, would then rest on sign-off's setting aside alone.
+     - low
+     - Both read-register proofs are kept, one for each wrapper, each with its planted failure.
+     - ``make mutant-proofs``: ``read_register_equal`` for mutants 6 and 18.
+   * - R65
+     - The plan says that release 1.2's unpatched netlist fails ``equiv`` and ``rtl``, and nothing runs it. For
+       ``rtl`` the failure is not certain, since most gated groups keep their own load condition.
+     - low
+     - Run once and recorded as the patch's failing case; it is not a standing check.
+     - Run metal-1: ``equiv`` and ``rtl`` on release 1.2's database with the new RTL.
+   * - R66
+     - The claim that the abstract and pin file do not change is never checked. Each committed view's first line
+       names its database, so a view built from the patched database differs in that line, and once the views are
+       committed again ``rebuilt`` compares release 1.3 with itself.
+     - low
+     - Before they are committed, the new views are compared with release 1.2's without their first line, and the
+       differences are recorded.
+     - Run metal-1's record; sign-off ``rebuilt`` after the commit.
+   * - R67
+     - The hand-off does not say how ``scan_en`` is timed at the capture edge, the Liberty views give it only a
+       capacitance, and the integration notes still said that ``scan_mode`` opens the gates.
+     - medium
+     - Integration notes, Test: the gates open on ``scan_en``, and the settling figures for ``scan_en`` around the
+       capture edge at both corners come from the capture timing. A capture mode in the integration SDC is not
+       added, since the chip's test timing is the test controller's.
+     - Integration notes, Test (run metal-1's figures).
+   * - R68
+     - The ECO has no sign-off configuration of its own: ``signoff/crozon_fep.toml`` became release 1.3's, and no
+       goal bounds ``nets_rerouted``.
+     - low
+     - Not taken up. The configuration is that of the block, with the same limits, the ``[frozen]`` table and the
+       patched database, and release 1.2's stays at its own commit. The rerouted nets are listed by name, the
+       patch's apart from those the router moved.
+     - ``make metal-report`` and sign-off ``frozen`` in run metal-1.
+   * - R69
+     - The plan's figures for the patch (13 reconnections, 18 nets routed again) have no run record.
+     - low
+     - A run record for the first ``make signoff`` of release 1.3, with the patch table and the rerouted nets.
+     - ``runs/metal-1.rst``.
+
 Not taken up
 ------------
+
+The sixth review found no glitch when ``scan_en`` falls outside the hold windows, in either clock phase. The rule of
+at most 6 loads before the join keeps every ``scan_en`` net at 7 or fewer against the Liberty's limit of 8, no
+``scan_mode`` buffer is left without a load, since a buffer's input moves only where all its sinks move, and neither
+port net is touched, so the abstract's antenna areas and the pin capacitances of ``scan_en`` and ``scan_mode`` stay
+as they were.
 
 The fifth review found the ``hclk`` tree and the crossings unchanged by the new ``clk`` tree: the crossing bounds
 ignore clock latency, and the two-cycle holding arguments hold with the 2.3 ns between the two trees.

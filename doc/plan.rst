@@ -535,7 +535,8 @@ multiplier for the slope products and the pilot unit's multiplier for derotation
 stop every register group whose load duty is low (Power).
 
 Full scan uses eight chains, seven in ``clk`` and one in ``hclk``, stitched by location after global placement. No
-chain ends on a synchronizer's first stage. ``scan_mode`` bypasses the reset synchronizers and opens every clock gate.
+chain ends on a synchronizer's first stage. ``scan_mode`` bypasses the reset synchronizers. ``scan_en`` opens every clock
+gate while the chains shift, and in capture each gate follows its enable.
 
 Schedule and throughput
 -----------------------
@@ -847,8 +848,9 @@ gates the clock of every register group whose load duty is low. Its target is at
 Gating
 ~~~~~~
 
-Every gate is an ``sg13g2_slgcp_1`` behind ``fep_clock_gate``, at the root of its branch, and opens with
-``scan_mode``, so that full scan and the shift simulation are unchanged. An enable is high in every cycle in which
+Every gate is an ``sg13g2_slgcp_1`` behind ``fep_clock_gate``, at the root of its branch. Its test pin takes
+``scan_en`` (release 1.3; ``scan_mode`` in 1.1 and 1.2), so the gate is open while the chains shift and a capture
+cycle observes its enable. An enable is high in every cycle in which
 any register of its group can load, and it is built from the load conditions that the RTL already has, so the gated
 registers hold exactly the values they held before. The gates added in release 1.1 are listed below.
 
@@ -900,6 +902,113 @@ register or a cone of a few gates from registers. The operand file's write decod
 registered one cycle ahead (``entry_write_q``). At the clock tree stage of run cts-latency the FFT's gate had
 +2.30 ns of enable setup and the pilot unit's +6.51 ns. ``cell_ready``, the worst path of release 1.0 (+0.708 ns),
 is in no enable cone.
+
+Metal-only ECO (release 1.3)
+----------------------------
+
+Release 1.3 moves every clock gate's test pin from ``scan_mode`` to ``scan_en`` (design review R37). With the test
+pin on ``scan_mode`` the 67 gates stay open in capture as well as in shift, so no capture cycle observes an enable and
+an enable stuck at 1 cannot be tested. On ``scan_en`` a gate is open while the chains shift and follows its enable in
+capture. Functional mode does not change, because both pins are 0 there. We make the change as it would be made once
+release 1.2's base layers are on a mask set: only pins of placed cells are reconnected, and only the touched nets are
+routed again. Release 1.2 has no spare cells, so no cell is added, removed, resized or moved, and no antenna diode is
+inserted.
+
+Base
+~~~~
+
+``rtl/``, ``design.json``, the constraints and the flow's stage scripts stay exactly as released in 1.2, so the flow's
+stages through the ECO round rebuild release 1.2's signed database from committed files. ``make base-check`` then
+compares the rebuilt final netlist and DEF byte for byte with release 1.2's, whose SHA-256 sums are kept in
+``eco/base_layout.sha256`` (written by ``eco/base_manifest.sh`` from release 1.2's build). The flow is deterministic at a
+fixed thread count (eight), which release 1.1's clean rebuild already showed. A DEF with one cell moved must fail the
+comparison (``base-check-bad``).
+
+The RTL change is a patch, ``eco/scan_en_test_pin.patch``. ``make eco-rtl`` applies it to a copy of ``rtl/`` in
+``build/eco/rtl`` and writes a design file for that copy, which sign-off, the testbench and the 8- and 32-entry builds
+read. The new RTL is synthesized on its own (flow variant ``metal_synth``) with the base's synthesis script, and that
+netlist is sign-off's reference for ``equiv``.
+
+Patch
+~~~~~
+
+The patch is derived in two steps, both scripted.
+
+1. ``eco/patch_logic.py`` compares the new synthesized netlist with the base's. Both must hold the same cells of the
+   same types, so every difference is a pin that moves between nets, and each move must go from one port's net to
+   another's, since only a port can be traced into the routed database. It then finds each moved pin in release
+   1.2's final netlist and checks that its net reaches the old port through buffers alone. The result is 67 ``SCE``
+   pins, from ``scan_mode`` to ``scan_en``, and nothing else. A netlist with one more change (a data pin on another
+   net) must be refused (``patch-logic-bad``).
+2. ``eco/metal_eco_plan.tcl`` maps that onto the routed database. Where a buffer of the ``scan_mode`` tree feeds
+   nothing but moving pins, its input moves instead and takes its whole subtree along. Every other moving pin moves on
+   its own. Each moved input joins the nearest net of the ``scan_en`` tree that has at most 6 loads, one input per
+   net, so no net goes beyond 7 loads against the Liberty's fanout limit of 8, and no ``scan_mode`` net is left with
+   only diodes. A join longer than 100 um stops the plan: a test pin's gate area (0.18 um2) at the antenna ratio of
+   200 allows about 180 um of Metal1-wide wire, and no diode may be added. On release 1.2's database this gives 13
+   reconnections: the inputs of four buffers, which carry 58 of the gates, and 9 gate pins, each 5 to 29 um from its
+   new net. The ``scan_mode`` tree keeps the two reset bypasses. An antenna diode that stood beside a moved pin stays
+   on its ``scan_mode`` net, whose wire still reaches it.
+
+``eco/metal_eco.tcl`` applies the table to the signed database (flow variant ``metal``). It starts an incremental
+global route, reconnects the pins, destroys the wires of each touched net (18 nets, the old and the new ones),
+finishes the global route on those nets and runs the detailed router, which keeps every other wire unless it must
+move one to route. An antenna is repaired only by layer changes (jumpers in the global route, then the detailed
+router again), never by a diode. The stage lists each reconnection and each net it routed again, and stops if any
+cell's master, place or orientation differs from the base. Fill cells stay as they were. The final report and GDS
+then run as for any final database. ``eco/rerouted_nets.py`` compares the two DEFs and lists, by name, every net
+whose wiring changed, split into the patch's nets and those that the router moved on its own.
+
+Checks
+~~~~~~
+
+=================================  ======================================================================================
+Check                              What it catches
+=================================  ======================================================================================
+``base-check``                     a base that differs from release 1.2 (changed flow input, tool or RTL)
+``patch-logic``                    an RTL change that is more than pin moves between ports, or a moved pin that the
+                                   routed database does not have where the synthesis has it
+sign-off ``frozen``                any cell added, removed, resized or moved, a changed port, pin, outline or clock tree,
+                                   and base-layer shapes that differ; it also counts the nets routed again
+sign-off ``equiv`` and ``rtl``     a layout whose logic is not the new RTL, with ``scan_en`` held at 0 and ``scan_mode``
+                                   free. Release 1.2's unpatched netlist must fail both, since its gates open with
+                                   ``scan_mode`` and the new RTL's do not.
+sign-off electrical                slew, capacitance and fanout on every net. Both modes hold ``scan_en`` and
+                                   ``scan_mode`` constant, and OpenSTA leaves a constant net out of its fanout and
+                                   capacitance checks, so the capture timing judges the two test trees as well.
+capture test (gate level)          a gate that stays open in capture: chains loaded, ``scan_mode`` 1, ``scan_en`` 0, one
+                                   capture edge, and a gated group with its enable low must hold while a free register
+                                   beside it loads, for a gate in every unit that has gates. It must fail on release
+                                   1.2's netlist.
+capture timing (OpenSTA)           a gate whose enable checks fail in capture at the shift clock, ``scan_en``'s
+                                   arrival at every gate's test pin and scan-enable pin, and slew, capacitance and
+                                   fanout on the ``scan_en`` and ``scan_mode`` trees with ``scan_en`` free, at the slow
+                                   and fast corners. It must fail on release 1.2's database, where no test pin is on
+                                   ``scan_en``.
+scan shift and reset simulations   a chain or a reset broken by the reconnections
+mutant proofs                      a survivor of the new draw that changes an output with ``scan_en`` held as stated
+=================================  ======================================================================================
+
+Release 1.2's unpatched database is judged once by ``equiv`` and ``rtl`` against the new RTL, and must fail both.
+This is a run recorded with the patch, not a standing check.
+
+Sign-off's modes, ``func`` and ``shift``, both hold ``scan_en`` constant, so the capture timing is the only check that
+times ``scan_en`` as a signal. The latch in ``sg13g2_slgcp_1`` is open while ``CLK`` is low. If ``scan_en`` falls while
+the clock is low, the latch follows it and ``GCLK`` stays low until the next rising edge. If it falls while the clock
+is high, the latch holds 1 until the clock falls, and the high phase already passed completes without a glitch. In
+both cases ``scan_en`` must still meet the gate's setup and hold on both edges around capture: it falls after the
+hold time of the last shift edge and before the setup time of the capture edge, and rises after the capture edge's
+hold time. A fall inside the hold window of the last shift edge can cut that edge's pulse short, and a rise inside
+the capture edge's hold window can open a closed gate late. The capture timing reports all four limits.
+
+Hand-off
+~~~~~~~~
+
+The patch moves no pin, port or obstruction, so the abstract and the pin file should not change. The timing views are
+written in mode ``func``, where ``scan_en`` and ``scan_mode`` are constant, so they should not change either beyond the
+parasitics of the rerouted nets. ``rebuilt`` compares them with the committed ones, and they are committed again from
+the patched database. Release 1.2's base has no spare cells, so a later logic change needs a new base, with spares
+placed after global placement and their inputs tied.
 
 Open items
 ----------

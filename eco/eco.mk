@@ -9,7 +9,7 @@ METAL_RESULTS = build/flow/results/ihp-sg13g2/crozon_fep/metal
 METAL_SYNTH = build/flow/results/ihp-sg13g2/crozon_fep/metal_synth
 BASE_RESULTS = $(ECO_RESULTS)
 
-.PHONY: eco-rtl eco-tests synth-metal patch-logic patch-logic-synth patch-logic-bad patch-logic-check patch-plan metal metal-gds metal-report \
+.PHONY: eco-rtl eco-tests synth-metal patch-logic patch-logic-synth patch-logic-bad patch-logic-check patch-plan metal metal-gds metal-report metal-picture \
 	base-sources-check base-check base-check-bad
 
 # The new RTL: a copy of rtl/ with the patch, and a design file that names it. Files are replaced only
@@ -106,3 +106,10 @@ metal-gds: metal
 metal-report: metal-gds
 	python3 eco/rerouted_nets.py $(BASE_RESULTS)/6_final.def $(METAL_RESULTS)/6_final.def $(ECO_BUILD)/patch.tsv \
 		> $(ECO_BUILD)/rerouted.txt; status=$$?; cat $(ECO_BUILD)/rerouted.txt; exit $$status
+
+# The patched block from its GDS, and the patch's nets in the operand file's corner
+metal-picture: metal-gds patch-plan
+	klayout -zz -rd gds=$(METAL_RESULTS)/6_final.gds -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+		-rd png=$(ECO_BUILD)/metal.png -r flow/picture_gds.py
+	PICTURE_ODB=$(METAL_RESULTS)/6_final.odb PICTURE_PATCH=$(ECO_BUILD)/patch.tsv PICTURE_PNG=$(ECO_BUILD)/metal_close.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit eco/metal_picture.tcl

@@ -7,18 +7,22 @@ Metal5, and its supply on vertical TopMetal1 stripes that the chip feeds from it
 registers are specified in the Crozon-FEP interface, and the function behind them in the Crozon-FEP block
 specification.
 
-Release 1.2 of the block is signed off by run latency-4 (``runs/latency-4.rst``), ``make signoff`` at commit d886a60,
-with SIGNOFF PASS in modes ``func`` and ``shift`` at the slow, typical and fast corners. Its flow stages were built
-from an empty ``build/`` at 7e62e91, whose stage inputs equal d886a60's. Figures below come from that run and from
-the views that ``make handoff`` builds from its database, unless they name another run. Releases 1.1 (run power-3)
-and 1.0 (run eco-3) had the same ports, pins, outline, supply, budgets and function. Their clock and power figures
-are given beside release 1.2's where they changed.
+Release 1.3 of the block is signed off by run metal-1 (``runs/metal-1.rst``), ``make signoff`` at commit 574947f,
+with SIGNOFF PASS in modes ``func`` and ``shift`` at the slow, typical and fast corners. It is release 1.2's layout
+with a metal-only patch: every clock gate's test pin moves from ``scan_mode`` to ``scan_en`` (Test, below), and no
+cell is added, removed, resized or moved. Figures below come from that run and from the views that ``make handoff``
+builds from its database, unless they name another run. Release 1.2 (run latency-4), 1.1 (run power-3) and 1.0 (run
+eco-3) had the same ports, pins, outline, supply, budgets and function. Their clock and power figures are given
+beside the current ones where they changed. The patch changes no clock or functional
+path. The clock, parent-timing and power figures below are latency-4's, and metal-1's differ from them by at most
+0.002 ns and 0.01 mW (``runs/metal-1.rst``), except in the timing models, where ``ahb_addr[6]`` moved by up to
+0.118 ns (end of Known limits and open items).
 
 Views
 -----
 
 ``make handoff`` builds every view from the database that ``make signoff`` judges
-(``build/flow/results/ihp-sg13g2/crozon_fep/eco/``) into ``build/handoff/``. ``make signoff`` builds them first, and
+(``build/flow/results/ihp-sg13g2/crozon_fep/metal/``) into ``build/handoff/``. ``make signoff`` builds them first, and
 sign-off checks that the committed views equal the ones just built.
 
 ==============================  ==========================================================  ==========
@@ -349,11 +353,47 @@ Chain         Clock       Flops
 ============  ==========  ==================
 
 Shift runs at 25 MHz (40 ns) on both clocks, with ``scan_mode`` and ``scan_en`` high and 10 ns budgets on every port.
-For capture the tester lowers ``scan_en`` and keeps ``scan_mode`` high. Capture is not a mode of its own in sign-off.
-``scan_mode`` bypasses both reset synchronizers and opens all 67 clock gates, so the tester drives ``rst_n`` and
-``hresetn`` directly. A full load takes 1,011 shift cycles, 40.44 us. In functional use ``scan_en`` and ``scan_mode`` are
-tied low. All eight chains shift with exactly their traced lengths in a zero-delay gate-level simulation
-(``scripts/scan_shift.sh``). The project has no ATPG patterns, so fault coverage has not been measured.
+``scan_mode`` stays high for the whole test and bypasses both reset synchronizers, so the tester drives ``rst_n`` and
+``hresetn`` directly. A full load takes 1,011 shift cycles, 40.44 us. In functional use ``scan_en`` and ``scan_mode``
+are tied low. All eight chains shift with exactly their traced lengths in a zero-delay gate-level simulation
+(``scripts/scan_shift.sh``).
+
+Since release 1.3 the 67 clock gates take their test pin from ``scan_en``. They are open while the chains shift, and
+in capture each gate follows its enable, so a capture cycle observes the enables and the logic behind them. In
+releases 1.0 to 1.2 the test pin was on ``scan_mode`` and every gate stayed open in capture. A test program runs as
+follows:
+
+#. Set ``scan_mode`` to 1 and ``scan_en`` to 1, and load the chains at the shift clock.
+#. Lower ``scan_en`` after the last shift edge, and at least the settling time below before the capture edge.
+#. Give one capture edge on each clock to be tested, with ``scan_mode`` still 1.
+#. Raise ``scan_en`` after the capture edge's hold time, and unload while the next pattern loads.
+
+Capture is not a mode of sign-off, whose modes hold ``scan_en`` constant. ``scripts/capture_timing.tcl`` times it in
+OpenSTA on sign-off's database and parasitics, at the shift clock with ``scan_mode`` at 1 and ``scan_en`` free:
+
+==================================================  ==============  ==============
+ns                                                  Slow            Fast
+==================================================  ==============  ==============
+``scan_en`` falls before the capture edge           7.81            3.10
+``scan_en`` stays low after the capture edge        1.34            0.77
+``scan_en`` stays high after the last shift edge    1.52            0.84
+``scan_en`` rises before the next shift edge        8.77            3.43
+``scan_en`` arrival at the gates' test pins         3.05 to 10.09   1.09 to 3.49
+``scan_en`` arrival at the scan flops' test pins    1.27 to 8.62    0.45 to 3.08
+Worst enable setup slack at the gates               32.79           37.08
+Worst enable hold slack at the gates                0.74            0.24
+==================================================  ==============  ==============
+
+The first four rows count from a change at the ``scan_en`` pin to the clock edge at the ``clk`` or ``hclk`` pin, with
+the SDC's input driver and clock uncertainty included, and the slow corner sets every one. The chip's test controller
+must therefore lower ``scan_en`` at least 7.81 ns before a capture edge and hold it low for 1.34 ns after it, and
+keep it high for 1.52 ns after the last shift edge. ``scan_en`` reaches the 7,166 scan flops and 67 gates through a
+buffer tree of 2,381 nets, which accounts for most of the 10.09 ns. The same session finds slew, capacitance and
+fanout within the Liberty's limits on that tree and on ``scan_mode``'s, at most 8 loads on a net.
+
+A gate-level simulation (``scripts/capture_test.sh``) loads the chains with 256 random patterns, gives one capture
+edge each, and checks in every unit that has gates that registers behind a closed gate hold while free registers
+load. It fails on release 1.2's netlist. The project has no ATPG patterns, so fault coverage has not been measured.
 
 Power on the 2K workload
 ------------------------
@@ -398,8 +438,13 @@ No frame marker on the cell ports                                  interface, Ce
 Deinterleaver wirings and the pilot and reserved lists not         block specification, Open items
 compared with an independent source
 No ATPG patterns, fault coverage not measured                      scan chains shift in simulation only
+Capture timed by the project's own OpenSTA session, not sign-off   metal-1, ``scripts/capture_timing.tcl``
+No spare cells, so a further logic change needs a new base         release 1.2's base, plan, Metal-only ECO
 =================================================================  ==================================================
 
-The views in ``views/`` were written from latency-4's database by ``make handoff`` and committed at d886a60, and
-``make signoff`` proves them equal to what it builds (``rebuilt`` passed in latency-4). The pin table above, which
+The views in ``views/`` were written from metal-1's database by ``make handoff`` and committed at f758e46, and
+``make signoff`` proves them equal to what it builds (``rebuilt`` passed in metal-1). Against latency-4's views the
+abstract and pin file are unchanged but for their first line, which names the database, and the timing models
+differ by 5 ps or less but for ``ahb_addr[6]``'s setup and hold, which moved by up to 0.118 ns at the slow corner
+because a rerouted ``scan_en`` net no longer couples to a net on its path. The pin table above, which
 ``make handoff-views`` regenerates, is unchanged from release 1.0, since the pin file is.

@@ -196,6 +196,18 @@ Area is the standard-cell area without macros.
      - 0
      - 1.16e6
      - ``latency-4.rst``
+   * - metal-1
+     - c179a50's patch on 85b735a (base 748b054, ``make signoff`` at 574947f)
+     - release 1.2's database rebuilt from an empty ``build/`` and equal to it, the metal-only patch (13
+       reconnections, 18 nets routed again, no cell changed), views, whole sign-off: SIGNOFF PASS with ``frozen``,
+       own checks pass; 14.32 mW
+     - +0.713 (sign-off, slow, ``func``)
+     - 0.00
+     - +0.107 (sign-off, fast)
+     - 0
+     - 0
+     - 1.16e6
+     - ``metal-1.rst``
 
 Function runs
 -------------
@@ -231,6 +243,16 @@ Function runs
    * - ``scripts/run_entries.sh 8 32`` (the bench holds each figure exactly)
      - 82b0581
      - busy_cycles_2k 13,152 at 8 entries (limit 20,318) and 7,751 at 32
+   * - ``make mutants`` on release 1.3's RTL (gates' test pin on ``scan_en``)
+     - cc2ff6d
+     - PASS: lock, design, bench 16 of 16 (busy_cycles_2k 8,507), coverage (lines 98.6%), mutants 27 of 30 (bar 26)
+       and 16 of 20 in control logic (bar 14); 9 and 26 proved equivalent by the tool, 18 set aside
+   * - ``make entries entries-bad`` on release 1.3's RTL
+     - cc2ff6d
+     - busy_cycles_2k 13,152 at 8 entries and 7,751 at 32; the 8-entry build fails a limit of 10,000, as it must
+   * - ``make mutant-proofs`` on release 1.3's RTL
+     - cc2ff6d
+     - every proof passes (6 minutes) and every changed design fails at its check
 
 Surviving mutants
 -----------------
@@ -313,3 +335,35 @@ same RTL and bench; 96.7% stood here before and was not a measured figure), with
        Before the first load the two designs show different power-up values, and that no consumer samples this
        value (the cell output loads only on ``cell_wvalid``, the BIST compares only under ``check2``) is argued, not
        proved. The bad run (the flag stuck at 0) fails.
+
+Release 1.3 moves the gates' test pin to ``scan_en``, so its RTL gives a new draw (``make mutants`` at cc2ff6d, six
+jobs, 9 minutes). Sign-off caught 27 of 30 over all modules and 16 of 20 in control logic, proved 9 and 26 equivalent
+and set aside 18, which its own analysis shows only while a gate's test pin is high, with ``scan_en`` held at 0.
+The survivors are answered as follows, all by ``make mutant-proofs`` on release 1.3's RTL. The proofs are release
+1.2's scripts with ``eco/mutant_proofs.patch`` applied to a copy (``make eco-tests``), so ``tests/mutants`` stays as
+released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Answer in release 1.3
+   * - 96, 109, 101
+     - Proved as before by ``fft_seq_equiv.sh``; only the file paths changed.
+   * - 13
+     - Proved with ``scan_en`` held steady, where release 1.2 held ``scan_mode``. With ``scan_en`` free, PDR finds a
+       pulse before the table's first read and ``tw_equal`` fails while ``rdata_equal`` holds, so the condition is
+       still needed. Sign-off's own analysis timed out on it.
+   * - 15, 90
+     - Proved with ``scan_en`` tied low, where release 1.2 tied ``scan_mode``, with ``gate_written`` on the
+       sequencer as before. With ``scan_en`` free the proof of 15 fails at ``g_entry[10].entry_equal``.
+   * - 6 (new)
+     - ``fep_sram_256x48.sv``: the pilot table's ``men`` stuck at 1 in ``men | bist_men``, so its read register
+       loads at every edge. Proved for the 256x48 wrapper from the read register's first load on, with ``scan_en``
+       free. Sign-off's analysis timed out on it. The power-up value before the first load is argued, as for 18.
+   * - 18
+     - Set aside by sign-off, and its proof for the 2048x64 wrapper is kept beside that of 6 (design review R64).
+
+Every proof fails on its changed design: the twiddle hold of 2, the mutants' gates held open, a gate mask taking
+the second lane, and each read register's access flag stuck at 0.
+

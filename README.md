@@ -5,7 +5,7 @@ a memory-based 2K/4K/8K FFT, common-phase and timing tracking from the pilots, a
 an AHB-Lite slave for configuration. It is one flat block, `crozon_fep`, in IHP SG13G2 at 90 MHz, with eight SRAM
 macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Signed-off layout of release 1.2](runs/latency-4.png)
+![Signed-off layout of release 1.3](runs/metal-1.png)
 
 ## Releases
 
@@ -13,7 +13,23 @@ macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
 |---|---|---|---|
 | 1.0 | f0a1504 | first release | `make signoff` at c795365 (run eco-3, SIGNOFF PASS and every own check), and at f0a1504, which adds only that run's record, `make signoff` again and `signoff run --release` (both PASS) |
 | 1.1 | 0e85748 | clock gates on every register group of low load duty (RTL of 85b735a), a clock tree built for power and levelled after the gates, the flow's own fixes for `rst_n` removal, hold margin and correlation; power on the 2K workload 16.87 mW against 40.96 mW | `make signoff` at 166a178 (run power-3, SIGNOFF PASS in `func` and `shift` at every corner, every own check passing, `runs/power-3.rst`), again after building every stage from an empty `build/` (run power-3-clean, the same netlist, layout and views, SIGNOFF PASS and every own check), and `signoff run --release` at 0e85748, which adds only the run's record, documents and a report script (SIGNOFF PASS) |
+| 1.3 | the commit that adds run metal-1's record | every clock gate's test pin on `scan_en` instead of `scan_mode` (design review R37), as a metal-only ECO on release 1.2's database: 13 pins of placed cells reconnected and 18 nets routed again, no cell added, removed, resized or moved | `make signoff` at 574947f (run metal-1, release 1.2's database rebuilt from an empty `build/` and shown equal to it, the patch applied, SIGNOFF PASS in `func` and `shift` at every corner with `frozen` passing, every own check passing, `runs/metal-1.rst`), and `signoff run --release` at the release commit, which adds only the run's record, `runs/signoff.csv`, documents and a picture script |
 | 1.2 | 6240672 | the clock tree rebuilt for latency as well as power (no `buf_16` delay chains, clock nets on Metal4 and Metal5, branches balanced from the leaves with small delay cells, clock slew repair), the flow on sign-off's Liberty with its own hold margin above the ECO round's; mean `clk` arrival 2.813 ns against 4.589 ns, 14.32 mW against 16.87 mW, `cell_ready` +1.005 ns | `make signoff` at d886a60 (run latency-4, every flow stage built from an empty `build/` at 7e62e91 with equal inputs, SIGNOFF PASS in `func` and `shift` at every corner, every own check passing, `runs/latency-4.rst`), and `signoff run --release` at 6240672, which adds only the run's record, `runs/signoff.csv` and documents (SIGNOFF PASS) |
+
+Release 1.3 is **signed off**. It is release 1.2's signed database with a metal-only patch that moves the test pin
+of all 67 clock gates from `scan_mode` to `scan_en`, so that a gate is open while the chains shift and follows its
+enable in capture (plan, Metal-only ECO). `rtl/`, the constraints and the flow's stage scripts stay release 1.2's,
+so release 1.2's database was rebuilt from them: `make eco-gds` in a checkout of 748b054, whose 53 stage inputs
+equal 574947f's (`eco/base_sources.sha256`), built every stage from an empty `build/`, and `make signoff` at
+574947f kept those stages on their content hash, found the final netlist and DEF equal byte for byte to release
+1.2's (`make base-check`), derived the patch from the new RTL's synthesis against
+release 1.2's (`eco/patch_logic.py`, `eco/metal_eco_plan.tcl`), applied it by reconnection and incremental
+routing (`eco/metal_eco.tcl`), and gave SIGNOFF PASS in `func` and `shift` at the slow, typical and fast corners
+with `frozen` passing: no cell added, removed, resized or moved (run metal-1, `runs/metal-1.rst`). Every own check
+passed with its planted failure, among them a gate-level capture test and the capture timing, both of which fail on
+release 1.2's database, as `equiv` and `rtl` against the new RTL do. The release commit adds only
+metal-1's record (`runs/signoff.csv`, written by its `--record`), its run record, documents and a picture script,
+and `signoff run signoff/crozon_fep.toml --release` is run at it.
 
 Release 1.1 is **signed off**. `make signoff` in a clean checkout of 166a178 gave
 SIGNOFF PASS in modes `func` and `shift` at the slow, typical and fast corners (30 checks passed, `rebuilt` and
@@ -56,10 +72,39 @@ passes. The repository carries no tag; releases are named by commit.
 each with its reason in the commit and a row in `doc/design_review.rst`: the 2K odd-symbol deinterleaver wiring
 (047f341), a core reset in the middle of a BIST march (7b50b94), and the P2 and frame-closing symbols with their
 reserved carriers (82b0581). Release 1.0's RTL is that of 82b0581. Release 1.1 adds the clock gates and their
-enables and nothing else (85b735a), and release 1.2 changes no RTL. The outline was fixed at freeze: the core is 3,986.88 x 1,992.06 um and the die
+enables and nothing else (85b735a), and release 1.2 changes no RTL. Release 1.3's RTL is release 1.2's with
+`eco/scan_en_test_pin.patch` (c179a50), which threads `scan_en` to every gate's test pin and changes nothing else;
+`make eco-rtl` applies it to a copy in `build/eco/rtl`, so that `rtl/` still builds release 1.2's base. The outline was fixed at freeze: the core is 3,986.88 x 1,992.06 um and the die
 4,010.88 x 2,022.30 um (8.11 mm2), 2:1, sized for 53% utilization with the macros counted.
 
 ## Targets and results
+
+### Release 1.3
+
+Every figure is from run metal-1 (`make signoff` at 574947f, `runs/metal-1.rst`): sign-off's items, or where named
+the patch's own scripts, `scripts/capture_test.sh`, `scripts/capture_timing.tcl` or an OpenSTA session of our own on
+sign-off's database. The figures against release 1.2 compare with run latency-4.
+
+| Target | Requirement | Measured | Run, commit |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS in `func` and `shift` at every corner, `frozen` passing, every own check | SIGNOFF PASS (31 checks), own checks pass | metal-1, 574947f |
+| Base | release 1.2's database rebuilt from committed files | final netlist and DEF equal to release 1.2's (SHA-256) | metal-1, `make base-check` |
+| Cells added, removed, resized, moved | none | 0, 0, 0 and 0 (sign-off `frozen`) | metal-1 |
+| Nets routed again | as few as the change needs, each named | 18 of the patch; 155 others whose wiring the router moved (59 of them clock nets, 171.9 um of length change in all, at most 10.9 um), listed by `make metal-report`; `frozen` counts 215 | metal-1 |
+| `equiv` and `rtl` against the new RTL | pass; release 1.2's unpatched database fails both | pass; unpatched: 5,156 of 7,166 and 5,141 of 7,151 registers' next states differ | metal-1; the unpatched run with `-D variant=eco` at 3e29ba4, whose sign-off configuration equals 574947f's |
+| Fanout, capacitance and slew on the test trees | the Liberty's limits (fanout 8) | at most 8 loads on any `scan_en` net (6 on a joined one), no violation with both ports free | metal-1, capture timing |
+| Antennas | met by routing alone | 0 violations after the first detailed route; no diode added | metal-1, metal stage log and sign-off `antenna` |
+| Capture test | every unit with gates; fails on release 1.2 | 12 of 12 units and all 67 gates closed in capture; release 1.2's netlist fails in 12 of 12 units | metal-1, `scripts/capture_test.sh` |
+| Capture timing | every gate at both corners | met; `scan_en` must fall 7.81 ns before a capture edge and stay low 1.34 ns after it (slow corner) | metal-1, `scripts/capture_timing.tcl` |
+| Worst setup, `func`, slow | +0.711 ns within 0.01 | +0.713 ns, the same path | metal-1 |
+| Hold, both modes, every corner | +0.107 ns within 0.01 | +0.107 ns | metal-1 |
+| `cell_ready` setup, slow | +1.005 ns within 0.01 | +1.006 ns (own OpenSTA session on sign-off's database) | metal-1 |
+| Power on the 2K workload | 14.32 mW within 0.05 | 14.32 mW (14.318) | metal-1 |
+| Mean `clk` arrival, slow | 2.813 ns within 0.01 | 2.812 ns | metal-1 |
+| Port skew, slow | 0.112 ns within 0.01 | 0.111 ns (typical 0.070, fast 0.059) | metal-1 |
+| `busy_cycles_2k` | 8,507 at 16 entries, 13,152 at 8, 7,751 at 32 | 8,507, 13,152 and 7,751 | metal-1 (bench); `make entries` at cc2ff6d |
+| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 and 16 of 20; survivors proved by `make mutant-proofs` (`runs/runs.rst`) | metal-1; cc2ff6d |
+| `rebuilt` | the views equal | 4 of 4 (views committed at f758e46) | metal-1 |
 
 ### Release 1.2
 
@@ -159,9 +204,10 @@ Every figure is from run eco-3 at commit c795365 unless the row names another ru
 | `tb/` | the self-checking top-level testbench, gate-level benches for scan shift and reset, and a behavioural model of the kit clock gate |
 | `model/` | the bit-exact reference model (Python, numpy) and the case generator |
 | `tests/cases/` | generated test inputs and expected outputs (regenerate with `make cases`) |
-| `tests/` | self-tests of the model, the mutant proofs, and the planted faults of the project's own checks |
+| `tests/` | self-tests of the model, the mutant proofs, the capture test's bench and checker, and the planted faults of the project's own checks |
 | `constraints/` | the SDC for modes `func` and `shift` |
 | `flow/` | ORFS configuration and hooks: synthesis, floorplan, pins, power grid, scan, placement, clock tree, ECO |
+| `eco/` | release 1.3's metal-only ECO: the RTL and mutant-proof patches, the patch's derivation and its stage, and the base's checksums |
 | `scripts/` | bench runner, entry-count runs, cell counts, floorplan check, scan shift and reset simulations, hold-buffer and clock reports |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | the runs table, a record of each run that decided something, and `signoff.csv` |
@@ -191,7 +237,8 @@ machine. Run power-3-clean, from an empty `build/`, took 3 h 30 min: 1 h 49 min 
 views, then 1 h 41 min of sign-off and own checks, with a release run and CI sharing the machine. With every flow
 stage kept, run power-3 took 86 minutes: 80 of sign-off and 6 of own checks. Run latency-4 built every stage from an
 empty `build/` in 1 h 38 min (flow, ECO round and views, with CI sharing the machine at first), and sign-off and own
-checks then took 73 minutes.
+checks then took 73 minutes. For run metal-1 the base's stages took 1 h 24 min from an empty `build/`, the patch
+with its derivation, final report, GDS and DEF comparison 18 minutes, and `make signoff` with every stage kept 1 h 30 min: 75 minutes of sign-off, most of it the kit's extra DRC rules, and 14 of own checks, with CI sharing the machine.
 The flow's stages are kept when the content of their inputs has not changed.
 
 | Command | What it does |
@@ -200,27 +247,35 @@ The flow's stages are kept when the content of their inputs has not changed.
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid, scan flops, global and detailed placement |
 | `make cts`, `grt`, `route`, `final`, `gds` | clock trees, global and detailed routing, final report, GDS |
-| `make eco-gds` | the ECO round on the routed database and its GDS, the database that is signed off |
+| `make eco-gds` | the ECO round on the routed database and its GDS: release 1.2's signed database, the base of release 1.3 |
+| `make eco-rtl`, `eco-tests` | release 1.3's RTL and mutant proofs: `rtl/` and `tests/mutants/` with the patches in `eco/`, copied to `build/eco/` |
+| `make base-check` | the rebuilt base's final netlist and DEF against release 1.2's SHA-256 sums |
+| `make patch-logic`, `patch-plan` | the pins that move, from the new RTL's synthesis against the base's, and the nets they join in the routed base |
+| `make metal`, `metal-gds` | the metal-only patch on the base (reconnection and incremental routing), then its final report and GDS, the database that is signed off |
+| `make metal-report`, `metal-picture` | the nets whose wiring changed, by name, and pictures of the patched block and of the patch's nets |
 | `make signoff` | all of the above, the whole sign-off and `make own-checks` |
-| `make own-checks` | floorplan and scan targets, scan shift, four-state reset, hold-buffer area and clock arrivals on the final database, each followed by its planted failure |
+| `make own-checks` | floorplan and scan targets, scan shift, four-state reset, scan capture and its timing, hold-buffer area and clock arrivals on the final database, and the base and patch checks, each followed by its planted failure |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS with the SRAMs merged, abstract LEF, Liberty at the slow and fast corners, netlists with and without supply pins, SPEF at both corners, integration SDC and pin file, each checked as it is built, and the integration SDC read in a small parent at both corners, with ideal clocks and balanced to the block |
 | `make handoff-views` | copy the abstract, both timing models and the pin file into `views/` and regenerate the pin table of the integration notes |
 | `make handoff-bad` | the view checks, each shown to fail on a planted fault |
-| `make mutant-proofs` | the proofs that mutants 96, 109 and 101 of the sequencer and 13, 15, 90 and 18 behind the clock gates change no output, each within its stated condition, and their failing runs on changed designs |
+| `make mutant-proofs` | the proofs on release 1.3's RTL that mutants 96, 109 and 101 of the sequencer and 13, 15, 90, 6 and 18 behind the clock gates change no output, each within its stated condition, and their failing runs on changed designs |
+| `make capture-test`, `capture-timing` | the gate-level capture test on the final netlist and the capture timing at both corners; `-bad` runs them on release 1.2's database, where they must fail |
 | `make flow-ci` | the flow through global placement, failing on unconstrained endpoints, unmatched constraints, illegal macros or unconnected supplies |
 | `make early` | `signoff run --early` on the placed database |
 
 The project's own checks cover what sign-off does not measure: the scan shift through every chain
 (`scripts/scan_shift.sh`), a four-state reset simulation in Icarus (`scripts/reset_sim.sh`), utilization and the
 floorplan and scan targets (`scripts/check_floorplan.tcl`), hold-buffer area against 8% of cell area
-(`scripts/hold_buffers.tcl`), and insertion delay and skew at the port registers and macros with the macro branch's
-lead (`scripts/clock_report.tcl`). Flat timing across a hierarchy does not apply, since the block is one flat level.
+(`scripts/hold_buffers.tcl`), insertion delay and skew at the port registers and macros with the macro branch's
+lead (`scripts/clock_report.tcl`), scan capture through the clock gates at gate level (`scripts/capture_test.sh`) and
+its timing with `scan_en` free (`scripts/capture_timing.tcl`, which sign-off's modes cannot time since both hold
+`scan_en` constant), and the patch's base and derivation (`make base-check`, `eco/patch_logic.py`). Flat timing across a hierarchy does not apply, since the block is one flat level.
 The integration notes (`doc/integration.rst`) give the chip team the outline, pins, supply, clocks, resets, port
 budgets, boot sequence, test access and power.
 
 ## Open items
 
-Releases 1.1 and 1.2 have no sign-off miss, and `signoff/pending` is empty. The items below are limits and
+Releases 1.1 to 1.3 have no sign-off miss, and `signoff/pending` is empty. The items below are limits and
 weaknesses of the design, the flow or the checks, found by the runs or by reading them.
 
 - Release 1.2's ECO round added 40 cells against its target of 30 (118 nets routed again against 200): 18 buffers
@@ -248,12 +303,24 @@ weaknesses of the design, the flow or the checks, found by the runs or by readin
   `sg13g2_buf_8` (eight in latency-4), each a level more on every branch behind it; a stronger trunk there would
   give some of that latency back. A per-length figure, or balancing again after global
   routing, would narrow the branch spread further.
-- The gates' test pin is on `scan_mode`, so scan capture never observes an enable (design review R37). The
-  mutants 13, 15, 18 and 90 of release 1.1's draw survive the sign-off mutant check, whose own proof gives up after a
-  minute. `make mutant-proofs` proves them with the gates modelled as the kit's latch cell, each within a stated
-  condition (`runs/runs.rst`): 13 with `scan_mode` steady (a `scan_mode` pulse before the twiddle table's first read
-  does change an output), 15 and 90 in functional mode, and 18 from the read register's first load on (before it
-  the two designs show different power-up values, which no consumer samples by argument only). The sequencer
+- Release 1.2's base has no spare cells, so release 1.3 could only reconnect pins of placed cells, and a logic
+  change after this one needs a new base, with spare cells placed after global placement and their inputs tied.
+- Capture is timed by the project's own OpenSTA session (`scripts/capture_timing.tcl`), not by sign-off, whose
+  modes are `func` and `shift`. `scan_en` reaches the gates' and flops' test pins up to 10.09 ns after its port at the
+  slow corner, through a buffer tree built for shift at 25 MHz, so a tester must lower it 7.81 ns before a capture
+  edge (integration notes, Test). The capture test judges the register-bank gate (`u_regs.u_cg_load`) by its
+  registers' clock pins alone, since its registers' data equals their value whenever that gate is closed.
+- Release 1.3 changes no functional path, but routing again changes parasitics: in the Liberty models `ahb_addr[6]`'s
+  setup and hold moved by up to 0.118 ns (every other figure by 5 ps or less). The net after `place30919` on its path
+  kept its wiring, but `net31555`, a `scan_en` net that the patch routed again, no longer runs beside it: its
+  coupling of 45 fF there is gone (the flow's extraction, slow corner). The flow's final report counts one fanout violation, on a functional net
+  with 8 loads and an antenna diode (`fanout35259`), as in release 1.2; sign-off counts the diode as capacitance.
+- The mutants 13, 15, 90 and 6 of release 1.3's draw survive the sign-off mutant check, whose own analysis times
+  out on them, and 18 is set aside by it. `make mutant-proofs` proves them with the gates modelled as the kit's
+  latch cell, each within a stated condition (`runs/runs.rst`): 13 with `scan_en` steady (a pulse before the
+  twiddle table's first read does change an output), 15 and 90 with `scan_en` low, and 6 and 18 from the read
+  register's first load on (before it the two designs show different power-up values, which no consumer samples by
+  argument only). The sequencer
   mutants 96, 109 and 101 are proved by `tests/mutants/fft_seq_equiv.sh`. The test that catches the stale-move
   mutant rests on a one-cycle latency of the pilot unit; if that changes, the run still passes but no longer catches
   it.

@@ -283,4 +283,10 @@ this run's folder. Sign-off's count of rerouted nets (215) was not reconciled wi
 Release run
 -----------
 
-``signoff run signoff/crozon_fep.toml --release`` is run at the release commit, which adds this record.
+``signoff run signoff/crozon_fep.toml --release`` at 5ae77b4, which adds this record, ``runs/signoff.csv`` and
+documents to 819bea2, in a clean clone of it beside the lock, with this run's build, gave SIGNOFF PASS: 32 checks
+passed, ``lock``, ``frozen`` and ``record`` (16 of 16 figures) among them; ``levels`` and ``faults`` not applicable.
+It left out the kit's extra DRC rules, as the tool does for a release of over 10,000 cells; ``make signoff`` had run
+and passed them. It took 38 minutes, while CI shared the machine. CI (``.ci/run`` in a clean clone of 5ae77b4 with
+an empty HOME) passed in 1,540 s, sharing the machine with the release run; at 819bea2, while sign-off's DRC ran, it
+had taken 24 minutes.

@@ -13,7 +13,7 @@ macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
 |---|---|---|---|
 | 1.0 | f0a1504 | first release | `make signoff` at c795365 (run eco-3, SIGNOFF PASS and every own check), and at f0a1504, which adds only that run's record, `make signoff` again and `signoff run --release` (both PASS) |
 | 1.1 | 0e85748 | clock gates on every register group of low load duty (RTL of 85b735a), a clock tree built for power and levelled after the gates, the flow's own fixes for `rst_n` removal, hold margin and correlation; power on the 2K workload 16.87 mW against 40.96 mW | `make signoff` at 166a178 (run power-3, SIGNOFF PASS in `func` and `shift` at every corner, every own check passing, `runs/power-3.rst`), again after building every stage from an empty `build/` (run power-3-clean, the same netlist, layout and views, SIGNOFF PASS and every own check), and `signoff run --release` at 0e85748, which adds only the run's record, documents and a report script (SIGNOFF PASS) |
-| 1.3 | the commit that adds run metal-1's record | every clock gate's test pin on `scan_en` instead of `scan_mode` (design review R37), as a metal-only ECO on release 1.2's database: 13 pins of placed cells reconnected and 18 nets routed again, no cell added, removed, resized or moved | `make signoff` at 574947f (run metal-1, release 1.2's database rebuilt from an empty `build/` and shown equal to it, the patch applied, SIGNOFF PASS in `func` and `shift` at every corner with `frozen` passing, every own check passing, `runs/metal-1.rst`), and `signoff run --release` at the release commit, which adds only the run's record, `runs/signoff.csv`, documents and a picture script |
+| 1.3 | 5ae77b4 | every clock gate's test pin on `scan_en` instead of `scan_mode` (design review R37), as a metal-only ECO on release 1.2's database: 13 pins of placed cells reconnected and 18 nets routed again, no cell added, removed, resized or moved | `make signoff` at 574947f (run metal-1, release 1.2's database rebuilt from an empty `build/` and shown equal to it, the patch applied, SIGNOFF PASS in `func` and `shift` at every corner with `frozen` passing, every own check passing, `runs/metal-1.rst`), and `signoff run --release` at 5ae77b4, which adds only the run's record, `runs/signoff.csv`, documents and a picture script (SIGNOFF PASS) |
 | 1.2 | 6240672 | the clock tree rebuilt for latency as well as power (no `buf_16` delay chains, clock nets on Metal4 and Metal5, branches balanced from the leaves with small delay cells, clock slew repair), the flow on sign-off's Liberty with its own hold margin above the ECO round's; mean `clk` arrival 2.813 ns against 4.589 ns, 14.32 mW against 16.87 mW, `cell_ready` +1.005 ns | `make signoff` at d886a60 (run latency-4, every flow stage built from an empty `build/` at 7e62e91 with equal inputs, SIGNOFF PASS in `func` and `shift` at every corner, every own check passing, `runs/latency-4.rst`), and `signoff run --release` at 6240672, which adds only the run's record, `runs/signoff.csv` and documents (SIGNOFF PASS) |
 
 Release 1.3 is **signed off**. It is release 1.2's signed database with a metal-only patch that moves the test pin
@@ -27,9 +27,11 @@ release 1.2's (`eco/patch_logic.py`, `eco/metal_eco_plan.tcl`), applied it by re
 routing (`eco/metal_eco.tcl`), and gave SIGNOFF PASS in `func` and `shift` at the slow, typical and fast corners
 with `frozen` passing: no cell added, removed, resized or moved (run metal-1, `runs/metal-1.rst`). Every own check
 passed with its planted failure, among them a gate-level capture test and the capture timing, both of which fail on
-release 1.2's database, as `equiv` and `rtl` against the new RTL do. The release commit adds only
-metal-1's record (`runs/signoff.csv`, written by its `--record`), its run record, documents and a picture script,
-and `signoff run signoff/crozon_fep.toml --release` is run at it.
+release 1.2's database, as `equiv` and `rtl` against the new RTL do. The release commit, 5ae77b4, adds only
+metal-1's record (`runs/signoff.csv`, written by its `--record`), its run record, documents and a picture script;
+at it `signoff run signoff/crozon_fep.toml --release` gave SIGNOFF PASS (32 checks passed, `lock`, `frozen` and
+`record` among them, in 38 minutes). Like the earlier releases, the release run leaves out the kit's extra DRC
+rules for a block of over 10,000 cells, which `make signoff` ran and passed.
 
 Release 1.1 is **signed off**. `make signoff` in a clean checkout of 166a178 gave
 SIGNOFF PASS in modes `func` and `shift` at the slow, typical and fast corners (30 checks passed, `rebuilt` and

@@ -8,7 +8,6 @@ PYTHON ?= python3
 all: place
 
 include flow/flow.mk
-include eco/eco.mk
 include scripts/sims.mk
 include scripts/phys.mk
 include scripts/handoff.mk
@@ -21,24 +20,24 @@ cases:
 test-model:
 	$(PYTHON) -m pytest -q tests/model
 
-bench: eco-rtl
+bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
 MUTANT_JOBS ?= 8
 
-mutants: eco-rtl
+mutants:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(MUTANT_JOBS) --out build/signoff/mutants
 
-# Proofs on release 1.3's RTL that mutants 96, 109 and 101 of the sequencer and 13, 15, 90, 6 and 18
-# behind the clock gates change no output, then the same proofs on changed designs, each of which
-# must fail at the check that its change breaks
-mutant-proofs: eco-rtl eco-tests
-	$(ECO_TESTS)/fft_seq_equiv.sh build/mutants/proofs
-	$(ECO_TESTS)/gate_mutant_equiv.sh build/mutants/gate-proofs
-	! $(ECO_TESTS)/fft_seq_equiv.sh --bad build/mutants/proofs-bad > build/mutants/proofs-bad.log 2>&1
+# Proofs that mutants 96, 109 and 101 of the sequencer and 13, 15, 90, 6 and 18 behind the clock gates
+# change no output, then the same proofs on changed designs, each of which must fail at the check that
+# its change breaks
+mutant-proofs:
+	tests/mutants/fft_seq_equiv.sh build/mutants/proofs
+	tests/mutants/gate_mutant_equiv.sh build/mutants/gate-proofs
+	! tests/mutants/fft_seq_equiv.sh --bad build/mutants/proofs-bad > build/mutants/proofs-bad.log 2>&1
 	grep -q '^FAIL record_free_needed' build/mutants/proofs-bad.log
 	grep -q '^FAIL set_fetch_equal' build/mutants/proofs-bad.log
-	! $(ECO_TESTS)/gate_mutant_equiv.sh --bad build/mutants/gate-proofs-bad > build/mutants/gate-proofs-bad.log 2>&1
+	! tests/mutants/gate_mutant_equiv.sh --bad build/mutants/gate-proofs-bad > build/mutants/gate-proofs-bad.log 2>&1
 	grep -q '^FAIL twiddle_hold_equal (mutant 13): prove FAIL .*failed tw_equal' build/mutants/gate-proofs-bad.log
 	grep -q '^FAIL entry_write_equal (mutant 15): prove FAIL .*failed g_entry\[10\]\.entry_equal' build/mutants/gate-proofs-bad.log
 	grep -q '^FAIL entry_write_equal (mutant 90): prove FAIL .*failed g_entry\[4\]\.entry_equal' build/mutants/gate-proofs-bad.log
@@ -48,15 +47,15 @@ mutant-proofs: eco-rtl eco-tests
 	@echo "every proof failed on its changed design, as it must"
 
 # The same testbench on builds with 8 and 32 operand entries
-entries: eco-rtl
-	DESIGN=$(ECO_DESIGN) scripts/run_entries.sh 8 32
+entries:
+	scripts/run_entries.sh 8 32
 
 # An 8-entry build held to a limit below its figure must fail
-entries-bad: eco-rtl
-	! DESIGN=$(ECO_DESIGN) BUSY_LIMIT=10000 scripts/run_entries.sh 8
+entries-bad:
+	! BUSY_LIMIT=10000 scripts/run_entries.sh 8
 	@echo "run_entries rejected the 8-entry build at a 10,000-cycle limit, as it must"
 
-early: place eco-rtl
+early: place
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
 # Scan shift and reset simulations with their planted failures, on the placed netlist, side by side
@@ -68,14 +67,13 @@ ci-sims: place
 # which with the benches' builds keeps the machine's 15 cores about full. Each part's log is
 # printed when it ends, then the table of times; ci fails when any part fails.
 CI_PARTS = test-model mutants mutant-proofs entries entries-bad global-place flow-ci place early check-floorplan \
-	check-floorplan-bad ci-sims base-sources-check patch-logic-check
+	check-floorplan-bad ci-sims
 CI_LOGS = build/ci
 
 .PHONY: $(addprefix ci-part-,$(CI_PARTS))
 
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS) && date +%s > $(CI_LOGS)/start
-	@$(MAKE) --no-print-directory eco-rtl
 	@$(MAKE) --no-print-directory -k -j 8 -O $(addprefix ci-part-,$(CI_PARTS)); status=$$?; \
 	echo "part                 start s  wall s  exit"; cat $(CI_LOGS)/times; \
 	echo "ci: $$(( $$(date +%s) - $$(cat $(CI_LOGS)/start) )) s, exit $$status"; exit $$status
@@ -84,7 +82,6 @@ ci:
 ci-part-entries-bad: ci-part-entries
 ci-part-flow-ci ci-part-place: ci-part-global-place
 ci-part-early ci-part-check-floorplan ci-part-check-floorplan-bad ci-part-ci-sims: ci-part-place
-ci-part-patch-logic-check: ci-part-global-place
 
 ci-part-mutants: CI_SETTINGS = MUTANT_JOBS=6
 
@@ -98,28 +95,24 @@ $(addprefix ci-part-,$(CI_PARTS)): ci-part-%:
 	cat $(CI_LOGS)/$*.log; \
 	exit $$status
 
-# From a clean checkout to GDS: release 1.2's base, checked against its netlist and DEF, the metal-only
-# patch of release 1.3 on it, then the whole sign-off and the project's own checks. Both always run;
-# the target fails if either does.
-signoff: metal-gds metal-report
+# From a clean checkout to GDS, then the whole sign-off and the project's own checks. Both
+# always run; the target fails if either does.
+signoff: eco-gds
 	$(SIGNOFF) -j 8 --record --out build/signoff/crozon_fep; echo $$? > build/signoff/crozon_fep.status
 	$(MAKE) -k own-checks; echo $$? > build/signoff/own_checks.status
 	@echo "signoff exit $$(cat build/signoff/crozon_fep.status), own checks exit $$(cat build/signoff/own_checks.status)"
 	test "$$(cat build/signoff/crozon_fep.status)" = 0 -a "$$(cat build/signoff/own_checks.status)" = 0
 
 # The project's own checks on the signed-off database: floorplan and scan targets, scan shift,
-# reset, scan capture and its timing, hold-buffer area and clock arrivals, and the patch's base
-# and derivation, each followed by its planted failure
-SIGNED_OFF = $(METAL_RESULTS)
+# reset, scan capture and its timing, hold-buffer area and clock arrivals, each followed by its
+# planted failure
+SIGNED_OFF = $(ECO_RESULTS)
 
-own-checks: metal-gds
-	CHECK_ODB=$(SIGNED_OFF)/6_final.odb CHECK_CONFIG=flow/config.mk \
-		openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+own-checks: check-final-floorplan
 	$(MAKE) -k SIM_NETLIST=$(SIGNED_OFF)/6_final.v SIM_OUT=build/sims/final scan-shift scan-shift-bad reset-sim reset-sim-bad
 	$(MAKE) -k CAPTURE_NETLIST=$(SIGNED_OFF)/6_final.v capture-test capture-test-bad
 	$(MAKE) -k capture-timing capture-timing-bad
 	$(MAKE) -k PHYS_ODB=$(SIGNED_OFF)/6_final.odb hold-buffers hold-buffers-bad clock-report clock-report-bad
-	$(MAKE) -k base-check-bad patch-logic-bad
 
 clean:
 	rm -rf build/*

@@ -1,7 +1,7 @@
 // Crozon-FEP top level: capture into a ping-pong symbol buffer, FFT, common phase error, output pass and frequency
 // deinterleaver on clk, configured over AHB-Lite on hclk. The FFT engine and the pilot unit run on gated clocks that
 // are open only while they have work, including the output pass that borrows their multipliers. Both resets are
-// released through synchronizers that scan mode bypasses.
+// released through synchronizers that scan mode bypasses. Every clock gate is open while scan_en is high.
 module crozon_fep #(
   parameter int OPERAND_ENTRIES = 16
 ) (
@@ -68,7 +68,7 @@ module crozon_fep #(
     .rst_n_out (fabric_rst_n)
   );
 
-  // Scan chains are stitched after placement; the burst, protection and scan shift inputs have no function here
+  // Scan chains are stitched after placement; the burst, protection and scan_in inputs have no function here
   assign scan_out = 8'd0;
 
   // Bus handshake
@@ -139,7 +139,7 @@ module crozon_fep #(
   fep_regs u_regs (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
     .req           (bus_req),
     .hold_addr     (bus_addr),
     .hold_write    (bus_write),
@@ -199,7 +199,7 @@ module crozon_fep #(
   fep_capture u_capture (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
     .smp_valid     (smp_valid),
     .smp_i         (smp_i),
     .smp_q         (smp_q),
@@ -266,7 +266,7 @@ module crozon_fep #(
   fep_symbuf u_symbuf (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
     .cap_valid    (cap_valid),
     .cap_half     (cap_half),
     .cap_addr     (cap_addr),
@@ -315,7 +315,7 @@ module crozon_fep #(
   fep_twiddle u_twiddle (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
     .fft_lk_valid (fft_lk_valid),
     .fft_lk_angle (fft_lk_angle),
     .cpe_lk_valid (cpe_lk_valid),
@@ -403,14 +403,14 @@ module crozon_fep #(
   fep_clock_gate u_cg_fft (
     .clk       (clk),
     .enable    (fft_gate_en),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gclk      (gclk_fft)
   );
 
   fep_clock_gate u_cg_pilot (
     .clk       (clk),
     .enable    (pilot_gate_en),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gclk      (gclk_pilot)
   );
 
@@ -428,7 +428,7 @@ module crozon_fep #(
   ) u_fft (
     .clk             (gclk_fft),
     .rst_n           (core_rst_n),
-    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .sym_valid       (sym_valid),
     .sym_half        (sym_half),
     .sym_desc        (sym_desc),
@@ -489,7 +489,7 @@ module crozon_fep #(
     .clk             (gclk_pilot),
     .mem_clk         (clk),
     .rst_n           (core_rst_n),
-    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .cpe_start       (fft_done),
     .cpe_start_half  (fft_done_half),
     .cpe_start_desc  (fft_done_desc),
@@ -563,7 +563,7 @@ module crozon_fep #(
   fep_outpass u_outpass (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .fft_start       (fft_start),
     .fft_desc        (fft_desc),
     .cpe_done        (cpe_done),
@@ -632,7 +632,7 @@ module crozon_fep #(
   fep_deint u_deint (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
     .dw_start    (dw_start),
     .dw_desc     (dw_desc),
     .dw_count    (dw_count),
@@ -660,7 +660,7 @@ module crozon_fep #(
   fep_cellout u_cellout (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
     .rd_issue      (rd_issue),
     .credit_ok     (credit_ok),
     .cell_wvalid   (cell_wvalid),
@@ -681,7 +681,7 @@ module crozon_fep #(
   fep_mbist u_mbist (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
     .bist_start     (bist_start),
     .engine_idle    (~enable & ~busy),
     .bist_accept    (bist_accept),

@@ -5,7 +5,7 @@
 module fep_capture (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_mode,
+  input  logic        scan_en,
 
   input  logic        smp_valid,
   input  logic [11:0] smp_i,
@@ -221,7 +221,7 @@ module fep_capture (
   fep_clock_gate u_cg_sample (
     .clk       (clk),
     .enable    (sample_gate_en),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gclk      (gclk_sample)
   );
 

@@ -4,7 +4,7 @@
 module fep_cellout (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        scan_mode,
+    input  logic        scan_en,
 
     input  logic        rd_issue,
     output logic        credit_ok,
@@ -56,7 +56,7 @@ module fep_cellout (
         fep_clock_gate u_cg_entry (
             .clk       (clk),
             .enable    (entry_gate_en),
-            .scan_mode (scan_mode),
+            .scan_en   (scan_en),
             .gclk      (gclk_entry)
         );
 
@@ -75,7 +75,7 @@ module fep_cellout (
     fep_clock_gate u_cg_port (
         .clk       (clk),
         .enable    (port_gate_en),
-        .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .gclk      (gclk_port)
     );
 

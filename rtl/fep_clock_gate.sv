@@ -1,8 +1,9 @@
-// Clock gate on the kit's latch-based gating cell
+// Clock gate on the kit's latch-based gating cell. Its test pin takes scan_en: the gate is open while the scan
+// chains shift and follows its enable in capture, so that a capture cycle observes the enable logic.
 module fep_clock_gate (
   input  logic clk,
   input  logic enable,
-  input  logic scan_mode,
+  input  logic scan_en,
   output logic gclk
 );
 
@@ -10,7 +11,7 @@ module fep_clock_gate (
     .GCLK (gclk),
     .GATE (enable),
     .CLK  (clk),
-    .SCE  (scan_mode)
+    .SCE  (scan_en)
   );
 
 endmodule

@@ -5,7 +5,7 @@
 module fep_deint (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        scan_mode,
+    input  logic        scan_en,
 
     input  logic        dw_start,
     input  logic [34:0] dw_desc,
@@ -312,7 +312,7 @@ module fep_deint (
 
     fep_sram_2048x64 u_dint_lo (
         .clk       (clk),
-        .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .men       (men_q[0]),
         .wen       (wen_q[0]),
         .ren       (ren_q[0]),
@@ -331,7 +331,7 @@ module fep_deint (
 
     fep_sram_2048x64 u_dint_hi (
         .clk       (clk),
-        .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .men       (men_q[1]),
         .wen       (wen_q[1]),
         .ren       (ren_q[1]),
@@ -402,35 +402,35 @@ module fep_deint (
     fep_clock_gate u_cg_symbol (
         .clk       (clk),
         .enable    (symbol_enable),
-        .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .gclk      (clk_symbol)
     );
 
     fep_clock_gate u_cg_queue (
         .clk       (clk),
         .enable    (queue_enable),
-        .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .gclk      (clk_queue)
     );
 
     fep_clock_gate u_cg_count (
         .clk       (clk),
         .enable    (count_enable),
-        .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .gclk      (clk_count)
     );
 
     fep_clock_gate u_cg_macro (
         .clk       (clk),
         .enable    (macro_enable),
-        .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .gclk      (clk_macro)
     );
 
     fep_clock_gate u_cg_read_pipe (
         .clk       (clk),
         .enable    (read_pipe_enable),
-        .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .gclk      (clk_read_pipe)
     );
 

@@ -8,7 +8,7 @@ module fep_fft_seq #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        scan_mode,
+    input  logic        scan_en,
 
     input  logic        sym_valid,
     input  logic        sym_half,
@@ -669,7 +669,7 @@ module fep_fft_seq #(
     fep_clock_gate u_cg_desc (
         .clk       (clk),
         .enable    (start_go),
-        .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .gclk      (desc_clk)
     );
 
@@ -698,7 +698,7 @@ module fep_fft_seq #(
     fep_clock_gate u_cg_pass (
         .clk       (clk),
         .enable    (state_q == STATE_SETUP),
-        .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .gclk      (pass_clk)
     );
 
@@ -1057,7 +1057,7 @@ module fep_fft_seq #(
             fep_clock_gate u_cg_item (
                 .clk       (clk),
                 .enable    (write),
-                .scan_mode (scan_mode),
+                .scan_en   (scan_en),
                 .gclk      (item_clk)
             );
 
@@ -1084,7 +1084,7 @@ module fep_fft_seq #(
             fep_clock_gate u_cg_item (
                 .clk       (clk),
                 .enable    (write),
-                .scan_mode (scan_mode),
+                .scan_en   (scan_en),
                 .gclk      (item_clk)
             );
 
@@ -1300,7 +1300,7 @@ module fep_fft_seq #(
         .ENTRIES (ENTRIES)
     ) u_opfile (
         .clk      (clk),
-        .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .wr_gate  (entry_write_q),
         .wr_en    (write_enable),
         .wr_index (write_index),

@@ -4,7 +4,7 @@
 module fep_mbist (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_mode,
+  input  logic        scan_en,
 
   input  logic        bist_start,
   input  logic        engine_idle,
@@ -86,7 +86,7 @@ module fep_mbist (
   fep_clock_gate u_cg_test (
     .clk       (clk),
     .enable    (test_gate_en),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gclk      (gclk_test)
   );
 

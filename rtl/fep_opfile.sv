@@ -7,7 +7,7 @@ module fep_opfile #(
     parameter int ENTRIES = 16
 ) (
     input  logic                               clk,
-    input  logic                               scan_mode,
+    input  logic                               scan_en,
     input  logic [ENTRIES-1:0]                 wr_gate,
     input  logic [3:0]                         wr_en,
     input  logic [3:0][$clog2(ENTRIES)-1:0]    wr_index,
@@ -41,7 +41,7 @@ module fep_opfile #(
         fep_clock_gate u_cg_entry (
             .clk       (clk),
             .enable    (wr_gate[entry]),
-            .scan_mode (scan_mode),
+            .scan_en   (scan_en),
             .gclk      (entry_clk)
         );
 

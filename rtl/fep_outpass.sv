@@ -7,7 +7,7 @@
 module fep_outpass (
     input  logic               clk,
     input  logic               rst_n,
-    input  logic               scan_mode,
+    input  logic               scan_en,
 
     input  logic               fft_start,
     input  logic [34:0]        fft_desc,
@@ -587,42 +587,42 @@ module fep_outpass (
     fep_clock_gate u_cg_setup (
         .clk       (clk),
         .enable    (setup_enable),
-        .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .gclk      (clk_setup)
     );
 
     fep_clock_gate u_cg_walk (
         .clk       (clk),
         .enable    (walk_enable),
-        .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .gclk      (clk_walk)
     );
 
     fep_clock_gate u_cg_stage (
         .clk       (clk),
         .enable    (stage_enable),
-        .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .gclk      (clk_stage)
     );
 
     fep_clock_gate u_cg_dispatch (
         .clk       (clk),
         .enable    (dispatch_enable),
-        .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .gclk      (clk_dispatch)
     );
 
     fep_clock_gate u_cg_slope_sum (
         .clk       (clk),
         .enable    (slope_sum_enable),
-        .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .gclk      (clk_slope_sum)
     );
 
     fep_clock_gate u_cg_descriptor (
         .clk       (clk),
         .enable    (descriptor_enable),
-        .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .gclk      (clk_descriptor)
     );
 

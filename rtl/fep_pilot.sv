@@ -8,7 +8,7 @@ module fep_pilot (
     input  logic               clk,
     input  logic               mem_clk,
     input  logic               rst_n,
-    input  logic               scan_mode,
+    input  logic               scan_en,
 
     input  logic               cpe_start,
     input  logic               cpe_start_half,
@@ -166,7 +166,7 @@ module fep_pilot (
 
     fep_sram_256x48 u_cpilot (
         .clk       (mem_clk),
-        .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .men       (table_men_q),
         .wen       (table_wen_q),
         .ren       (table_ren_q),

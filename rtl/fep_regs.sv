@@ -4,7 +4,7 @@
 module fep_regs (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_mode,
+  input  logic        scan_en,
 
   input  logic        req,
   input  logic [13:2] hold_addr,
@@ -185,7 +185,7 @@ module fep_regs (
   fep_clock_gate u_cg_load (
     .clk       (clk),
     .enable    (load_gate_en),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .gclk      (gclk_load)
   );
 

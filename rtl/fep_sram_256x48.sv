@@ -1,7 +1,7 @@
 // Wrapper of the 256x48 single-port SRAM macro with its read data register
 module fep_sram_256x48 (
     input  logic        clk,
-    input  logic        scan_mode,
+    input  logic        scan_en,
     input  logic        men,
     input  logic        wen,
     input  logic        ren,
@@ -52,7 +52,7 @@ module fep_sram_256x48 (
     fep_clock_gate u_cg_read (
         .clk       (clk),
         .enable    (access_q),
-        .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .gclk      (read_clk)
     );
 

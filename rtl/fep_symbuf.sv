@@ -5,7 +5,7 @@
 module fep_symbuf (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        scan_mode,
+    input  logic        scan_en,
 
     input  logic        cap_valid,
     input  logic        cap_half,
@@ -118,7 +118,7 @@ module fep_symbuf (
         fep_clock_gate u_cg_port (
             .clk       (clk),
             .enable    (port_gate_en),
-            .scan_mode (scan_mode),
+            .scan_en   (scan_en),
             .gclk      (gclk_port)
         );
 
@@ -158,7 +158,7 @@ module fep_symbuf (
     // Macros
     fep_sram_2048x64 u_sbuf0_lo (
         .clk       (clk),
-        .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .men       (macro_men_q[0]),
         .wen       (macro_wen_q[0]),
         .ren       (macro_ren_q[0]),
@@ -177,7 +177,7 @@ module fep_symbuf (
 
     fep_sram_2048x64 u_sbuf0_hi (
         .clk       (clk),
-        .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .men       (macro_men_q[1]),
         .wen       (macro_wen_q[1]),
         .ren       (macro_ren_q[1]),
@@ -196,7 +196,7 @@ module fep_symbuf (
 
     fep_sram_2048x64 u_sbuf1_lo (
         .clk       (clk),
-        .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .men       (macro_men_q[2]),
         .wen       (macro_wen_q[2]),
         .ren       (macro_ren_q[2]),
@@ -215,7 +215,7 @@ module fep_symbuf (
 
     fep_sram_2048x64 u_sbuf1_hi (
         .clk       (clk),
-        .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .men       (macro_men_q[3]),
         .wen       (macro_wen_q[3]),
         .ren       (macro_ren_q[3]),

@@ -5,7 +5,7 @@
 module fep_twiddle (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        scan_mode,
+    input  logic        scan_en,
 
     input  logic        fft_lk_valid,
     input  logic [12:0] fft_lk_angle,
@@ -98,7 +98,7 @@ module fep_twiddle (
     fep_clock_gate u_cg_lookup (
         .clk       (clk),
         .enable    (lookup_gate_en),
-        .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .gclk      (gclk_lookup)
     );
 
@@ -142,7 +142,7 @@ module fep_twiddle (
 
     fep_sram_1024x32 u_table (
         .clk       (clk),
-        .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .men       (macro_men_q),
         .wen       (macro_wen_q),
         .ren       (macro_ren_q),

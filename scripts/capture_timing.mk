@@ -1,8 +1,7 @@
 # Scan capture timing on the routed database with sign-off's parasitics, and its planted failure
 
-CAPTURE_TIMING_ODB ?= build/flow/results/ihp-sg13g2/crozon_fep/metal/6_final.odb
+CAPTURE_TIMING_ODB ?= $(ECO_RESULTS)/6_final.odb
 CAPTURE_TIMING_SPEF ?= build/signoff/crozon_fep/parasitics
-CAPTURE_TIMING_BASE_ODB ?= build/flow/results/ihp-sg13g2/crozon_fep/eco/6_final.odb
 CAPTURE_TIMING_OUT ?= build/capture_timing
 CAPTURE_TIMING_OPENROAD = openroad -no_init -no_splash -exit -threads 2
 
@@ -22,16 +21,16 @@ capture-timing:
 	done; \
 	exit $$status
 
-# Release 1.2's database, whose clock gates take SCE from scan_mode, must fail because scan_en reaches
-# no gate. Sign-off extracts no parasitics for it, and none are needed for a fault in the netlist, so
-# the session runs without them.
-capture-timing-bad:
+# The database with every gate's test pin on scan_mode must fail because scan_en reaches no gate.
+# Sign-off extracts no parasitics for it, and none are needed for a fault in the netlist, so the
+# session runs without them.
+capture-timing-bad: capture-plant
 	@mkdir -p $(CAPTURE_TIMING_OUT)
-	! CAPTURE_CORNER=slow CAPTURE_ODB=$(CAPTURE_TIMING_BASE_ODB) CAPTURE_SPEF= $(CAPTURE_TIMING_OPENROAD) \
-		scripts/capture_timing.tcl > $(CAPTURE_TIMING_OUT)/base_slow.rpt 2>&1
-	grep '^FAIL \([0-9]*\) of \1 clock gates: SCE not reached by scan_en$$' $(CAPTURE_TIMING_OUT)/base_slow.rpt
-	grep -q '^FAIL .*: SCE not reached by scan_en (its fanin starts at scan_mode)$$' $(CAPTURE_TIMING_OUT)/base_slow.rpt
-	@echo "capture_timing.tcl rejected release 1.2's database, whose clock gates take SCE from scan_mode, as it must"
+	! CAPTURE_CORNER=slow CAPTURE_ODB=$(CAPTURE_PLANT)/6_final.odb CAPTURE_SPEF= $(CAPTURE_TIMING_OPENROAD) \
+		scripts/capture_timing.tcl > $(CAPTURE_TIMING_OUT)/plant_slow.rpt 2>&1
+	grep '^FAIL \([0-9]*\) of \1 clock gates: SCE not reached by scan_en$$' $(CAPTURE_TIMING_OUT)/plant_slow.rpt
+	grep -q '^FAIL .*: SCE not reached by scan_en (its fanin starts at scan_mode)$$' $(CAPTURE_TIMING_OUT)/plant_slow.rpt
+	@echo "capture_timing.tcl rejected the database whose clock gates take SCE from scan_mode, as it must"
 
 	# The test trees' fanout against a limit lowered to 4, under their largest load count
 	! CAPTURE_FANOUT_LIMIT=4 CAPTURE_CORNER=slow CAPTURE_ODB=$(CAPTURE_TIMING_ODB) \

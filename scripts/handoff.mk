@@ -1,6 +1,6 @@
 # Hand-off views for chip integration, from the database that sign-off judges
 
-HANDOFF_DB_DIR ?= $(METAL_RESULTS)
+HANDOFF_DB_DIR ?= $(ECO_RESULTS)
 HANDOFF_OUT ?= build/handoff
 HANDOFF_ODB = $(HANDOFF_DB_DIR)/6_final.odb
 HANDOFF_OPENROAD = openroad -exit -no_init -no_splash -threads 4
@@ -8,9 +8,9 @@ HANDOFF_SRAM_GDS = $(foreach sram,2048x64 1024x32 256x48,$(PDK_ROOT)/ihp-sg13g2/
 HANDOFF_SCRIPTS = flow/config.mk
 
 # The signed-off database is built first; a copy elsewhere is taken as it is
-HANDOFF_DATABASE = $(if $(filter $(METAL_RESULTS),$(HANDOFF_DB_DIR)),metal-gds)
+HANDOFF_DATABASE = $(if $(filter $(ECO_RESULTS),$(HANDOFF_DB_DIR)),eco-gds)
 
-# The database's files come from the metal-only patch
+# The database's files come from the flow's ECO round
 $(HANDOFF_ODB) $(HANDOFF_DB_DIR)/6_final.gds: | $(HANDOFF_DATABASE) ;
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_OUT)/crozon_fep,.gds .lef _slow.lib _fast.lib .pins .v _pg.v _slow.spef _fast.spef \

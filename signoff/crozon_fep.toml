@@ -1,25 +1,18 @@
 include = "signoff/crozon_fep.limits.toml"
-# Release 1.3's RTL: rtl/ with eco/scan_en_test_pin.patch, written by make eco-rtl
-design = "build/eco/design.json"
+design = "design.json"
 patience = 4
 
-# The database to judge: the metal-only patch of release 1.3 on release 1.2's database for
-# sign-off; release 1.2's own (-D variant=eco) to see equiv and rtl fail on the unpatched base
+# The database to judge: the final one of the ECO round for sign-off; an earlier one
+# (-D variant=base -D stage=4_cts) for the netlist checks while routing runs
 [vars]
-variant = "metal"
+variant = "eco"
 stage = "6_final"
 handoff = "build/handoff"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/crozon_fep/metal_synth/1_2_yosys.v"
+synth = "build/flow/results/ihp-sg13g2/crozon_fep/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/crozon_fep/$variant/$stage.odb"
 gds = "build/flow/results/ihp-sg13g2/crozon_fep/$variant/6_final.gds"
-
-# The patch only reconnects pins of placed cells and routes their nets again
-[frozen]
-start = "build/flow/results/ihp-sg13g2/crozon_fep/eco/6_final.odb"
-keep = ["ports", "base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
-reason = "release 1.3 is a metal-only ECO on release 1.2's base layers, which have no spare cells"
 
 # Hand-off views committed under views/, built again by make handoff from the database above
 [[rebuilt]]

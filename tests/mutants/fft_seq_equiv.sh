@@ -11,6 +11,7 @@ if [ "${1:-}" = "--bad" ]; then
 fi
 work=${1:-build/mutants/fft_seq_equiv}
 rtl=rtl
+here=$(dirname "$0")
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
 
@@ -100,7 +101,7 @@ for module in fep_opfile fep_butterfly fep_cmul; do
     awk '/^module/,/\);/' "$rtl/$module.sv"
     echo "endmodule"
 done > "$records/boxes.sv"
-cat tests/mutants/open_clock_gate.sv >> "$records/boxes.sv"
+cat "$here/open_clock_gate.sv" >> "$records/boxes.sv"
 
 cat > "$records/records.sby" <<'SBY'
 [tasks]
@@ -178,7 +179,7 @@ CHECKS
 done
 
 cat > "$set/equiv.ys" <<YOSYS
-read_slang tests/mutants/open_clock_gate.sv $rtl/fep_opfile.sv $rtl/fep_butterfly.sv $rtl/fep_cmul.sv $set/original.sv --top fep_fft_seq
+read_slang $here/open_clock_gate.sv $rtl/fep_opfile.sv $rtl/fep_butterfly.sv $rtl/fep_cmul.sv $set/original.sv --top fep_fft_seq
 hierarchy -top fep_fft_seq
 proc
 flatten
@@ -188,7 +189,7 @@ async2sync
 opt_clean
 rename fep_fft_seq gold
 design -stash gold
-read_slang tests/mutants/open_clock_gate.sv $rtl/fep_opfile.sv $rtl/fep_butterfly.sv $rtl/fep_cmul.sv $set/mutant.sv --top fep_fft_seq
+read_slang $here/open_clock_gate.sv $rtl/fep_opfile.sv $rtl/fep_butterfly.sv $rtl/fep_cmul.sv $set/mutant.sv --top fep_fft_seq
 hierarchy -top fep_fft_seq
 proc
 flatten

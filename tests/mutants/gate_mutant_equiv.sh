@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Proofs that mutants 13, 15, 90 and 18 change no output, with every clock gate modelled as the kit's latch cell.
+# Proofs that mutants 13, 15, 90, 6 and 18 change no output, with every clock gate modelled as the kit's latch cell.
 # Usage from the project root: tests/mutants/gate_mutant_equiv.sh [--bad] [WORK_DIR]
 # With --bad, each proof runs on a design changed so that it must fail, and the covers are left out.
 set -euo pipefail
@@ -11,7 +11,7 @@ if [ "${1:-}" = "--bad" ]; then
 fi
 work=${1:-build/mutants/gate_mutant_equiv}
 rtl=rtl
-here=tests/mutants
+here=$(dirname "$0")
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
 
@@ -101,14 +101,17 @@ grep -q '^ *\.wr_gate  (entry_write_q),$' "$rtl/fep_fft_seq.sv" || { echo "FAIL:
 grep -q '^ *\.wr_en    (write_enable),$' "$rtl/fep_fft_seq.sv" || { echo "FAIL: wr_en is not write_enable"; exit 1; }
 grep -q '^ *\.wr_index (write_index),$' "$rtl/fep_fft_seq.sv" || { echo "FAIL: wr_index is not write_index"; exit 1; }
 grep -q 'parameter int OPERAND_ENTRIES = 16$' "$rtl/crozon_fep.sv" || { echo "FAIL: the block is not built with 16 entries"; exit 1; }
+grep -q '^ *fep_sram_256x48 u_cpilot ($' "$rtl/fep_pilot.sv" || { echo "FAIL: u_cpilot is not a fep_sram_256x48"; exit 1; }
 grep -q '^ *fep_sram_2048x64 u_dint_lo ($' "$rtl/fep_deint.sv" || { echo "FAIL: u_dint_lo is not a fep_sram_2048x64"; exit 1; }
 
 # Mutant 13: bit 0 of activity_hold stuck at 1 in 'activity_hold - 3'd1'. From its reset value of 4 the hold
 # then stays at 4, so the lookup gate never closes. The original closes it four idle cycles after the last
 # lookup, host or BIST access, when the gated registers already hold what they would load, because an idle
 # cycle reads nothing and shifts in the flags of angle 0. PDR proves the outputs equal from a reset at
-# power-up, with both designs reading one table model, which the equal macro pins make exact. scan_mode is
-# held for the whole run, because a pulse before the table's first read does change tw_c.
+# power-up, with both designs reading one table model, which the equal macro pins make exact. scan_en is
+# held for the whole run. With scan_en free, PDR finds a pulse before the table's first read: both read registers
+# load the macro's power-up word, which reaches tw_c only through the mutant's open gate, so tw_equal fails while
+# rdata_equal holds.
 twiddle="$work/twiddle"
 setup "$twiddle"
 strip fep_twiddle "$twiddle/twiddle.sv"
@@ -168,8 +171,8 @@ check "$twiddle" "twiddle_hold_equal (mutant 13)" "every output and macro pin eq
 # every edge its gate passes. The data select keeps its own conditions. The sequencer registers the gate mask
 # entry_write_q a cycle ahead from the same load and write-back tags, and gate_written in sequencer_check.sv
 # proves by k-induction that it never opens the gate of an entry that the cycle does not write. The operand
-# file proof assumes exactly that on its ports, and k-induction proves every entry equal. In scan mode every
-# gate is open and the mutant does load an unwritten entry, so that proof ties scan_mode low.
+# file proof assumes exactly that on its ports, and k-induction proves every entry equal. While scan_en is high
+# every gate is open and the mutant does load an unwritten entry, so that proof ties scan_en low.
 for entry in 10 4; do
     if [ $entry = 10 ]; then
         mutant=15
@@ -275,25 +278,35 @@ SBY
 
 check "$sequencer" "gate_written (mutants 15, 90)" "no gate opens for an unwritten entry after a reset at power-up (k-induction)"
 
-# Mutant 18: 'men | bist_men' stuck at 1 in access_q of the deinterleaver's first macro, so its read register
-# loads at every edge. The macro output changes only on a read, and the original loads it in the cycle after
-# every access, so the extra loads take the value already held. Before the first load the original shows the
-# register's power-up value and the mutant the macro's, and the proof compares from that load on. PDR proves it
-# for the wrapper, which every 2048x64 instance shares.
-sram="$work/sram"
-setup "$sram"
-strip fep_sram_2048x64 "$sram/sram_2048x64.sv"
-cp "$here/sram_equiv.sv" "$sram/"
-cp "$sram/sram_2048x64.sv" "$sram/sram_2048x64_mutant.sv"
-edit "$sram/sram_2048x64_mutant.sv" 's/^module fep_sram_2048x64 (/module fep_sram_2048x64_mutant (/'
-if [ $bad = 1 ]; then
-    # Bad input: the access flag stuck at 0 instead, so the register loads only in scan mode
-    edit "$sram/sram_2048x64_mutant.sv" "s/access_q <= men | bist_men;/access_q <= 1'b0;/"
-else
-    edit "$sram/sram_2048x64_mutant.sv" "s/access_q <= men | bist_men;/access_q <= 1'b1;/"
-fi
+# Mutants 6 and 18: men stuck at 1 in 'men | bist_men', the access flag of the pilot table (6) and of the first
+# deinterleaver macro (18), so the read register loads at every edge. The macro output changes only on a read,
+# and the original loads it in the cycle after every access, so the extra loads take the value already held.
+# Before the first load the original shows the register's power-up value and the mutant the macro's, and the
+# proof compares from that load on, with scan_en free. PDR proves each for its wrapper, which every instance of
+# that size shares.
+for size in 256x48 2048x64; do
+    if [ $size = 256x48 ]; then
+        mutant=6
+        widths="-G ADDRESS_BITS=8 -G DATA_BITS=48"
+    else
+        mutant=18
+        widths="-G ADDRESS_BITS=11 -G DATA_BITS=64"
+    fi
+    sram="$work/sram_$size"
+    setup "$sram"
+    strip fep_sram_$size "$sram/sram.sv"
+    cp "$here/sram_equiv.sv" "$sram/"
+    cp "$sram/sram.sv" "$sram/sram_mutant.sv"
+    edit "$sram/sram.sv" "s/^module fep_sram_$size (/module fep_sram (/"
+    edit "$sram/sram_mutant.sv" "s/^module fep_sram_$size (/module fep_sram_mutant (/"
+    if [ $bad = 1 ]; then
+        # Bad input: the access flag stuck at 0 instead, so the register loads only while scan_en is high
+        edit "$sram/sram_mutant.sv" "s/access_q <= men | bist_men;/access_q <= 1'b0;/"
+    else
+        edit "$sram/sram_mutant.sv" "s/access_q <= men | bist_men;/access_q <= 1'b1 | bist_men;/"
+    fi
 
-cat > "$sram/proof.sby" <<'SBY'
+    cat > "$sram/proof.sby" <<SBY
 [tasks]
 prove
 cover
@@ -309,7 +322,7 @@ prove: abc pdr
 cover: smtbmc yices
 
 [script]
-read_slang --top sram_equiv formal_stubs.sv latch_clock_gate.sv fep_clock_gate.sv macro_models.sv sram_2048x64.sv sram_2048x64_mutant.sv sram_equiv.sv
+read_slang --top sram_equiv $widths formal_stubs.sv latch_clock_gate.sv fep_clock_gate.sv macro_models.sv sram.sv sram_mutant.sv sram_equiv.sv
 read_verilog -formal -overwrite formal_sources.v
 hierarchy -top sram_equiv
 proc
@@ -326,11 +339,12 @@ formal_sources.v
 latch_clock_gate.sv
 fep_clock_gate.sv
 macro_models.sv
-sram_2048x64.sv
-sram_2048x64_mutant.sv
+sram.sv
+sram_mutant.sv
 sram_equiv.sv
 SBY
 
-check "$sram" "read_register_equal (mutant 18)" "rdata equal from the read register's first load on (PDR)"
+    check "$sram" "read_register_equal (mutant $mutant)" "rdata equal from the read register's first load on (PDR)"
+done
 
 exit $status

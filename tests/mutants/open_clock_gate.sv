@@ -3,7 +3,7 @@
 module fep_clock_gate (
   input  logic clk,
   input  logic enable,
-  input  logic scan_mode,
+  input  logic scan_en,
   output logic gclk
 );
 

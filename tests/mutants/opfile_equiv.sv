@@ -21,7 +21,7 @@ module opfile_equiv (
         .ENTRIES (ENTRIES)
     ) original (
         .clk       (clk),
-        .scan_mode (1'b0),
+        .scan_en   (1'b0),
         .wr_gate   (wr_gate),
         .wr_en     (wr_en),
         .wr_index  (wr_index),
@@ -34,7 +34,7 @@ module opfile_equiv (
         .ENTRIES (ENTRIES)
     ) mutant (
         .clk       (clk),
-        .scan_mode (1'b0),
+        .scan_en   (1'b0),
         .wr_gate   (wr_gate),
         .wr_en     (wr_en),
         .wr_index  (wr_index),

@@ -1,7 +1,7 @@
 // The FFT sequencer opens an operand entry's gate only in a cycle that writes the entry
 module sequencer_check (
     input  logic        rst_n,
-    input  logic        scan_mode,
+    input  logic        scan_en,
     input  logic        sym_valid,
     input  logic        sym_half,
     input  logic [34:0] sym_desc,
@@ -32,7 +32,7 @@ module sequencer_check (
     ) sequencer (
         .clk          (clk),
         .rst_n        (rst_n),
-        .scan_mode    (scan_mode),
+        .scan_en      (scan_en),
         .sym_valid    (sym_valid),
         .sym_half     (sym_half),
         .sym_desc     (sym_desc),

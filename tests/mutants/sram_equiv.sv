@@ -1,20 +1,23 @@
-// Released 2048x64 wrapper against a changed copy, on the same inputs and read words
-module sram_equiv (
-    input  logic        scan_mode,
-    input  logic        men,
-    input  logic        wen,
-    input  logic        ren,
-    input  logic [10:0] addr,
-    input  logic [63:0] din,
-    input  logic [63:0] bm,
-    input  logic        bist_en,
-    input  logic        bist_men,
-    input  logic        bist_wen,
-    input  logic        bist_ren,
-    input  logic [10:0] bist_addr,
-    input  logic [63:0] bist_din,
-    input  logic [63:0] bist_bm,
-    input  logic [63:0] read_word
+// Released SRAM wrapper, renamed fep_sram, against a changed copy, on the same inputs and read words
+module sram_equiv #(
+    parameter int ADDRESS_BITS,
+    parameter int DATA_BITS
+) (
+    input  logic                    scan_en,
+    input  logic                    men,
+    input  logic                    wen,
+    input  logic                    ren,
+    input  logic [ADDRESS_BITS-1:0] addr,
+    input  logic [DATA_BITS-1:0]    din,
+    input  logic [DATA_BITS-1:0]    bm,
+    input  logic                    bist_en,
+    input  logic                    bist_men,
+    input  logic                    bist_wen,
+    input  logic                    bist_ren,
+    input  logic [ADDRESS_BITS-1:0] bist_addr,
+    input  logic [DATA_BITS-1:0]    bist_din,
+    input  logic [DATA_BITS-1:0]    bist_bm,
+    input  logic [DATA_BITS-1:0]    read_word
 );
 
     logic clk;
@@ -23,11 +26,11 @@ module sram_equiv (
         .clk (clk)
     );
 
-    logic [63:0] rdata [2];
+    logic [DATA_BITS-1:0] rdata [2];
 
-    fep_sram_2048x64 original (
+    fep_sram original (
         .clk       (clk),
-        .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .men       (men),
         .wen       (wen),
         .ren       (ren),
@@ -44,9 +47,9 @@ module sram_equiv (
         .bist_bm   (bist_bm)
     );
 
-    fep_sram_2048x64_mutant mutant (
+    fep_sram_mutant mutant (
         .clk       (clk),
-        .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .men       (men),
         .wen       (wen),
         .ren       (ren),
@@ -84,7 +87,7 @@ module sram_equiv (
     logic loaded = 1'b0;
 
     always_ff @(posedge clk) begin
-        if (original.access_q || scan_mode) begin
+        if (original.access_q || scan_en) begin
             loaded <= 1'b1;
         end
     end

@@ -27,12 +27,12 @@ module twiddle_equiv (
         .clk (clk)
     );
 
-    // A scan_mode pulse before the table's first read loads the macro's power-up output into the read
-    // register, and only an open lookup gate passes it on to tw_c. We hold scan_mode for the whole run.
-    logic scan_mode;
+    // A scan_en pulse before the table's first read loads the macro's power-up output into the read
+    // register, and only an open lookup gate passes it on to tw_c. We hold scan_en for the whole run.
+    logic scan_en;
 
-    formal_constant u_scan_mode (
-        .value (scan_mode)
+    formal_constant u_scan_en (
+        .value (scan_en)
     );
 
     logic [15:0] tw_c [2];
@@ -45,7 +45,7 @@ module twiddle_equiv (
     fep_twiddle original (
         .clk          (clk),
         .rst_n        (rst_n),
-        .scan_mode    (scan_mode),
+        .scan_en      (scan_en),
         .fft_lk_valid (fft_lk_valid),
         .fft_lk_angle (fft_lk_angle),
         .cpe_lk_valid (cpe_lk_valid),
@@ -74,7 +74,7 @@ module twiddle_equiv (
     fep_twiddle_mutant mutant (
         .clk          (clk),
         .rst_n        (rst_n),
-        .scan_mode    (scan_mode),
+        .scan_en      (scan_en),
         .fft_lk_valid (fft_lk_valid),
         .fft_lk_angle (fft_lk_angle),
         .cpe_lk_valid (cpe_lk_valid),

@@ -13,6 +13,7 @@ include scripts/phys.mk
 include scripts/handoff.mk
 include scripts/capture.mk
 include scripts/capture_timing.mk
+include scripts/cases.mk
 
 cases:
 	$(PYTHON) -m model.gen_cases
@@ -28,7 +29,7 @@ MUTANT_JOBS ?= 8
 mutants:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(MUTANT_JOBS) --out build/signoff/mutants
 
-# Proofs that mutants 96, 109 and 101 of the sequencer and 13, 15, 90, 6 and 18 behind the clock gates
+# Proofs that mutants 96, 109 and 101 of the sequencer and 13, 15, 90, 7 and 18 behind the clock gates
 # change no output, then the same proofs on changed designs, each of which must fail at the check that
 # its change breaks
 mutant-proofs:
@@ -42,7 +43,7 @@ mutant-proofs:
 	grep -q '^FAIL entry_write_equal (mutant 15): prove FAIL .*failed g_entry\[10\]\.entry_equal' build/mutants/gate-proofs-bad.log
 	grep -q '^FAIL entry_write_equal (mutant 90): prove FAIL .*failed g_entry\[4\]\.entry_equal' build/mutants/gate-proofs-bad.log
 	grep -q '^FAIL gate_written (mutants 15, 90): prove FAIL .*failed gate_written' build/mutants/gate-proofs-bad.log
-	grep -q '^FAIL read_register_equal (mutant 6): prove FAIL .*failed rdata_equal' build/mutants/gate-proofs-bad.log
+	grep -q '^FAIL read_register_equal (mutant 7): prove FAIL .*failed rdata_equal' build/mutants/gate-proofs-bad.log
 	grep -q '^FAIL read_register_equal (mutant 18): prove FAIL .*failed rdata_equal' build/mutants/gate-proofs-bad.log
 	@echo "every proof failed on its changed design, as it must"
 
@@ -66,7 +67,7 @@ ci-sims: place
 # run in order) with its log in build/ci. The flow keeps its 8 threads and the sign-off run gets 6,
 # which with the benches' builds keeps the machine's 15 cores about full. Each part's log is
 # printed when it ends, then the table of times; ci fails when any part fails.
-CI_PARTS = test-model mutants mutant-proofs entries entries-bad global-place flow-ci place early check-floorplan \
+CI_PARTS = test-model mutants mutant-proofs entries entries-bad bench-cases global-place flow-ci place early check-floorplan \
 	check-floorplan-bad ci-sims
 CI_LOGS = build/ci
 

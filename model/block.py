@@ -104,10 +104,10 @@ class Block:
             self.timing_loop.accumulator = 0
         if kind.data:
             record.slope = slope_angle(
-                size, descriptor.pattern, passed.slope_real, passed.slope_imag, descriptor.timing
+                size, descriptor.pattern, descriptor.guard, passed.slope_real, passed.slope_imag, descriptor.timing
             )
             record.error, record.move = self.timing_loop.update(
-                record.slope, slope_scale(size, descriptor.pattern), registers.timing_gain, descriptor.guard
+                record.slope, slope_scale(size, descriptor.pattern), registers.timing_gain
             )
             self.capture.schedule(descriptor, record.move)
 
@@ -128,6 +128,11 @@ class Block:
         was_enabled = self.registers.enable
         okay = self.registers.write(address, data)
         if okay and was_enabled and not self.registers.enable:
+            self.capture.stop()
+
+        # FRAME.LF lowered to the next window's l or below ends the frame at once
+        limit = self.registers.frame_length
+        if okay and limit and self.capture.symbol >= limit:
             self.capture.stop()
         return okay
 

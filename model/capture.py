@@ -114,6 +114,10 @@ class Capture:
         self.previous = descriptor
         self.first = False
         self.symbol = (self.symbol + 1) % SYMBOL_WRAP
+
+        # Window LF - 1 ends the frame as it opens, whatever LF is written to before the next strobe
+        if registers.frame_length and descriptor.symbol >= registers.frame_length - 1:
+            self.running = False
         self.window = (descriptor, np.zeros(size, dtype=np.int64), np.zeros(size, dtype=np.int64))
         self.filled = 0
         self.opened.append(descriptor)
@@ -136,11 +140,7 @@ class Capture:
             self.next_move = 0
 
         if self.running and self.window is None and self.count == self.due(registers):
-            limit = registers.frame_length
-            if limit and self.symbol >= limit:
-                self.running = False
-            else:
-                self.open_window(index, registers)
+            self.open_window(index, registers)
 
         completed = None
         if self.window is not None:

@@ -1,6 +1,7 @@
-"""Writes tests/cases from synthetic signals run through the block model (python3 -m model.gen_cases)."""
+"""Writes tests/cases from synthetic signals run through the block model (python3 -m model.gen_cases [NAME ...])."""
 
 import os
+import sys
 
 # Two threads at most for numpy's matrix products
 os.environ.setdefault("OPENBLAS_NUM_THREADS", "2")
@@ -26,12 +27,16 @@ CYCLES_PER_ACCESS = 20
 ACCESS_SAMPLES = 4
 MARGIN = 32
 
+# Cells of a window inside the guard interval on an ideal channel come out near -56 dB
+CLEAN_EVM_DB = -40.0
+
 SIZE_2K = 0
 SIZE_4K = 1
 SIZE_8K = 2
 GI_1_128 = 0
 GI_1_32 = 1
 GI_1_16 = 2
+GI_1_8 = 4
 PP1 = 0
 PP2 = 1
 PP3 = 2
@@ -96,10 +101,12 @@ class Case:
         self.channel = None
         self.block = None
         self.result = None
+        self.checks = []
 
-    def stream(self, rng, frames, channel):
+    def stream(self, rng, frames, channel, tail=None):
         self.channel = channel
-        self.sample_i, self.sample_q, self.strobe = receive(rng, frames, P1_GAP, tail_for(frames), channel)
+        tail = tail_for(frames) if tail is None else tail
+        self.sample_i, self.sample_q, self.strobe = receive(rng, frames, P1_GAP, tail, channel)
         for frame, symbols in enumerate(frames):
             for l, symbol in enumerate(symbols):
                 self.sent[(frame, l)] = symbol
@@ -112,6 +119,8 @@ class Case:
         self.block = Block()
         self.result = self.block.run(self.sample_i, self.sample_q, self.strobe, self.program)
         self.check_margins()
+        for check in self.checks:
+            check(self)
 
     def check_margins(self):
         events = np.array([w.open_index for w in self.block.windows] + list(self.result.strobes), dtype=np.int64)
@@ -128,6 +137,16 @@ class Case:
             close = events[(events >= low) & (events <= high)]
             if close.size:
                 raise ValueError(f"{self.name}: access at sample {position} meets a window or strobe at {close}")
+
+    def evm(self, record):
+        """EVM of a symbol's cells against the sent ones in dB, or None where nothing was sent for that window."""
+        descriptor = record.descriptor
+        sent = self.sent.get((descriptor.frame, descriptor.symbol))
+        if sent is None or sent.size != descriptor.size:
+            return None
+        block = self.result.cells[record.first_cell : record.first_cell + record.cells]
+        received = np.array([c[3] + 1j * c[2] for c in block])
+        return error_vector_db(received, sent.cells, sent.cell_carriers, sent.size)
 
 
 # Cases
@@ -393,6 +412,136 @@ def staleframes():
     return case
 
 
+def framecut():
+    case = Case(
+        "framecut",
+        "Two 2K frames with a P1 gap, GI 1/16, PP2, FRAME at LF 11 with CLOSING, 40 continual pilots, loops off. "
+        "FRAME is raised to LF 20 in the last window of the first frame and set back in the P1 gap, then written "
+        "to LF 4 with CLOSING clear half-way through window 3 of the second frame.",
+    )
+    rng = np.random.default_rng(112)
+    continual = continual_carriers(2048)[:40]
+    reserved = reserved_carriers(2048)
+    frame_length = 11
+    frames = [
+        make_frame(rng, SIZE_2K, GI_1_16, PP2, frame_length, frame_length, True, continual, reserved),
+        make_frame(rng, SIZE_2K, GI_1_16, PP2, 6, frame_length, True, continual, reserved),
+    ]
+    case.stream(rng, frames, Channel(phase=0.3, offset=0.2, strobe_error=0), tail=1024)
+
+    strobe_a, strobe_b = case.strobes
+    symbol_length = 2048 + 128
+    raise_at = strobe_a + 64 + 10 * symbol_length + symbol_length // 2
+    cut_at = strobe_b + 64 + 3 * symbol_length + symbol_length // 2
+    closing = 1 << 16
+    case.program = (
+        table_loads(continual, reserved)
+        + configuration(SIZE_2K, GI_1_16, PP2, frame_length, True, 0, 0, continual.size, reserved.size)
+        + [("write", regs.CTRL, 1)]
+        + [("wait", raise_at), ("write", regs.FRAME, 20 | closing)]
+        + [("wait", strobe_b - 1000), ("write", regs.FRAME, frame_length | closing)]
+        + [("wait", cut_at), ("write", regs.FRAME, 4)]
+        + end_reads(case.sample_i.size)
+    )
+    case.notes.append(
+        f"The first frame ends with its closing symbol, window 10. FRAME is written to LF 20 at sample {raise_at}, "
+        "half-way through window 10, and back to LF 11 in the P1 gap, so no window 11 opens before the second "
+        f"strobe. FRAME is written to LF 4 at sample {cut_at}, half-way through window 3 of the second frame, so "
+        "window 4 is past the new LF and no window opens after window 3. The second frame sends 6 symbols, and no "
+        "window opens in the last two. Only the first 40 carriers of the 2K continual list are used."
+    )
+    case.checks.append(check_frame_cut)
+    return case
+
+
+def check_frame_cut(case):
+    opened = [(window.frame, window.symbol) for window in case.block.windows]
+    expect = [(0, l) for l in range(11)] + [(1, l) for l in range(4)]
+    if opened != expect:
+        raise ValueError(f"{case.name}: windows (frame, l) {opened}, expected {expect}")
+
+
+def qpsk_frame(rng, guard_code, pattern, count, continual, reserved):
+    guard = guard_length(2048, guard_code)
+    return [transmit_symbol(rng, 2048, guard, pattern, l, False, 0, continual, reserved, 4) for l in range(count)]
+
+
+def timing_case(name, summary, seed, guard_code, pattern, count, strobe_error):
+    case = Case(name, summary)
+    rng = np.random.default_rng(seed)
+    continual = continual_carriers(2048)
+    reserved = reserved_carriers(2048)
+    frames = [qpsk_frame(rng, guard_code, pattern, count, continual, reserved)]
+
+    # No frame limit, so a short tail keeps the window after the last symbol from filling
+    case.stream(rng, frames, Channel(snr_db=np.inf, strobe_error=strobe_error), tail=1024)
+    case.program = (
+        table_loads(continual, reserved)
+        + configuration(SIZE_2K, guard_code, pattern, 0, False, 0, 8, continual.size, reserved.size)
+        + [("write", regs.CTRL, 1)]
+        + end_reads(case.sample_i.size)
+    )
+    case.checks.append(check_window_in_guard)
+    return case
+
+
+def check_window_in_guard(case):
+    """Every window inside its guard interval with clean cells, and the last within 2 samples of Ng/2."""
+    start = case.strobes[0] - case.channel.strobe_error
+    early = []
+    for record in case.result.symbols:
+        descriptor = record.descriptor
+        symbol_start = start + descriptor.symbol * (descriptor.size + descriptor.guard)
+        early.append(symbol_start + descriptor.guard - descriptor.open_index)
+        evm = case.evm(record)
+        if not 0 <= early[-1] <= descriptor.guard or evm is None or evm > CLEAN_EVM_DB:
+            evm_text = "-" if evm is None else f"{evm:.1f}"
+            raise ValueError(
+                f"{case.name}: window l={descriptor.symbol} opens {early[-1]} samples before the useful part "
+                f"(guard {descriptor.guard}), T {descriptor.timing}, EVM {evm_text} dB"
+            )
+    last = case.result.symbols[-1].descriptor
+    if abs(early[-1] - last.guard / 2) > 2:
+        raise ValueError(f"{case.name}: last window l={last.symbol} opens {early[-1]} samples early, T {last.timing}")
+
+
+def wideguard():
+    case = timing_case(
+        "wideguard",
+        "2K frame, GI 1/8, PP2, 8 P2 and 9 data symbols of QPSK cells, ideal channel, no frame limit, CPE gain 0, "
+        "timing gain 8.",
+        113,
+        GI_1_8,
+        PP2,
+        17,
+        0,
+    )
+    case.notes.append(
+        "The pilot slope gives the window's offset modulo N/(Dx*Dy) = 170.7 samples, less than Ng = 256. "
+        "Window 0 opens at the loop's target, 128 samples into the guard interval, and T stays within 2 samples of 0."
+    )
+    return case
+
+
+def narrowguard():
+    case = timing_case(
+        "narrowguard",
+        "2K frame, GI 1/128, PP7, 8 P2 and 6 data symbols of QPSK cells, ideal channel, strobe 4 samples early, "
+        "no frame limit, CPE gain 0, timing gain 8.",
+        114,
+        GI_1_128,
+        PP7,
+        14,
+        -4,
+    )
+    case.notes.append(
+        "Window 0 opens 12 samples before the useful part, 4 samples ahead of the loop's target at Ng/2 = 8. The "
+        "pilot slope gives the offset modulo N/(Dx*Dy) = 21.3 samples, and the loop moves the window back to the "
+        "target inside the guard interval."
+    )
+    return case
+
+
 def ahb():
     case = Case("ahb", "Register and table access with no samples: reset values, masks, refusals and table loads.")
     continual = continual_carriers(2048)
@@ -510,12 +659,8 @@ def symbol_table(case):
     rows = ["frame  l  window at  restart   T     C  pilots     d     phi   a_t    e_t   D  EVM dB"]
     for record in case.result.symbols:
         descriptor = record.descriptor
-        evm = "-"
-        sent = case.sent.get((descriptor.frame, descriptor.symbol))
-        if sent is not None and sent.size == descriptor.size:
-            block = case.result.cells[record.first_cell : record.first_cell + record.cells]
-            received = np.array([c[3] + 1j * c[2] for c in block])
-            evm = f"{error_vector_db(received, sent.cells, sent.cell_carriers, sent.size):.1f}"
+        evm = case.evm(record)
+        evm = "-" if evm is None else f"{evm:.1f}"
         rows.append(
             f"{descriptor.frame:5d} {descriptor.symbol:2d} {descriptor.open_index:10d}  {str(descriptor.restart):7s} "
             f"{descriptor.timing:3d} {record.cells:5d} {record.pilots:7d} {record.increment:5d} {record.phase:7d} "
@@ -542,11 +687,12 @@ def info(case, cycles):
         f"about {cycles} clk cycles at one sample every 315/32 cycles."
     )
     if channel is not None:
+        noise = "no added noise" if np.isinf(channel.snr_db) else f"SNR {channel.snr_db} dB"
         lines.append(
             f"Signal: P1 gap {P1_GAP} samples of noise before each frame, pilots at 4/3 of the data amplitude, "
             f"channel phase {channel.phase} rad, frequency offset {channel.frequency:.3e} cycles a sample, "
             f"sample clock {channel.drift * 1e6:.0f} ppm fast, start offset {channel.offset} samples, "
-            f"strobe {channel.strobe_error:+d} samples from the true start of symbol 0, SNR {channel.snr_db} dB, "
+            f"strobe {channel.strobe_error:+d} samples from the true start of symbol 0, {noise}, "
             f"RMS {channel.rms} of 2048."
         )
         lines.append(
@@ -597,12 +743,25 @@ MAKERS = (
     p2frames,
     p2frames8k,
     staleframes,
+    framecut,
+    wideguard,
+    narrowguard,
 )
 
 
-def main():
+def maker_name(make):
+    return make.__name__.replace("_case", "")
+
+
+def main(names):
+    known = [maker_name(make) for make in MAKERS]
+    unknown = sorted(set(names) - set(known))
+    if unknown:
+        raise SystemExit(f"unknown case {', '.join(unknown)}; cases are {', '.join(known)}")
     total = 0
     for make in MAKERS:
+        if names and maker_name(make) not in names:
+            continue
         case = make()
         files, cycles = case_files(case)
         folder = CASES / case.name
@@ -618,4 +777,4 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    main(sys.argv[1:])

@@ -1,6 +1,6 @@
 // AHB-Lite slave on hclk. Each accepted transfer is handed to the core through a four-phase handshake: address,
-// direction and write data go into holding registers, the request rises once the acknowledge is low, and the data
-// phase ends when the synchronized acknowledge rises. While the core is in reset a transfer is answered with ERROR
+// direction and write data go into holding registers, the request rises a cycle after the last of them loads and
+// once the acknowledge is low, and the data phase ends when the synchronized acknowledge rises. While the core is in reset a transfer is answered with ERROR
 // and a pending request is withdrawn.
 module fep_ahb (
   input  logic        hclk,
@@ -59,6 +59,8 @@ module fep_ahb (
   logic [2:0] wait_count;
   logic       accept;
   logic       legal;
+  logic       hold_load;
+  logic       data_load;
   logic       raise;
   logic       withdraw;
   logic       ready_prev;
@@ -66,7 +68,12 @@ module fep_ahb (
 
   assign accept   = ((state == S_IDLE) | (state == S_ERROR2)) & ahb_sel & ahb_trans[1] & ahb_ready;
   assign legal    = (ahb_size == 3'd2) & (ahb_addr[1:0] == 2'd0);
-  assign raise    = ((state == S_DATA) | (state == S_WAIT_CORE)) & ready_sync & ~ack_sync;
+  assign hold_load = accept & legal;
+  assign data_load = (state == S_DATA) & hold_write;
+
+  // A fabric reset clears the state at once but the request only through the synchronizer, so a request raised
+  // at the edge that loads write data could reach the core with the old data. It is raised a cycle later.
+  assign raise    = (state == S_WAIT_CORE) & ready_sync & ~ack_sync;
   assign withdraw = (state == S_WAIT_ACK) & (ack_sync | ~ready_sync);
   assign ready_fell = ready_prev & ~ready_sync;
 
@@ -145,14 +152,14 @@ module fep_ahb (
 
   // Holding registers keep their value through a fabric reset, so an interrupted write is done intact or not at all
   always_ff @(posedge hclk) begin
-    if (accept & legal) begin
+    if (hold_load) begin
       hold_addr  <= ahb_addr[13:2];
       hold_write <= ahb_write;
     end
   end
 
   always_ff @(posedge hclk) begin
-    if ((state == S_DATA) & hold_write) begin
+    if (data_load) begin
       hold_wdata <= ahb_wdata;
     end
   end
@@ -160,5 +167,6 @@ module fep_ahb (
   // Handshake checks
   assert property (@(posedge hclk) disable iff (!hrst_n) !(req && ahb_readyout));
   assert property (@(posedge hclk) disable iff (!hrst_n) !(req && (state != S_WAIT_ACK)));
+  assert property (@(posedge hclk) disable iff (!hrst_n) !(raise && (hold_load || data_load)));
 
 endmodule

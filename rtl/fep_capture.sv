@@ -182,15 +182,18 @@ module fep_capture (
   logic        opening;
   logic        skipping;
   logic        frame_end;
+  logic        frame_over;
 
   assign remain_small = (remain[14:3] == 12'h000) | (remain[14:3] == 12'hfff);
   assign remain_low   = remain[3:0];
   assign move_neg     = -{move_due[2], move_due};
-  assign at_point     = grid_on & enable & in_valid & ~in_start & remain_small
+  // FRAME.LF can be lowered below the next window's l in mid-frame, and then the frame is over at once
+  assign frame_end    = (lf != 11'd0) & (sym_l == lf - 11'd1);
+  assign frame_over   = (lf != 11'd0) & (sym_l >= lf);
+  assign at_point     = grid_on & ~frame_over & enable & in_valid & ~in_start & remain_small
                       & ($signed(remain_low) <= $signed(move_neg));
   assign opening      = at_point & half_free;
   assign skipping     = at_point & ~half_free;
-  assign frame_end    = (lf != 11'd0) & (sym_l == lf - 11'd1);
 
   // Descriptor of an opening window
   logic [1:0]  sym_type;
@@ -238,7 +241,7 @@ module fep_capture (
         grid_on <= 1'b1;
       end else if (at_point) begin
         grid_on <= ~frame_end;
-      end else if (~enable) begin
+      end else if (~enable | frame_over) begin
         grid_on <= 1'b0;
       end
 

@@ -514,7 +514,8 @@ module fep_pilot (
     logic [33:0]        product_q;
     logic [3:0]         count_q;
     logic signed [19:0] error_q;
-    logic [19:0]        guard_target;
+    logic [12:0]        guard_angle;
+    logic [12:0]        target_slope;
     logic signed [19:0] acc_q;
 
     logic [2:0]         window_shift;
@@ -530,17 +531,20 @@ module fep_pilot (
     logic signed [2:0]  move_clipped;
     logic signed [19:0] move_scaled;
 
-    // Target of the loop: the window Ng/2 into the guard interval, 128*Ng in 1/256 of a sample
+    // Target of the loop: the window Ng/2 into the guard interval. The slope tells the offset only modulo N/(Dx*Dy)
+    // samples, so we add the target's own slope 4096*Dx*Dy*Ng/N before the angle wraps, which centres the range on
+    // the target. The table holds it for Dx*Dy = 12 and the shift scales it to the pattern.
     always_comb begin
         case (loop_gi_q)
-            3'd0: guard_target = 20'(14'd2048 << loop_size_q) << 0;
-            3'd1: guard_target = 20'(14'd2048 << loop_size_q) << 2;
-            3'd2: guard_target = 20'(14'd2048 << loop_size_q) << 3;
-            3'd3: guard_target = (20'(14'd2048 << loop_size_q) * 20'd19) >> 1;
-            3'd4: guard_target = 20'(14'd2048 << loop_size_q) << 4;
-            3'd5: guard_target = 20'(14'd2048 << loop_size_q) * 20'd19;
-            default: guard_target = 20'(14'd2048 << loop_size_q) << 5;
+            3'd0: guard_angle = 13'd384;
+            3'd1: guard_angle = 13'd1536;
+            3'd2: guard_angle = 13'd3072;
+            3'd3: guard_angle = 13'd3648;
+            3'd4: guard_angle = 13'd6144;
+            3'd5: guard_angle = 13'd7296;
+            default: guard_angle = 13'd4096;
         endcase
+        target_slope = guard_angle << loop_spacing_q;
     end
 
     // The pilots leave with the ramp b*T removed, so the ramp's own slope Dx*Dy*T*8192/N is added back to measure
@@ -548,7 +552,7 @@ module fep_pilot (
     always_comb begin
         window_shift = 3'(loop_spacing_q) + 3'd2 - 3'(loop_size_q);
         window_slope = ((loop_timing_q << 3) + (loop_timing_q << 2)) << window_shift;
-        measured = cordic_angle + $signed(window_slope);
+        measured = cordic_angle + $signed(window_slope) + $signed(target_slope);
         negated = -14'(measured);
         signed_product = negative_q ? -35'(product_q) : 35'(product_q);
         weighted = error_q * $signed({1'b0, timing_gain});
@@ -684,7 +688,7 @@ module fep_pilot (
             count_q <= count_q + 4'd1;
         end
         if (loop_state_q == LOOP_SCALE) begin
-            error_q <= 20'(signed_product >>> 16) - $signed(guard_target);
+            error_q <= 20'(signed_product >>> 16);
         end
     end
 

@@ -3,7 +3,8 @@
 # Usage: scripts/run_bench.sh BUILD_DIR ENTRIES TEST [TEST ...]
 # ENTRIES sets the operand file size of the build; a copy of the top with that default is compiled, and the bench
 # is told the size so that it holds the busy-cycle figures of that build. DESIGN names the design file
-# (default design.json).
+# (default design.json). A TEST may carry plusargs after the test name in the same word, for example
+# "timing +case=wideguard +pace_period=6 +pace_step=1"; the log is then named after the test and the case.
 set -euo pipefail
 out=$1
 entries=$2
@@ -36,15 +37,17 @@ echo "$stamp" > "$out/stamp"
 fi
 
 status=0
-for test in "$@"; do
-    log=$out/logs/$test.log
-    "$out/obj_dir/bench" "+test=$test" "+operand_entries=$entries" "+period_ns=11.111" > "$log" 2>&1 || true
+for run in "$@"; do
+    read -r test plusargs <<< "$run"
+    case_name=$(sed -n 's/.*+case=\([^ ]*\).*/\1/p' <<< "$plusargs")
+    log=$out/logs/$test${case_name:+-$case_name}.log
+    "$out/obj_dir/bench" "+test=$test" "+operand_entries=$entries" "+period_ns=11.111" $plusargs > "$log" 2>&1 || true
     # Verilator's own report lines start with "- " and follow the bench's last line
     last=$(grep -v '^- ' "$log" | tail -1)
     if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
-        echo "PASS $test $(grep -h '^FIGURE' "$log" || true)"
+        echo "PASS $run $(grep -h '^FIGURE' "$log" || true)"
     else
-        echo "FAIL $test: $(grep -m1 'BENCH FAIL\|Error\|error' "$log" || tail -1 "$log")"
+        echo "FAIL $run: $(grep -m1 'BENCH FAIL\|Error\|error' "$log" || tail -1 "$log")"
         status=1
     fi
 done

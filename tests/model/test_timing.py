@@ -1,6 +1,6 @@
 import numpy as np
 
-from model.carriers import CENTRE, PILOT_PATTERNS
+from model.carriers import CENTRE, PILOT_PATTERNS, guard_length
 from model.timing import TimingLoop, slope_angle, slope_scale
 
 TABLE = {
@@ -39,36 +39,51 @@ def test_slope_measures_the_captured_window():
     size, pattern = 2048, 2
     scale = slope_scale(size, pattern)
     for early, moved in ((10, 0), (6, 4), (-3, -2)):
-        slope = slope_angle(size, pattern, *pilot_slope(size, pattern, early, moved), moved)
+        slope = slope_angle(size, pattern, 0, *pilot_slope(size, pattern, early, moved), moved)
         error = (-slope * scale) >> 16
         assert abs(error - 256 * early) <= 16
 
 
 def test_loop_rounding_and_limit():
     loop = TimingLoop()
-    assert loop.update(-2048, 87381, 16, 0) == (2730, 2)
+    assert loop.update(-2048, 87381, 16) == (2730, 2)
     assert loop.accumulator == 2730 - 512
     loop = TimingLoop()
-    assert loop.update(40, 174763, 16, 0) == (-107, 0)
-    assert loop.update(40, 174763, 16, 0) == (-107, -1)
+    assert loop.update(40, 174763, 16) == (-107, 0)
+    assert loop.update(40, 174763, 16) == (-107, -1)
     assert loop.accumulator == 42
     loop = TimingLoop()
-    error, move = loop.update(100, 174763, 8, 0)
+    error, move = loop.update(100, 174763, 8)
     assert error == (-100 * 174763) >> 16 and move == -1
 
 
 def test_accumulator_is_20_bits():
     loop = TimingLoop()
     for _ in range(200):
-        loop.update(-4096, 1398101, 15, 0)
+        loop.update(-4096, 1398101, 15)
     assert loop.accumulator <= (1 << 19) - 1
     assert loop.accumulator == (1 << 19) - 1 - 512
 
 
 def test_loop_holds_window_half_a_guard_early():
-    loop = TimingLoop()
-    scale = 349525
-    guard = 16
-    half_guard_slope = -round((128 * guard << 16) / scale)
-    error, move = loop.update(half_guard_slope, scale, 16, guard)
-    assert abs(error) <= 6 and move == 0
+    # Every guard interval with every pattern, including those where Ng*Dx*Dy is N or more
+    size = 2048
+    for guard in (16, 64, 128, 152, 256, 304, 512):
+        for pattern in range(8):
+            slope = slope_angle(size, pattern, guard, *pilot_slope(size, pattern, guard / 2, 0), 0)
+            error, move = TimingLoop().update(slope, slope_scale(size, pattern), 16)
+            assert abs(error) <= 16 and move == 0, (guard, pattern)
+
+
+def test_loop_pulls_back_from_either_side():
+    # A window off the target by up to 80% of N/(2*Dx*Dy) reads an error of its own sign
+    for size in (2048, 8192):
+        for guard_code in range(7):
+            guard = guard_length(size, guard_code)
+            for pattern in range(8):
+                dx, dy = PILOT_PATTERNS[pattern]
+                for offset in (-0.8 * size / (2 * dx * dy), -3, 3, 0.8 * size / (2 * dx * dy)):
+                    early = guard / 2 + offset
+                    slope = slope_angle(size, pattern, guard, *pilot_slope(size, pattern, early, 0), 0)
+                    error, _ = TimingLoop().update(slope, slope_scale(size, pattern), 16)
+                    assert abs(error - 256 * offset) <= 16, (size, guard, pattern, offset)

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Proofs that mutants 13, 15, 90, 6 and 18 change no output, with every clock gate modelled as the kit's latch cell.
+# Proofs that mutants 13, 15, 90, 7 and 18 change no output, with every clock gate modelled as the kit's latch cell.
 # Usage from the project root: tests/mutants/gate_mutant_equiv.sh [--bad] [WORK_DIR]
 # With --bad, each proof runs on a design changed so that it must fail, and the covers are left out.
 set -euo pipefail
@@ -278,7 +278,7 @@ SBY
 
 check "$sequencer" "gate_written (mutants 15, 90)" "no gate opens for an unwritten entry after a reset at power-up (k-induction)"
 
-# Mutants 6 and 18: men stuck at 1 in 'men | bist_men', the access flag of the pilot table (6) and of the first
+# Mutants 7 and 18: men stuck at 1 in 'men | bist_men', the access flag of the pilot table (7) and of the first
 # deinterleaver macro (18), so the read register loads at every edge. The macro output changes only on a read,
 # and the original loads it in the cycle after every access, so the extra loads take the value already held.
 # Before the first load the original shows the register's power-up value and the mutant the macro's, and the
@@ -286,7 +286,7 @@ check "$sequencer" "gate_written (mutants 15, 90)" "no gate opens for an unwritt
 # that size shares.
 for size in 256x48 2048x64; do
     if [ $size = 256x48 ]; then
-        mutant=6
+        mutant=7
         widths="-G ADDRESS_BITS=8 -G DATA_BITS=48"
     else
         mutant=18

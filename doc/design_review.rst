@@ -14,7 +14,11 @@ sections of the plan (Timing plan; Clocks, gating and scan; Clock trees; Gating;
 the clock tree stage database of run cts-latency. R54 is a fault found in run latency-1, and R55 to R57 are faults
 found by reading latency-3's paths and slews against sign-off's. R58 to R69 come from a sixth review, of release
 1.3's metal-only ECO, by a reader who had the requirements and the plan's section on it (Metal-only ECO) and read
-the patch scripts, the RTL patch and the sign-off configuration where the plan was not enough. A row covered
+the patch scripts, the RTL patch and the sign-off configuration where the plan was not enough. R70 to R72 are
+faults found later by working cases through the frame end, the timing loop's range and the bus slave's reset.
+R73 to R76 come from a seventh review, of their mends, by a reader who had the requirements and the changed sections
+of the plan and the interface (Timing loop, Capture and windows, Resets; AHB-Lite slave, Registers, Requests that
+meet) and read the RTL and the model where those were not enough. A row covered
 by "specification text" states a rule that no test can hold. Test names are the testbench runs (``+test=NAME``); a
 status of "open" means that the covering run has not passed yet (see the runs table).
 
@@ -529,6 +533,63 @@ status of "open" means that the covering run has not passed yet (see the runs ta
      - low
      - A run record for the first ``make signoff`` of release 1.3, with the patch table and the rerouted nets.
      - ``runs/metal-1.rst``.
+   * - R70
+     - ``FRAME`` written with ``LF = 4`` in the middle of window 3 of an 11-symbol frame: window 4 and every later
+       one open and leave as data symbols until the next strobe, since the frame end compared ``l`` with
+       ``LF - 1`` for equality only.
+     - high
+     - A frame is over once ``l`` of the next window reaches ``LF``: no window opens or is skipped, and the grid
+       stops (Capture and windows).
+     - The case of a ``FRAME`` write timed by the program's wait, with an existing test (``make bench-cases``).
+   * - R71
+     - 2K, GI 1/8, PP2, timing loop on: the slope reads the offset only modulo ``N/(Dx*Dy)`` samples, the target
+       ``Ng/2`` lies outside that range, and ``D = -2`` on every data symbol walks the window out of the guard
+       interval. At GI 1/128 with PP7 a strobe 4 samples early reads as 9.3 samples late.
+     - high
+     - The target's own slope is added before the angle wraps, so the range is centred on the target at every guard
+       interval and pattern (Timing loop, with the strobe error that the loop corrects).
+     - Cases at GI 1/8 with PP2 and at GI 1/128 with PP7 and the strobe 4 samples early (``make bench-cases``); the
+       model's loop tests.
+   * - R72
+     - A fabric reset that falls just before the edge that ends a write's first data cycle: the request rises at
+       that edge while the write data register, whose load the reset has already stopped, still holds the previous
+       write's data, and the core writes it.
+     - high
+     - The request rises a cycle after the write data has loaded (Resets; interface, AHB-Lite slave).
+     - Specification text: the race lies between two reset nets, which zero-delay simulation and STA do not show.
+       An assertion in the bus slave that the request never rises in a cycle in which a holding register loads,
+       run by every testbench run, holds the order of the loads and fails on the earlier RTL.
+   * - R73
+     - 2K, PP1, GI 1/4, ``TIMING_GAIN`` 8, a window 64 samples off the target: ``D`` is clipped to 2 while ``acc``
+       grows to about 434 samples of pending moves, and the window swings 61 samples past the target before it
+       settles after 665 data symbols. The plan called the range the largest error the loop corrects.
+     - medium
+     - The range is given as the error from which the loop pulls the window back, with the two-sample limit, and
+       the overshoot is an open item. Limiting ``acc`` would change the loop and is not made.
+     - Specification text; the model's loop tests hold the sign of the error across the range.
+   * - R74
+     - ``LF = 4``, ``FRAME`` written with ``LF = 20`` after window 3 has opened: the RTL opens no window until the
+       next strobe, but the model opened window 4 as a data symbol, since it ended the frame only at window 4's
+       point.
+     - medium
+     - The model ends the frame as window ``LF - 1`` opens, as the RTL does, and the plan says the rule holds
+       whatever ``LF`` is written to in between.
+     - Every case regenerated with the mended model, byte for byte as before. The case of the ``FRAME`` writes
+       also raises ``LF`` after window 10 of its first frame, and its generator's check fails on the earlier
+       model, which opened window 11.
+   * - R75
+     - The interface gave no outcome for a ``FRAME`` write that meets window ``l``'s point, so a testbench could not
+       be written from it.
+     - low
+     - A row of Requests that meet gives both outcomes.
+     - Specification text.
+   * - R76
+     - The Resets text said the request is cleared only through its synchronizer, but that synchronizer asserts
+       asynchronously, so the race is a delay difference between two reset nets, and the new assertion holds by
+       construction.
+     - low
+     - The text names the race between the two reset nets, and R72's cover says what the assertion holds.
+     - Specification text.
 
 Not taken up
 ------------

@@ -246,8 +246,8 @@ low and both clocks must run while either is asserted.
        with no hold.
      - 100 ns
      - Clears ``ENABLE``, both tables-loaded flags, every register and the loops, so the tables must be loaded again.
-       The SRAMs keep their contents, except after a reset in mid-BIST. A bus transfer that meets it gets ERROR after
-       four ``hclk`` cycles.
+       The SRAMs keep their contents, except after a reset in mid-BIST. A bus transfer during it gets the ERROR
+       response of the Crozon-FEP interface (Requests that meet).
    * - ``hresetn``
      - Released in step with ``hclk``, timed as an AHB input (10 ns budget in ``func``).
      - 100 ns
@@ -338,10 +338,10 @@ Test
 ----
 
 Memory BIST tests all eight SRAMs in parallel at speed with March C-, on all-zero and all-one words. The tester or
-the chip raises ``bist_start`` while ``ENABLE`` and ``BUSY`` are clear. ``bist_done`` falls at once and rises 20,494
-``clk`` cycles later (228 us at 90 MHz), and ``bist_fail`` is valid while ``bist_done`` is high. A core reset is the
-only way to stop a test, and both tables must be loaded again after a test. The three BIST pins are timed at speed in
-``func`` with 5.0 ns budgets.
+the chip raises ``bist_start`` while ``ENABLE`` and ``BUSY`` are clear. ``bist_done`` falls at the first ``clk`` edge
+after the one that samples ``bist_start`` high, and rises 20,494 cycles after it falls (228 us at 90 MHz).
+``bist_fail`` is valid while ``bist_done`` is high. A core reset is the only way to stop a test, and both tables must
+be loaded again after a test. The three BIST pins are timed at speed in ``func`` with 5.0 ns budgets.
 
 Full scan has eight chains, stitched by location. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``.
 

@@ -89,10 +89,11 @@ Cells
 
 A cell moves in each cycle in which ``cell_valid`` and ``cell_ready`` are both high. ``cell_valid`` stays high and
 the cell stays unchanged until it has moved. ``cell_ready`` may change in any cycle and may stay low for any time.
-Cells of a symbol leave in order of ``cell_index`` from 0 to ``C - 1``, then the next symbol follows. ``C`` depends
-on the symbol's kind (data, P2 or frame-closing) and is given in the block specification (Carriers and pilots). The
-reserved carriers of a P2 symbol leave on neither port. A skipped window shows as a gap in ``cell_symbol``, and a
-new frame starts again at ``cell_symbol`` 0 when its strobe window is captured.
+Cells of a symbol leave in order of ``cell_index`` from 0 to ``C - 1``, then the next symbol follows. With
+``cell_ready`` high, cells leave at four every six cycles. ``C`` depends on the symbol's kind (data, P2 or
+frame-closing) and is given in the block specification (Carriers and pilots). The reserved carriers of a P2 symbol
+leave on neither port. A skipped window shows as a gap in ``cell_symbol``, and a new frame starts again at
+``cell_symbol`` 0 when its strobe window is captured.
 
 The ports carry no frame marker. When the strobe window and the windows after it are all skipped, the first symbol
 of the new frame leaves with the ``l`` of its own window, and the receiver cannot tell it from a later symbol of the
@@ -118,7 +119,8 @@ AHB-Lite slave
 ``hresetn`` must be released in step with ``hclk``, as AMBA requires. During the fabric reset ``ahb_readyout`` is high
 and no transfer is taken. The slave accepts a transfer in the address phase when ``ahb_sel``, ``ahb_trans[1]`` and ``ahb_ready`` are high. Only
 32-bit transfers (``ahb_size = 2``) to a word address are served. Every register and table access crosses to the core
-through a four-phase handshake, so a data phase lasts about eight ``hclk`` cycles with ``ahb_readyout`` low. An
+through a four-phase handshake, so at the stated clocks ``ahb_readyout`` is low for about six ``hclk`` cycles of a
+register access and eight of a table access. An
 access that is refused gets the two-cycle ERROR response (``ahb_resp`` high with ``ahb_readyout`` low, then with
 ``ahb_readyout`` high). ``ahb_rdata`` is valid in the last cycle of an OKAY read.
 
@@ -139,15 +141,16 @@ Offset   Name        Access  Fields
                              [5] BIST_DONE; [6] BIST_FAIL
 0x01C    SKIPS       RW      [15:0] skipped windows, saturating; a write clears it
 0x020    PHASE       RO      [16:0] phase register ``phi``
-0x024    TIMING      RO      [12:0] ``T`` of the last window opened
-0x028    SYMBOL      RO      [10:0] ``l`` of the last window opened
+0x024    TIMING      RO      [12:0] ``T`` of the last window opened (a skipped window is not opened)
+0x028    SYMBOL      RO      [10:0] ``l`` of the same window
 0x02C    RC_COUNT    RW      [8:0] P2 reserved carriers, in table words CP_COUNT to CP_COUNT + RC_COUNT - 1,
                              0 to 256
 =======  ==========  ======  =====================================================================================
 
 Unused bits read 0 and are ignored on write. A write to a read-only register is answered OKAY and changes nothing.
-STATUS.BUSY is set from the opening of a capture window until the last cell of that symbol has left the port. A
-write to SKIPS in the same cycle as a skip leaves SKIPS at 1. Every register resets to 0 with ``rst_n``, except ID.
+Writing ENABLE = 1 while it is set changes nothing. STATUS.BUSY is set from the opening of a capture window until the
+last cell of that symbol has left the port. A write to SKIPS in the same cycle as a skip leaves SKIPS at 1. Every
+register resets to 0 with ``rst_n``, except ID.
 
 FRAME.CLOSING is followed as written. Software must leave it clear for PP7 at GI 1/128, PP4 at GI 1/32 and PP2 at
 GI 1/16 and 19/256, which have no closing symbol in the standard. The block does not check this, and with CLOSING
@@ -217,17 +220,27 @@ AHB register write and a window opening         The window takes the old or the 
                                                 Software changes mode between frames to fix it. A change of
                                                 FFT size or pilot pattern also needs the table reloaded
                                                 with ENABLE clear (Tables).
+``FRAME`` write and the point of window ``l``   The window takes the old or the new value. With an ``LF`` of
+                                                ``l`` or below it does not open and the frame ends. Otherwise
+                                                it opens, as a closing symbol if ``l`` is ``LF - 1`` and
+                                                ``CLOSING`` is set. Window ``LF - 1`` ends the frame as it
+                                                opens or is skipped, whatever ``LF`` is written to before the
+                                                next strobe.
 AHB table access and BIST                       Refused with ERROR while BIST runs.
 ``bist_start`` and the engine                   ``bist_start`` is ignored while ENABLE or BUSY is set.
 ``bist_start`` and an AHB access                The access that reaches the core first wins: a table access
                                                 before the start completes, one after it is refused.
-AHB access during a core reset                  ERROR after four ``hclk`` cycles. A table write whose data
-                                                phase meets the start of a core reset may still have reached
-                                                the table; the tables are reloaded after a core reset.
+AHB access during a core reset                  Four data-phase cycles with ``ahb_resp`` low, then the
+                                                two-cycle ERROR response. A table write whose data phase meets
+                                                the start of a core reset may still have reached the table;
+                                                the tables are reloaded after a core reset.
 Fabric reset during a write                     The write is done intact or not done; nothing else changes.
 AHB access in the first cycle after a reset     Served normally.
 ``cell_ready`` low and capture                  Capture skips windows whose half is held; no cell is lost from
                                                 a symbol that is sent.
+A window opening and the release of its half    The half is free at most 45 ``clk`` cycles after the last
+                                                pilot of its symbol leaves the port. A window due before then
+                                                may be captured or skipped.
 ``cell_ready`` and the deinterleaver read       Reads are issued only against credit, so a stall never drops a
                                                 cell that is already read.
 ==============================================  =============================================================
@@ -235,8 +248,8 @@ AHB access in the first cycle after a reset     Served normally.
 Memory BIST
 -----------
 
-A rising edge on ``bist_start`` while ENABLE and BUSY are clear starts the test. ``bist_done`` goes low at once and
-high when all eight macros have been tested, about 10 x 2048 cycles later, and stays high until the next accepted
-start. ``bist_fail`` is valid while ``bist_done`` is high. Both are low after ``rst_n``. The controller waits eight
-cycles after an accepted start so that a table access already in flight can finish, and the whole test takes 20,494
-cycles. After BIST both tables must be written again.
+A rising edge on ``bist_start`` while ENABLE and BUSY are clear starts the test. ``bist_done`` falls at the first
+``clk`` edge after the one that samples ``bist_start`` high, and rises 20,494 cycles after it falls, when all eight
+macros have been tested. It stays high until the next accepted start. ``bist_fail`` is valid while ``bist_done`` is
+high. Both are low after ``rst_n``. The controller waits eight cycles after an accepted start so that a table access
+already in flight can finish. After BIST both tables must be written again.

@@ -264,8 +264,8 @@ in which they were captured, and for each one:
   table, so that the next data symbol has pilots to correlate against.
 * P2 or closing symbol: no CPE pass. The table is neither read nor written, and ``d = 0``.
 
-The phase ``phi`` is a 17-bit register in units of 1/16 of 2*pi/8192. It is updated before the output pass of the
-same symbol: ``phi = (phi + d * CPE_GAIN) mod 2**17``. The symbol is derotated by ``e_c = ((phi + 8) >> 4) mod
+The phase ``phi`` is a 17-bit register in units of 1/16 of 2*pi/8192. It is updated as the CPE pass of the same
+symbol ends: ``phi = (phi + d * CPE_GAIN) mod 2**17``. The symbol is derotated by ``e_c = ((phi + 8) >> 4) mod
 8192``, in P2 and closing symbols too, where ``phi`` is unchanged. The phase is cleared by reset only.
 
 For example, at 2K with ``FRAME.CLOSING`` set the end of one frame and the start of the next go as follows (P1 is
@@ -321,15 +321,36 @@ In a data symbol the output pass also forms the phase slope between neighbouring
 ``-2*pi*b*tau/N``, so the slope angle ``a_t`` gives ``tau = -a_t * N / (8192 * Dx * Dy)`` samples.
 
 The pilots leave with the ramp of ``T`` removed, so their slope is that of a window that never moved. The loop adds
-the ramp's own slope back to measure the window that was actually captured: ``a_t = angle(S) + Dx*Dy*T*8192/N``,
-taken modulo 8192 into -4096 to 4095. Without this term the loop would see the same error in every symbol and
-move the window without end.
+the ramp's own slope back to measure the window that was actually captured. Without this term the loop would see the
+same error in every symbol and move the window without end.
+
+The slope gives ``tau`` only modulo ``N/(Dx*Dy)`` samples. The loop therefore measures the window from its target,
+``Ng/2`` samples into the guard interval, where window 0 opens, and adds the target's own slope as well:
+
+``a_t = angle(S) + Dx*Dy*T*8192/N + 4096*Dx*Dy*Ng/N``, taken modulo 8192 into -4096 to 4095.
+
+The last term is a whole number, ``2*Dx*Dy`` times the guard interval of a 2K symbol (16 to 512 samples). A window
+that opens ``tau`` samples early reads its offset from the target, ``tau - Ng/2``, at every guard interval and pilot
+pattern as long as that offset is less than ``N/(2*Dx*Dy)`` samples either way, so the loop moves it back towards
+the target. Beyond that the slope wraps and the loop drives the window further off. Window 0 opens ``Ng/2`` samples
+after the strobe, so this is also the largest strobe error from which the loop pulls the window back:
+
+=========  ==========  ==========  ==========  ==========
+Dx*Dy      12          24          48          96
+=========  ==========  ==========  ==========  ==========
+2K         85.3        42.7        21.3        10.7
+4K         170.7       85.3        42.7        21.3
+8K         341.3       170.7       85.3        42.7
+=========  ==========  ==========  ==========  ==========
+
+For example, 2K with GI 1/128 and PP7 pulls back a strobe up to 10 samples early or late, which already takes
+window 0 out of the 16-sample guard interval. The window moves at most two samples a symbol while ``acc`` keeps
+the rest, so a large error at a high gain overshoots the target before it settles (Open items).
 
 At the end of the output pass:
 
-* ``e_t = ((-a_t * M) >> 16) - 128 * Ng`` in 1/256 of a sample, with ``M = rhe(2048 * N / (Dx * Dy), 0)`` from the
-  table below. The loop holds the window ``Ng/2`` samples into the guard interval, where window 0 opens, so a
-  window there reads an error of zero and only timing drift moves it.
+* ``e_t = (-a_t * M) >> 16`` in 1/256 of a sample, with ``M = rhe(2048 * N / (Dx * Dy), 0)`` from the table
+  below. A window at the target reads an error of zero, so only timing drift moves it.
 * ``acc = acc + ((e_t * TIMING_GAIN) >> 4)``, a 20-bit signed register in 1/256 of a sample, clipped to
   -524288 to 524287. In a restart symbol ``acc`` is cleared before this symbol's own term is added.
 * ``D = (acc + 128) >> 8``, clipped to -2 to 2, and ``acc = acc - 256 * D``.
@@ -343,12 +364,13 @@ Dx*Dy      12          24          48          96
 =========  ==========  ==========  ==========  ==========
 
 ``M`` is rounded half to even from the exact quotient. P2 and frame-closing symbols give no measurement (``D = 0``,
-``acc`` unchanged).
+``acc`` unchanged). Each loop update reads ``GAINS`` as it stands then: ``CPE_GAIN`` as the CPE pass ends,
+``TIMING_GAIN`` at the end of the output pass.
 
 A move ``D`` measured on symbol ``w`` opens window ``w + 2`` ``D`` samples later (a later window takes later
 samples) and adds ``D`` to ``T`` from that window on. The output pass of ``w`` ends before window ``w + 2`` can open,
-because they share a buffer half, so the move is always known in time. If window ``w + 1`` or ``w + 2`` starts a
-chain restart, the move is dropped.
+because they share a buffer half, so the move is known in time for every window that opens. If window ``w + 1`` or ``w + 2`` starts a
+chain restart, the move is dropped. A skipped window takes no move, and every move pending at a skip is dropped.
 
 A window that opens ``D`` samples later turns bin ``b`` by ``+2*pi*b*D/N``. Each window's descriptor carries
 ``T`` (modulo 8192), and the CPE and output pass remove the ramp ``b*T`` from every carrier. The channel estimator
@@ -377,14 +399,17 @@ A window is N samples. The guard interval ``Ng`` is ``N * GI`` for GI of 1/128, 
 and 1/4, and a symbol is ``Ns = N + Ng`` samples. ``smp_sym_start`` marks the first sample of symbol 0 of a frame
 and is only read on a valid sample.
 
-``fep_capture`` counts valid samples ``c`` from 0 at the strobe. Window ``l = 0`` opens at ``c = Ng/2``. When window
-``l`` opens at ``c0``, the next opens at ``c0 + Ns + D``, with ``D`` the move due for it (or 0). Each window latches
-the descriptor from the registers when it opens, so a register write takes effect at the next window. After window
-``FRAME.LF - 1`` no window opens until the next strobe (LF = 0 means no limit). A strobe during a window abandons
-that window and reseeds the count. Capture opens windows only while ``ENABLE`` is set; the first one after
-``ENABLE`` is window 0 of the next strobe, and a strobe seen while ``ENABLE`` is clear does nothing. Clearing
-``ENABLE`` stops new windows from opening; a window that has opened is filled, and every captured symbol is finished
-and sent.
+``fep_capture`` counts valid samples ``c`` from 0 at the strobe. Window ``l = 0`` opens at ``c = Ng/2``, with the
+``Ng`` of the FFT size and GI that ``MODE`` holds at the strobe. When window ``l`` opens at ``c0``, the next opens at
+``c0 + Ns + D``, with the ``Ns`` of the FFT size and GI that ``MODE`` holds as window ``l`` opens or is skipped, and
+``D`` the move due for it (or 0). Each window latches the descriptor from the registers when it opens, so a register
+write takes effect at the next window. After window ``FRAME.LF - 1`` no window opens until the next strobe (LF = 0
+means no limit), whatever ``LF`` is written to in between. A write that sets ``LF`` to the ``l`` of the next window
+or below ends the frame at once, in the same way. A strobe during a window abandons that window and reseeds the count, and the next window takes the
+abandoned window's half. Capture opens windows only while ``ENABLE`` is set; the first one after ``ENABLE`` is
+window 0 of the next strobe, and a strobe seen while ``ENABLE`` is clear does nothing, even to a window that is
+still filling. Clearing ``ENABLE`` stops new windows from opening; a window that has opened is filled, and every
+captured symbol is finished and sent.
 
 Windows alternate between the two halves. A window whose half is still held by the FFT, CPE or output pass is
 skipped whole: ``l`` still counts it, ``SKIPS`` counts it, and the next window that is captured starts a chain
@@ -464,8 +489,8 @@ Cell output
 ``fep_cellout`` holds a four-entry FIFO in front of registered cell outputs. ``cell_ready`` drives only the output
 register enables and the FIFO read pointer, so it acts in the cycle it arrives. The deinterleaver issues a read only
 while a registered credit count is positive. The credit count starts at four, falls when a read is issued and rises
-when a cell leaves the port, so the four entries cover the round trip of address register, macro, read register and
-FIFO write.
+a cycle after an entry leaves the FIFO for the port registers, so a read's credit comes back six cycles after its
+issue.
 
 Resets
 ------
@@ -475,7 +500,11 @@ and all units are cleared, and the tables must be loaded again. Macro contents a
 during memory BIST leaves part of a march pattern (see Memory BIST). ``hresetn`` resets the AHB
 bus state only and never changes the core's configuration. A write that a fabric reset interrupts is either done
 intact or not done, because the address and data holding registers have no reset and change only for a new
-transfer.
+transfer, and the request rises a cycle after the last of them has loaded. ``hresetn`` clears the bus state directly
+but the request a little later, through the asynchronous clear of the ``hclk`` reset synchronizer and the scan
+multiplexer. A reset that falls just before the edge that loads the write data stops that load, and a request raised
+at the same edge could then reach the core with the previous write's data. Neither zero-delay simulation nor STA
+shows this race, so the rule is held by the order of the two loads.
 
 ``rst_n`` is asserted asynchronously and released through a two-stage synchronizer in ``clk``. ``hresetn`` is
 released in step with ``hclk``, as AMBA requires, so the bus state machine takes it directly and serves a transfer in
@@ -903,112 +932,36 @@ registered one cycle ahead (``entry_write_q``). At the clock tree stage of run c
 +2.30 ns of enable setup and the pilot unit's +6.51 ns. ``cell_ready``, the worst path of release 1.0 (+0.708 ns),
 is in no enable cone.
 
-Metal-only ECO (release 1.3)
-----------------------------
+Scan capture
+------------
 
-Release 1.3 moves every clock gate's test pin from ``scan_mode`` to ``scan_en`` (design review R37). With the test
-pin on ``scan_mode`` the 67 gates stay open in capture as well as in shift, so no capture cycle observes an enable and
-an enable stuck at 1 cannot be tested. On ``scan_en`` a gate is open while the chains shift and follows its enable in
-capture. Functional mode does not change, because both pins are 0 there. We make the change as it would be made once
-release 1.2's base layers are on a mask set: only pins of placed cells are reconnected, and only the touched nets are
-routed again. Release 1.2 has no spare cells, so no cell is added, removed, resized or moved, and no antenna diode is
-inserted.
-
-Base
-~~~~
-
-``rtl/``, ``design.json``, the constraints and the flow's stage scripts stay exactly as released in 1.2, so the flow's
-stages through the ECO round rebuild release 1.2's signed database from committed files. ``make base-check`` then
-compares the rebuilt final netlist and DEF byte for byte with release 1.2's, whose SHA-256 sums are kept in
-``eco/base_layout.sha256`` (written by ``eco/base_manifest.sh`` from release 1.2's build). The flow is deterministic at a
-fixed thread count (eight), which release 1.1's clean rebuild already showed. A DEF with one cell moved must fail the
-comparison (``base-check-bad``).
-
-The RTL change is a patch, ``eco/scan_en_test_pin.patch``. ``make eco-rtl`` applies it to a copy of ``rtl/`` in
-``build/eco/rtl`` and writes a design file for that copy, which sign-off, the testbench and the 8- and 32-entry builds
-read. The new RTL is synthesized on its own (flow variant ``metal_synth``) with the base's synthesis script, and that
-netlist is sign-off's reference for ``equiv``.
-
-Patch
-~~~~~
-
-The patch is derived in two steps, both scripted.
-
-1. ``eco/patch_logic.py`` compares the new synthesized netlist with the base's. Both must hold the same cells of the
-   same types, so every difference is a pin that moves between nets, and each move must go from one port's net to
-   another's, since only a port can be traced into the routed database. It then finds each moved pin in release
-   1.2's final netlist and checks that its net reaches the old port through buffers alone. The result is 67 ``SCE``
-   pins, from ``scan_mode`` to ``scan_en``, and nothing else. A netlist with one more change (a data pin on another
-   net) must be refused (``patch-logic-bad``).
-2. ``eco/metal_eco_plan.tcl`` maps that onto the routed database. Where a buffer of the ``scan_mode`` tree feeds
-   nothing but moving pins, its input moves instead and takes its whole subtree along. Every other moving pin moves on
-   its own. Each moved input joins the nearest net of the ``scan_en`` tree that has at most 6 loads, one input per
-   net, so no net goes beyond 7 loads against the Liberty's fanout limit of 8, and no ``scan_mode`` net is left with
-   only diodes. A join longer than 100 um stops the plan: a test pin's gate area (0.18 um2) at the antenna ratio of
-   200 allows about 180 um of Metal1-wide wire, and no diode may be added. On release 1.2's database this gives 13
-   reconnections: the inputs of four buffers, which carry 58 of the gates, and 9 gate pins, each 5 to 29 um from its
-   new net. The ``scan_mode`` tree keeps the two reset bypasses. An antenna diode that stood beside a moved pin stays
-   on its ``scan_mode`` net, whose wire still reaches it.
-
-``eco/metal_eco.tcl`` applies the table to the signed database (flow variant ``metal``). It starts an incremental
-global route, reconnects the pins, destroys the wires of each touched net (18 nets, the old and the new ones),
-finishes the global route on those nets and runs the detailed router, which keeps every other wire unless it must
-move one to route. An antenna is repaired only by layer changes (jumpers in the global route, then the detailed
-router again), never by a diode. The stage lists each reconnection and each net it routed again, and stops if any
-cell's master, place or orientation differs from the base. Fill cells stay as they were. The final report and GDS
-then run as for any final database. ``eco/rerouted_nets.py`` compares the two DEFs and lists, by name, every net
-whose wiring changed, split into the patch's nets and those that the router moved on its own.
-
-Checks
-~~~~~~
+Every clock gate takes its test pin from ``scan_en``, so a gate is open while the chains shift and follows its enable
+in capture, where an enable stuck at 1 can then be seen. Functional mode does not depend on it, because both
+``scan_en`` and ``scan_mode`` are 0 there. Sign-off's modes, ``func`` and ``shift``, both hold ``scan_en`` constant,
+so two checks of our own cover capture:
 
 =================================  ======================================================================================
 Check                              What it catches
 =================================  ======================================================================================
-``base-check``                     a base that differs from release 1.2 (changed flow input, tool or RTL)
-``patch-logic``                    an RTL change that is more than pin moves between ports, or a moved pin that the
-                                   routed database does not have where the synthesis has it
-sign-off ``frozen``                any cell added, removed, resized or moved, a changed port, pin, outline or clock tree,
-                                   and base-layer shapes that differ; it also counts the nets routed again
-sign-off ``equiv`` and ``rtl``     a layout whose logic is not the new RTL, with ``scan_en`` held at 0 and ``scan_mode``
-                                   free. Release 1.2's unpatched netlist must fail both, since its gates open with
-                                   ``scan_mode`` and the new RTL's do not.
-sign-off electrical                slew, capacitance and fanout on every net. Both modes hold ``scan_en`` and
-                                   ``scan_mode`` constant, and OpenSTA leaves a constant net out of its fanout and
-                                   capacitance checks, so the capture timing judges the two test trees as well.
 capture test (gate level)          a gate that stays open in capture: chains loaded, ``scan_mode`` 1, ``scan_en`` 0, one
                                    capture edge, and a gated group with its enable low must hold while a free register
-                                   beside it loads, for a gate in every unit that has gates. It must fail on release
-                                   1.2's netlist.
+                                   beside it loads, for a gate in every unit that has gates. It must fail on the final
+                                   netlist with every gate's test pin moved onto ``scan_mode``.
 capture timing (OpenSTA)           a gate whose enable checks fail in capture at the shift clock, ``scan_en``'s
                                    arrival at every gate's test pin and scan-enable pin, and slew, capacitance and
                                    fanout on the ``scan_en`` and ``scan_mode`` trees with ``scan_en`` free, at the slow
-                                   and fast corners. It must fail on release 1.2's database, where no test pin is on
-                                   ``scan_en``.
-scan shift and reset simulations   a chain or a reset broken by the reconnections
-mutant proofs                      a survivor of the new draw that changes an output with ``scan_en`` held as stated
+                                   and fast corners. Both modes of sign-off hold the two ports constant, and OpenSTA
+                                   leaves a constant net out of its fanout and capacitance checks. It must fail on the
+                                   same planted database, where no test pin is on ``scan_en``.
 =================================  ======================================================================================
 
-Release 1.2's unpatched database is judged once by ``equiv`` and ``rtl`` against the new RTL, and must fail both.
-This is a run recorded with the patch, not a standing check.
-
-Sign-off's modes, ``func`` and ``shift``, both hold ``scan_en`` constant, so the capture timing is the only check that
-times ``scan_en`` as a signal. The latch in ``sg13g2_slgcp_1`` is open while ``CLK`` is low. If ``scan_en`` falls while
-the clock is low, the latch follows it and ``GCLK`` stays low until the next rising edge. If it falls while the clock
-is high, the latch holds 1 until the clock falls, and the high phase already passed completes without a glitch. In
-both cases ``scan_en`` must still meet the gate's setup and hold on both edges around capture: it falls after the
-hold time of the last shift edge and before the setup time of the capture edge, and rises after the capture edge's
-hold time. A fall inside the hold window of the last shift edge can cut that edge's pulse short, and a rise inside
-the capture edge's hold window can open a closed gate late. The capture timing reports all four limits.
-
-Hand-off
-~~~~~~~~
-
-The patch moves no pin, port or obstruction, so the abstract and the pin file should not change. The timing views are
-written in mode ``func``, where ``scan_en`` and ``scan_mode`` are constant, so they should not change either beyond the
-parasitics of the rerouted nets. ``rebuilt`` compares them with the committed ones, and they are committed again from
-the patched database. Release 1.2's base has no spare cells, so a later logic change needs a new base, with spares
-placed after global placement and their inputs tied.
+The latch in ``sg13g2_slgcp_1`` is open while ``CLK`` is low. If ``scan_en`` falls while the clock is low, the latch
+follows it and ``GCLK`` stays low until the next rising edge. If it falls while the clock is high, the latch holds 1
+until the clock falls, and the high phase already passed completes without a glitch. In both cases ``scan_en`` must
+still meet the gate's setup and hold on both edges around capture: it falls after the hold time of the last shift
+edge and before the setup time of the capture edge, and rises after the capture edge's hold time. A fall inside the
+hold window of the last shift edge can cut that edge's pulse short, and a rise inside the capture edge's hold window
+can open a closed gate late. The capture timing reports all four limits.
 
 Open items
 ----------
@@ -1025,6 +978,11 @@ Open items
 * Tone reservation in data symbols is not supported (Carriers and pilots). A stream that uses it cannot be
   received, since the reserved carriers of its data symbols are counted as cells and the permutation bound is wrong.
 * ``FRAME.CLOSING`` is not checked against the combinations that have no closing symbol.
+* ``acc`` is not limited while ``D`` is clipped to two samples, so a large strobe error builds up a backlog of moves
+  and the window overshoots. In a run of the model's loop alone with an ideal slope, 2K PP1 at GI 1/4 with
+  ``TIMING_GAIN`` 8 and a window 64 samples off the target swung to 61 samples the other way and stayed within two
+  samples of the target only after 665 data symbols, and at gain 12 it had not settled after 2,000. Clipping ``acc``
+  after each move would settle it in about half the offset in symbols, but it changes the loop and is not made.
 * The cell ports carry no frame marker. A frame whose strobe window is skipped, together with the windows after it,
   starts at a ``cell_symbol`` above 0, which a receiver can take for a later symbol of the old frame (interface,
   Cells). A frame flag on the cell port would close this, and is left for a later revision.

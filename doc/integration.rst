@@ -7,22 +7,24 @@ Metal5, and its supply on vertical TopMetal1 stripes that the chip feeds from it
 registers are specified in the Crozon-FEP interface, and the function behind them in the Crozon-FEP block
 specification.
 
-Release 1.3 of the block is signed off by run metal-1 (``runs/metal-1.rst``), ``make signoff`` at commit 574947f,
-with SIGNOFF PASS in modes ``func`` and ``shift`` at the slow, typical and fast corners. It is release 1.2's layout
-with a metal-only patch: every clock gate's test pin moves from ``scan_mode`` to ``scan_en`` (Test, below), and no
-cell is added, removed, resized or moved. Figures below come from that run and from the views that ``make handoff``
-builds from its database, unless they name another run. Release 1.2 (run latency-4), 1.1 (run power-3) and 1.0 (run
-eco-3) had the same ports, pins, outline, supply, budgets and function. Their clock and power figures are given
-beside the current ones where they changed. The patch changes no clock or functional
-path. The clock, parent-timing and power figures below are latency-4's, and metal-1's differ from them by at most
-0.002 ns and 0.01 mW (``runs/metal-1.rst``), except in the timing models, where ``ahb_addr[6]`` moved by up to
-0.118 ns (end of Known limits and open items).
+Release 1.4 of the block is signed off by run mend-1 (``runs/mend-1.rst``), ``make signoff`` at commit 6bfc974,
+with SIGNOFF PASS in modes ``func`` and ``shift`` at the slow, typical and fast corners and every one of the
+project's own checks passing. It is a new layout from synthesis. Its RTL mends three faults of release 1.3, namely
+the end of a frame after ``FRAME.LF`` is lowered, the range of the timing loop, and the order in which the bus slave
+loads write data and raises its request to the core. Every clock gate takes its test pin from ``scan_en`` in the RTL
+(Test, below). The ports, pin file, outline, supply, port budgets, flow and floorplan are release 1.2's. Figures
+below come from mend-1 and from the views that ``make handoff`` builds from its database, unless they name another
+run. Some tables give release 1.2's figures (run latency-4) beside them.
+
+The bus slave's mend adds one ``hclk`` cycle to every data phase. At the stated clocks ``ahb_readyout`` is low for
+about six ``hclk`` cycles of a register access and eight of a table access, against five and seven in release 1.3
+(Crozon-FEP interface, AHB-Lite slave).
 
 Views
 -----
 
 ``make handoff`` builds every view from the database that ``make signoff`` judges
-(``build/flow/results/ihp-sg13g2/crozon_fep/metal/``) into ``build/handoff/``. ``make signoff`` builds them first, and
+(``build/flow/results/ihp-sg13g2/crozon_fep/eco/``) into ``build/handoff/``. ``make signoff`` builds them first, and
 sign-off checks that the committed views equal the ones just built.
 
 ==============================  ==========================================================  ==========
@@ -49,8 +51,8 @@ TopMetal2, and the pin file must equal the pins that ``flow/pins.tcl`` places ag
 
 The Liberty models are written with ``write_timing_model`` from the routed database and its own extraction at that
 corner, one session per corner. They are written without the SDC's driving cell, since a driver at ``clk`` would add
-its delay to every arc (0.29 ns at the slow corner, measured on run eco-1 of release 1.0). Since release 1.2 the
-models, like the flow and sign-off, time the standard cells with the flow platform's copy of the kit's Liberty
+its delay to every arc (0.29 ns at the slow corner, measured on run eco-1 of release 1.0). The models, like the
+flow and sign-off, time the standard cells with the flow platform's copy of the kit's Liberty
 (revision 0.1.3). The kit's own revision 0.1.4 is about 2% slower on the same cells, so a chip that times its own
 logic with it should expect the block's paths to be that much longer than the models say. The SPEF uses the kit's extraction
 rules, which hold a typical corner, with capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one, as sign-off does. The
@@ -67,9 +69,9 @@ west edge, cell and pilot pins on the east edge, both on Metal3 and within the c
 (y = 684 to 1,338 um). Scan and BIST pins are on the south edge on Metal2, within the west zone (x = 20 to 364 um).
 The north edge has no pin.
 
-The table below is generated from the committed pin file, which gives every bit. Latency-4's pins are those of
-releases 1.0 and 1.1. Order counts from
-1, south to north on the west and east edges and west to east on the south edge, and a bus runs from bit 0 upward.
+The table below is generated from the committed pin file, which gives every bit. The pins are the same in every
+release since 1.0. Order counts from 1, south to north on the west and east edges and west to east on the south
+edge, and a bus runs from bit 0 upward.
 
 .. include:: integration_pins.rst
 
@@ -97,16 +99,17 @@ The chip feeds the stripes from its own TopMetal2 grid. Its horizontal TopMetal2
 each net, with TopVia2 cuts at each crossing of the same net, at a pitch of 500 um or less along the stripes (five
 crossings or more over the block's height). The block has no shape on TopMetal2 or TopVia2.
 
-The static drop is 0.0355% on ``VDD`` (0.426 mV) and 0.0364% on ``VSS`` (0.437 mV), at the workload's power below
-(release 1.1: 0.104% and 0.074%, release 1.0: 0.064% and 0.051%). The grid is the same in all three releases. The
-peaks sit in the middle of the core, at the macro branch's centre buffer on ``VDD`` and at a ``clk`` tree buffer on
-``VSS``. The figure assumes each stripe held at the supply voltage over its whole length, so it covers the block's
-own grid from TopMetal1 down and nothing of the chip's. The drop along a stripe between TopMetal2 crossings adds to
-it. At 14.3 mW each of the 53 stripes carries about 0.23 mA on average, spread over 1,992 um, and TopMetal1 (0.021
-ohm per square) gives 9.5 mohm per um of stripe. Crossings 500 um apart then add about 0.03 mV (0.003%), and
-crossings at the two ends only about 0.5 mV (0.04%). A chip that keeps release 1.0's 41.0 mW budget for the block has
-2.9 times these figures. The limit is 3% per rail for block and chip together. We take 0.5% for the block, measured
-at the TopMetal2 crossings, which leaves 2.5% (30 mV at 1.2 V) for the chip's grid, bumps and package.
+The static drop is 0.0419% on ``VDD`` (0.503 mV) and 0.0306% on ``VSS`` (0.367 mV), at the workload's power below
+(0.0355% and 0.0364% in release 1.2, run latency-4). The grid is the same in every release. Both peaks are at clock
+tree buffers, one of the FFT unit's gated tree at (2,028, 1,017) um on ``VDD`` and one of the register tree at
+(1,416, 1,066) um on ``VSS``. The figure assumes each stripe held at the supply voltage over its whole length, so it
+covers the block's own grid from TopMetal1 down and nothing of the chip's. The drop along a stripe between TopMetal2
+crossings adds to it. At 14.64 mW each of the 53 stripes carries about 0.23 mA on average, spread over 1,992 um, and
+TopMetal1 (0.021 ohm per square) gives 9.5 mohm per um of stripe. Crossings 500 um apart then add about 0.03 mV
+(0.003%), and crossings at the two ends only about 0.55 mV (0.05%). A chip that keeps release 1.0's 41.0 mW budget
+for the block has 2.8 times these figures. The limit is 3% per rail for block and chip together. We take 0.5% for
+the block, measured at the TopMetal2 crossings, which leaves 2.5% (30 mV at 1.2 V) for the chip's grid, bumps and
+package.
 
 Keep-outs and layers
 --------------------
@@ -131,98 +134,99 @@ Clocks
 Both clocks enter on the west edge. Their trees start at the pins, and the Liberty models carry the insertion delay
 in every arc, so the parent times the block from the clock at its pins.
 
-======================================  =============  =============  ========================  ========================
-ns                                      Slow (1.08 V)  Fast (1.32 V)  Release 1.1, slow / fast  Release 1.0, slow / fast
-======================================  =============  =============  ========================  ========================
-``clk`` to the registers, mean          2.81           1.23           4.59 / 1.96               2.98 / 1.32
-``clk`` to the SRAM clock pins, mean    1.32           0.67           2.97 / 1.36               1.54 / 0.75
-Lead of the registers over the SRAMs    1.40           0.60           1.73 / 0.77               1.50 / 0.66
-``hclk`` to the registers, mean         0.51           0.21           0.56 / 0.23               0.63 / 0.27
-``clk`` pin capacitance                 0.052 pF       0.052 pF       0.177 / 0.147 pF          0.178 / 0.153 pF
-``hclk`` pin capacitance                0.033 pF       0.029 pF       0.040 / 0.038 pF          0.040 / 0.038 pF
-======================================  =============  =============  ========================  ========================
+======================================  =============  =============  ====================================
+ns                                      Slow (1.08 V)  Fast (1.32 V)  Release 1.2 (latency-4), slow / fast
+======================================  =============  =============  ====================================
+``clk`` to the registers, mean          2.68           1.18           2.81 / 1.23
+``clk`` to the SRAM clock pins, mean    1.38           0.72           1.32 / 0.67
+Lead of the registers over the SRAMs    1.253          0.529          1.40 / 0.60
+``hclk`` to the registers, mean         0.50           0.21           0.51 / 0.21
+``clk`` pin capacitance                 0.054 pF       0.054 pF       0.052 / 0.052 pF
+``hclk`` pin capacitance                0.034 pF       0.029 pF       0.033 / 0.029 pF
+======================================  =============  =============  ====================================
 
-Sign-off measures 0.112 ns of skew at the ``clk`` port registers at the slow corner (0.071 ns at typical and
-0.059 ns at fast, against a bar of 0.5 ns), 0.016 ns at the ``hclk`` ones, and a clock slew of 129 ps at the typical
-corner (bar 150 ps). Release 1.1 had 0.370, 0.224 and 0.186 ns of port skew and 125 ps of slew. The register means are
-sign-off's, midway between early and late arrival. The SRAM and lead figures are late arrivals from
-``scripts/clock_report.tcl``. The ``clk`` pin drives only two ``sg13g2_buf_16`` beside it, the roots of the
-register tree and of the macro branch, so its capacitance is under a third of release 1.1's. In the Liberty models
-the register tree appears as ``min_clock_tree_path`` (2.45 ns slow, 1.07 to 1.08 ns fast) and
-``max_clock_tree_path`` (3.15 to 3.23 ns slow, 1.39 to 1.40 ns fast). Release 1.1's models took their
-``min_clock_tree_path`` from the macro branch (2.50 to 2.57 ns slow), and their ``max_clock_tree_path`` was 4.71 to
-5.00 ns slow.
+Sign-off measures 0.481 ns of skew at the ``clk`` port registers at the slow corner against a bar of 0.5 ns
+(0.309 ns at typical and 0.221 ns at fast), 0.020 ns at the ``hclk`` ones, and a clock slew of 117 ps at the typical
+corner (bar 150 ps). Release 1.2 had 0.112, 0.071 and 0.059 ns of port skew and 129 ps of slew. The slow figure is
+close to its bar. The latest port registers are the sample port's input registers by the west pins
+(``u_capture.in_i`` and ``in_q``), whose clock passes the delay cell that balances the register tree at its root and
+then two buffers that the tree hook split off one leaf net for slew. The register means are sign-off's, midway
+between early and late arrival. The SRAM and lead figures are late arrivals from ``scripts/clock_report.tcl``. The
+``clk`` pin drives only two ``sg13g2_buf_16`` beside it, the roots of the register tree and of the macro branch. In
+the Liberty models the register tree appears as ``min_clock_tree_path`` (2.28 to 2.29 ns slow, 1.00 ns fast) and
+``max_clock_tree_path`` (3.04 to 3.09 ns slow, 1.36 to 1.39 ns fast).
 
-Release 1.2 builds the ``clk`` tree for latency as well as power. The tree hook (``flow/cts_post.tcl``) takes out the
-tree builder's chains of ``sg13g2_buf_16`` delay buffers (163 at this run's clock tree stage), clock nets route on
-Metal4 and Metal5 only, and the gated and free branches are balanced from the leaves up with 100 small delay cells
-(``sg13g2_buf_2`` and three sizes of delay gate), each on the input of a whole branch. The register tree is about
-1.8 ns shallower at the slow corner than release 1.1's and a little shallower than release 1.0's, its 68 branches (67
-gates and the free tree) lie within 0.19 ns of each other at the slow corner and 0.12 ns at the fast one, and the
-clock network takes 4.15 mW on the workload (release 1.1: 6.62 mW, release 1.0: 20.64 mW). The register tree's root
-takes delay cells beside the pin when the registers lead the macros by less than 1.40 ns at the slow corner. This
-run's balanced tree led by 1.55 ns at the clock tree stage, so its root took none. The latency belongs to the block:
-the port budgets count from the registers' mean arrival, and the models carry it in every arc.
+The ``clk`` tree is built for latency as well as power. The tree hook (``flow/cts_post.tcl``) takes out the tree
+builder's delay buffers (142 at this run's clock tree stage), splits leaf and trunk nets for slew (12 in this run),
+routes clock nets on Metal4 and Metal5 only, and balances the gated and free branches from the leaves up with small
+delay cells (``sg13g2_buf_2`` and three sizes of delay gate, 104 in this run), each on the input of a whole branch.
+The 68 branches (67 gates and the free tree) lie within 0.18 ns of each other at the slow corner and 0.15 ns at the
+fast one, and the clock network takes 4.51 mW on the workload. The register tree's root takes further delay cells
+beside the pin when the registers lead the macros by less than 1.40 ns at the slow corner. This run's balanced tree
+led by 1.45 ns at the clock tree stage, so its root took none. The latency belongs to the block. The port budgets
+count from the registers' mean arrival, and the models carry it in every arc.
 
-The SRAMs are clocked from an early branch of the ``clk`` tree, 1.40 ns ahead of the registers at the slow corner
-and 0.60 ns at the fast one. The 2048x64 macro needs about 1.1 ns of hold on its data and mask pins at the slow
+The SRAMs are clocked from an early branch of the ``clk`` tree, 1.253 ns ahead of the registers at the slow corner
+and 0.529 ns at the fast one. The 2048x64 macro needs about 1.1 ns of hold on its data and mask pins at the slow
 corner. Data from a register reaches a macro input about 0.33 ns after that register's clock, so with 0.25 ns of
 derate the macro clock must lead by at least 1.02 ns. The tree hook builds at least 1.40 ns at the slow corner and
-at most 0.85 ns at the fast one in its estimate (1.55 and 0.63 ns in this run), and the routed tree has 1.40 and
-0.60 ns, within the specification's 1.25 ns and 0.40 to 0.90 ns. The macro's 9.05 ns read access then leaves about
-2.6 ns before the read register at the slow corner. The models leave this branch out, because no pin's path passes
-through it. Every SRAM input comes from a register, and its read data goes into one. The parent sees only the
+at most 0.85 ns at the fast one in its estimate (1.45 and 0.59 ns in this run), and the routed tree has 1.253 and
+0.529 ns, within the specification's 1.25 ns and 0.40 to 0.90 ns. The slow figure meets the specification's 1.25 ns
+by 0.003 ns. Sign-off's worst hold path at the slow corner ends at a macro data pin (``u_pilot.u_cpilot``) with
++0.299 ns. At a lead of 1.25 ns the macro's 9.05 ns read access leaves about 2.4 ns before the read register at the
+slow corner (Crozon-FEP block specification, Timing plan). The models leave this branch out, because no pin's path
+passes through it. Every SRAM input comes from a register, and its read data goes into one. The parent sees only the
 register tree's two paths above.
 
 The models' setup and hold values count from the clock at the block's registers, after its tree, and OpenSTA takes
 the model's tree path off them when it times a parent. The values below are the larger of rise and fall:
 
-==========================  =========  =========  =====================
-ns                          Slow       Fast       Release 1.1, slow
-==========================  =========  =========  =====================
-``cell_ready`` setup        -0.53      -0.37      -1.60
-``cell_ready`` hold         1.84       0.86       2.63
-``smp_valid`` setup         -1.50      -0.76      -2.51
-``smp_valid`` hold          1.67       0.82       2.77
-==========================  =========  =========  =====================
+==========================  =========  =========  ===============================
+ns                          Slow       Fast       Release 1.2 (latency-4), slow
+==========================  =========  =========  ===============================
+``cell_ready`` setup        -0.48      -0.35      -0.53
+``cell_ready`` hold         1.69       0.80       1.84
+``smp_valid`` setup         -1.10      -0.60      -1.50
+``smp_valid`` hold          1.31       0.67       1.67
+==========================  =========  =========  ===============================
 
-For ``cell_ready`` the slow model holds 1.84 ns of hold and 3.23 ns of tree, so the input may change from 1.39 ns
-before the clock edge at the pin (0.54 ns at the fast corner). ``smp_valid`` may likewise change from 1.56 ns before
-it (0.58 ns fast). Release 1.1's models gave 2.08 and 1.94 ns at the slow corner. (Release 1.0's notes read these
-values as hold after the pin edge; OpenSTA does not read them so.)
+For ``cell_ready`` the slow model holds 1.69 ns of hold and 3.04 ns of tree for the rising edge, so the input may
+change from 1.35 ns before the clock edge at the pin (0.56 ns at the fast corner). ``smp_valid`` may likewise change
+from 1.74 ns before it (0.69 ns fast). The hold values are therefore not times after the clock edge at the pin.
+Inside the block, an OpenSTA session of our own on sign-off's database and parasitics finds +1.088 ns of setup from
+``cell_ready`` at the slow corner, with its 7.2 ns input budget (to ``u_cellout.cell_q[5]``).
 
 The parent should time the block with the models in its own STA. ``make handoff`` reads the integration SDC in
 OpenSTA with each model in a small parent that has one register on each pin (``scripts/handoff_parent.tcl``). With
 ideal clocks OpenSTA takes the model's tree path off its arcs, so a parent register clocked at the edge at the
 block's pins stands level with the block's registers. A balanced parent has propagated clocks instead, and each of
 its registers is clocked at its clock's mean arrival in the block, from the ``.latency`` file of that corner
-(``clk`` 2.70 ns slow and 1.19 ns fast, ``hclk`` 0.43 and 0.18 ns, measured in the models' own sessions and a
-little under sign-off's means). The worst slack of each case, from latency-4's views:
+(``clk`` 2.56 ns slow and 1.14 ns fast, ``hclk`` 0.41 and 0.18 ns, measured in the models' own sessions and a
+little under sign-off's means). The worst slack of each case, from mend-1's views:
 
 =================  =====  =====  ======================  =============================================================
 Parent registers   Model  Mode   Setup (ns), endpoint    Hold (ns), endpoint
 =================  =====  =====  ======================  =============================================================
-At the pin edge    slow   func   +8.65, ``bist_fail``    +0.29, the parent's own
-At the pin edge    slow   shift  +37.54, ``bist_fail``   +0.29, the parent's own
-At the pin edge    fast   func   +10.26, ``bist_fail``   +0.12, the parent's own
-At the pin edge    fast   shift  +39.15, ``bist_fail``   +0.12, the parent's own
-2.9 ns late        slow   func   +6.04, ``cell_ready``   -1.94, ``cell_i[14]``, and -0.34, ``ahb_rdata[2]`` (``hclk``)
-Balanced           slow   func   +8.12, ``bist_fail``    +0.29, the parent's own
-Balanced           slow   shift  +37.01, ``bist_fail``   +0.29, the parent's own
-Balanced           fast   func   +10.05, ``bist_fail``   +0.12, the parent's own
-Balanced           fast   shift  +38.94, ``bist_fail``   +0.12, the parent's own
+At the pin edge    slow   func   +8.52, ``bist_fail``    +0.29, the parent's own
+At the pin edge    slow   shift  +37.41, ``bist_fail``   +0.29, the parent's own
+At the pin edge    fast   func   +10.22, ``bist_fail``   +0.12, the parent's own
+At the pin edge    fast   shift  +39.11, ``bist_fail``   +0.12, the parent's own
+2.9 ns late        slow   func   +6.14, ``cell_ready``   -1.81, ``cell_i[13]``, and -0.36, ``ahb_readyout`` (``hclk``)
+Balanced           slow   func   +8.04, ``bist_fail``    +0.29, the parent's own
+Balanced           slow   shift  +36.93, ``bist_fail``   +0.29, the parent's own
+Balanced           fast   func   +10.00, ``bist_fail``   +0.12, the parent's own
+Balanced           fast   shift  +38.89, ``bist_fail``   +0.12, the parent's own
 =================  =====  =====  ======================  =============================================================
 
 A setup endpoint named by a block output is the parent register that captures it. At the pin edge, at the block's
-inputs, ``cell_ready`` keeps +1.64 ns of hold and ``smp_valid`` +1.85 ns with the slow model (release 1.1: +2.33
-and +2.19 ns), and +0.64 and +0.71 ns with the fast one. Balanced to the block, the parent meets setup and hold in
-both modes with both models. The case 2.9 ns late is run with the slow model in ``func`` only, and ``make handoff``
-reports it without requiring it to pass. There every one of the 112 ``clk`` outputs misses hold at the parent's
-register, by 0.09 ns (``bist_fail``) to 1.94 ns (``cell_i[14]``), and four of the 35 ``hclk`` outputs by up to
-0.34 ns (``ahb_rdata[2]``), since OpenSTA takes the earliest output arrival from the model, 0.83 ns after the edge
-on ``clk`` and 2.50 ns on ``hclk``. (The counts come from the same script with every failing endpoint listed.)
-Release 1.1's models missed up to 0.69 ns there (``scan_out[7]`` on ``hclk``). A parent that clocks the block's
-neighbours late must read the output hold from these models, not from the release 1.0 figures.
+inputs, ``cell_ready`` keeps +1.60 ns of hold and ``smp_valid`` +2.01 ns with the slow model, and +0.67 and
++0.80 ns with the fast one. Balanced to the block, the parent meets setup and hold in both modes with both models.
+The case 2.9 ns late is run with the slow model in ``func`` only, and ``make handoff`` reports it without requiring
+it to pass. There every one of the 112 ``clk`` outputs misses hold at the parent's register, by 0.004 ns
+(``bist_fail``) to 1.81 ns (``cell_i[13]``), and four of the 35 ``hclk`` outputs by up to 0.36 ns
+(``ahb_readyout``), since OpenSTA takes the earliest output arrival from the model, 0.96 ns after the edge on
+``clk`` and 2.37 ns on ``hclk``. (The counts come from the same script with every failing endpoint listed.) A parent
+that clocks the block's neighbours late must read the output hold from these models.
 
 ``clk`` and ``hclk`` are asynchronous. The block crosses between them only through its own two-stage synchronizers
 and a four-phase handshake.
@@ -358,10 +362,9 @@ Shift runs at 25 MHz (40 ns) on both clocks, with ``scan_mode`` and ``scan_en`` 
 are tied low. All eight chains shift with exactly their traced lengths in a zero-delay gate-level simulation
 (``scripts/scan_shift.sh``).
 
-Since release 1.3 the 67 clock gates take their test pin from ``scan_en``. They are open while the chains shift, and
-in capture each gate follows its enable, so a capture cycle observes the enables and the logic behind them. In
-releases 1.0 to 1.2 the test pin was on ``scan_mode`` and every gate stayed open in capture. A test program runs as
-follows:
+The 67 clock gates take their test pin from ``scan_en``. They are open while the chains shift, and in capture each
+gate follows its enable, so a capture cycle observes the enables and the logic behind them. In releases 1.0 to 1.2
+the test pin was on ``scan_mode`` and every gate stayed open in capture. A test program runs as follows:
 
 #. Set ``scan_mode`` to 1 and ``scan_en`` to 1, and load the chains at the shift clock.
 #. Lower ``scan_en`` after the last shift edge, and at least the settling time below before the capture edge.
@@ -374,26 +377,27 @@ OpenSTA on sign-off's database and parasitics, at the shift clock with ``scan_mo
 ==================================================  ==============  ==============
 ns                                                  Slow            Fast
 ==================================================  ==============  ==============
-``scan_en`` falls before the capture edge           7.81            3.10
-``scan_en`` stays low after the capture edge        1.34            0.77
-``scan_en`` stays high after the last shift edge    1.52            0.84
-``scan_en`` rises before the next shift edge        8.77            3.43
-``scan_en`` arrival at the gates' test pins         3.05 to 10.09   1.09 to 3.49
-``scan_en`` arrival at the scan flops' test pins    1.27 to 8.62    0.45 to 3.08
-Worst enable setup slack at the gates               32.79           37.08
-Worst enable hold slack at the gates                0.74            0.24
+``scan_en`` falls before the capture edge           9.201           3.495
+``scan_en`` stays low after the capture edge        1.156           0.765
+``scan_en`` stays high after the last shift edge    1.360           0.831
+``scan_en`` rises before the next shift edge        10.419          3.900
+``scan_en`` arrival at the gates' test pins         2.928 to 7.628  1.074 to 2.755
+``scan_en`` arrival at the scan flops' test pins    1.276 to 9.642  0.419 to 3.266
+Worst enable setup slack at the gates               33.497          37.453
+Worst enable hold slack at the gates                0.700           0.226
 ==================================================  ==============  ==============
 
 The first four rows count from a change at the ``scan_en`` pin to the clock edge at the ``clk`` or ``hclk`` pin, with
 the SDC's input driver and clock uncertainty included, and the slow corner sets every one. The chip's test controller
-must therefore lower ``scan_en`` at least 7.81 ns before a capture edge and hold it low for 1.34 ns after it, and
-keep it high for 1.52 ns after the last shift edge. ``scan_en`` reaches the 7,166 scan flops and 67 gates through a
-buffer tree of 2,381 nets, which accounts for most of the 10.09 ns. The same session finds slew, capacitance and
+must therefore lower ``scan_en`` at least 9.201 ns before a capture edge and hold it low for 1.156 ns after it, and
+keep it high for 1.360 ns after the last shift edge. ``scan_en`` reaches the 7,166 scan flops and 67 gates through a
+buffer tree of 2,383 nets, which accounts for most of the 9.642 ns. The same session finds slew, capacitance and
 fanout within the Liberty's limits on that tree and on ``scan_mode``'s, at most 8 loads on a net.
 
 A gate-level simulation (``scripts/capture_test.sh``) loads the chains with 256 random patterns, gives one capture
 edge each, and checks in every unit that has gates that registers behind a closed gate hold while free registers
-load. It fails on release 1.2's netlist. The project has no ATPG patterns, so fault coverage has not been measured.
+load. It fails in every unit on the same netlist with every gate's test pin moved onto ``scan_mode``
+(``scripts/capture_plant.tcl``). The project has no ATPG patterns, so fault coverage has not been measured.
 
 Power on the 2K workload
 ------------------------
@@ -401,19 +405,19 @@ Power on the 2K workload
 Power on the testbench's sustained 2K workload (guard interval 1/128) at 90 MHz, from the final netlist with
 its parasitics, at the typical corner (1.2 V, 25 C):
 
-======================  ==========  ====================  ====================
-Group                   mW          Release 1.1 (mW)      Release 1.0 (mW)
-======================  ==========  ====================  ====================
-Clock network           4.15        6.62                  20.64
-Sequential              5.02        5.00                  14.96
-SRAMs                   1.97        1.97                  2.06
-Combinational           3.18        3.28                  3.30
-Total                   14.32       16.87                 40.96
-======================  ==========  ====================  ====================
+======================  ==========  ================================
+Group                   mW          Release 1.2 (latency-4, mW)
+======================  ==========  ================================
+Clock network           4.51        4.15
+Sequential              5.00        5.02
+SRAMs                   1.97        1.97
+Combinational           3.16        3.18
+Total                   14.64       14.32
+======================  ==========  ================================
 
-Of the total, 9.61 mW is internal, 4.68 mW switching and 0.03 mW leakage. The workload runs 3.70 ms and takes
-53.0 uJ. The specification's goal is at most 28.0 mW. The clock network now takes 29%, and the 100 delay cells that
-balance its branches take 0.23 mW of it, where release 1.1's delay buffers had taken 2.36 mW (``runs/power-3.rst``).
+Of the total, 9.79 mW is internal, 4.83 mW switching and 0.03 mW leakage. The workload runs 3.70 ms and takes
+54.2 uJ. The specification's goal is at most 28.0 mW. The clock network takes 31%, and the 104 delay cells that
+balance its branches take 0.23 mW of it.
 The clock gates follow the units' load duty, so a workload with more symbols per second, 8K symbols or frequent table
 loads spends more. The activity comes from a simulation without cell delays, so glitch power is left out.
 
@@ -423,13 +427,16 @@ Known limits and open items
 =================================================================  ==================================================
 Item                                                               Figure, run
 =================================================================  ==================================================
-Hold margin at the fast corner                                     +0.107 ns, latency-4
-IR drop measured with each stripe held ideal over its length       0.0364% on ``VSS``, latency-4, chip grid not
+Hold margin at the fast corner                                     +0.100 ns, mend-1
+IR drop measured with each stripe held ideal over its length       0.0419% on ``VDD``, mend-1, chip grid not
                                                                    modelled
-No metal or active fill in the GDS, density not checked            latency-4
-LEF antenna areas leave out the block's wire from pin to cell      latency-4 views
+No metal or active fill in the GDS, density not checked            mend-1
+LEF antenna areas leave out the block's wire from pin to cell      mend-1 views
+``clk`` port skew close to sign-off's bar                          0.481 ns against 0.5 ns, slow corner, mend-1,
+                                                                   see Clocks
+SRAM clock lead at the specification's minimum                     1.253 ns against 1.25 ns, slow corner, mend-1
 Liberty models for mode ``func`` only                              ``shift`` is given by the SDC budgets
-Output hold at a parent clocked late                               up to 1.94 ns missing at 2.9 ns, in OpenSTA,
+Output hold at a parent clocked late                               up to 1.81 ns missing at 2.9 ns, in OpenSTA,
                                                                    see Clocks
 Tone reservation in data symbols and MISO are not supported        block specification, Open items
 ``FRAME.CLOSING`` is not checked against the mode                  interface, Registers
@@ -438,13 +445,10 @@ No frame marker on the cell ports                                  interface, Ce
 Deinterleaver wirings and the pilot and reserved lists not         block specification, Open items
 compared with an independent source
 No ATPG patterns, fault coverage not measured                      scan chains shift in simulation only
-Capture timed by the project's own OpenSTA session, not sign-off   metal-1, ``scripts/capture_timing.tcl``
-No spare cells, so a further logic change needs a new base         release 1.2's base, plan, Metal-only ECO
+Capture timed by the project's own OpenSTA session, not sign-off   mend-1, ``scripts/capture_timing.tcl``
+No spare cells, so a logic change needs a new layout               mend-1, the flow places none
 =================================================================  ==================================================
 
-The views in ``views/`` were written from metal-1's database by ``make handoff`` and committed at f758e46, and
-``make signoff`` proves them equal to what it builds (``rebuilt`` passed in metal-1). Against latency-4's views the
-abstract and pin file are unchanged but for their first line, which names the database, and the timing models
-differ by 5 ps or less but for ``ahb_addr[6]``'s setup and hold, which moved by up to 0.118 ns at the slow corner
-because a rerouted ``scan_en`` net no longer couples to a net on its path. The pin table above, which
-``make handoff-views`` regenerates, is unchanged from release 1.0, since the pin file is.
+The views in ``views/`` were written from mend-1's database by ``make handoff`` and committed at 6bfc974, and
+``make signoff`` proves them equal to what it builds (``rebuilt`` passed 4 of 4 items in mend-1). The pin file
+differs from release 1.3's only in its first line, which names the database.

@@ -208,6 +208,16 @@ Area is the standard-cell area without macros.
      - 0
      - 1.16e6
      - ``metal-1.rst``
+   * - mend-1
+     - 276f20b (flow from an empty ``build/``, ``make signoff`` at 6bfc974)
+     - every stage from synthesis, ECO round, views, whole sign-off: SIGNOFF PASS, own checks pass; 14.64 mW
+     - +0.890 (sign-off, slow, ``func``)
+     - 0.00
+     - +0.100 (sign-off, fast)
+     - 0
+     - 0
+     - 1.16e6
+     - ``mend-1.rst``
 
 Function runs
 -------------
@@ -253,6 +263,21 @@ Function runs
    * - ``make mutant-proofs`` on release 1.3's RTL
      - cc2ff6d
      - every proof passes (6 minutes) and every changed design fails at its check
+   * - ``make mutants`` on release 1.4's RTL (the three mends)
+     - 276f20b
+     - PASS: lock, design, bench 16 of 16 (busy_cycles_2k 8,507), coverage (lines 98.5%, branches 96.0%), mutants
+       27 of 30 and 16 of 20 in control logic; 10 and 26 proved equivalent by the tool, 18 set aside
+   * - ``make entries`` on release 1.4's RTL
+     - 276f20b
+     - busy_cycles_2k 13,152 at 8 entries and 7,751 at 32
+   * - ``make mutant-proofs`` on release 1.4's RTL
+     - 276f20b
+     - every proof passes and every changed design fails at its check
+   * - ``make bench-cases`` on release 1.4's RTL
+     - 276f20b
+     - framecut, wideguard and narrowguard pass at one sample every 6 cycles; on release 1.3's RTL each fails
+       (framecut: cells of ``l = 4`` after the last case symbol; wideguard: T -16 against 0; narrowguard: T -10
+       against 4), and with the new assertion added, ``ahb`` and ``resets`` fail on it
 
 Surviving mutants
 -----------------
@@ -366,4 +391,10 @@ released.
 
 Every proof fails on its changed design: the twiddle hold of 2, the mutants' gates held open, a gate mask taking
 the second lane, and each read register's access flag stuck at 0.
+
+Release 1.4's mends change ``fep_ahb``, ``fep_capture`` and ``fep_pilot``, so the draw changes again (``make mutants``
+at 276f20b, three jobs, 17 minutes). Sign-off caught 27 of 30 over all modules and 16 of 20 in control logic,
+proved 10 and 26 equivalent and set aside 18. The survivors are release 1.3's: the pilot table's read-register
+mutant, 6 there, is 7 in this draw, and 96, 109, 101, 13, 15 and 90 keep their numbers and their changes.
+``make mutant-proofs`` proves them as before, now on ``rtl/`` and ``tests/mutants`` themselves.
 

@@ -333,7 +333,7 @@ The last term is a whole number, ``2*Dx*Dy`` times the guard interval of a 2K sy
 that opens ``tau`` samples early reads its offset from the target, ``tau - Ng/2``, at every guard interval and pilot
 pattern as long as that offset is less than ``N/(2*Dx*Dy)`` samples either way, so the loop moves it back towards
 the target. Beyond that the slope wraps and the loop drives the window further off. Window 0 opens ``Ng/2`` samples
-after the strobe, so this is also the largest strobe error from which the loop pulls the window back:
+after the strobe, so this is also the largest strobe error, in samples, from which the loop pulls the window back:
 
 =========  ==========  ==========  ==========  ==========
 Dx*Dy      12          24          48          96
@@ -369,8 +369,9 @@ Dx*Dy      12          24          48          96
 
 A move ``D`` measured on symbol ``w`` opens window ``w + 2`` ``D`` samples later (a later window takes later
 samples) and adds ``D`` to ``T`` from that window on. The output pass of ``w`` ends before window ``w + 2`` can open,
-because they share a buffer half, so the move is known in time for every window that opens. If window ``w + 1`` or ``w + 2`` starts a
-chain restart, the move is dropped. A skipped window takes no move, and every move pending at a skip is dropped.
+because they share a buffer half, so the move is known in time for every window that opens. If window ``w + 1`` or
+``w + 2`` starts a chain restart, the move is dropped. A skipped window takes no move, and every move pending at a
+skip is dropped.
 
 A window that opens ``D`` samples later turns bin ``b`` by ``+2*pi*b*D/N``. Each window's descriptor carries
 ``T`` (modulo 8192), and the CPE and output pass remove the ramp ``b*T`` from every carrier. The channel estimator
@@ -405,10 +406,10 @@ and is only read on a valid sample.
 ``D`` the move due for it (or 0). Each window latches the descriptor from the registers when it opens, so a register
 write takes effect at the next window. After window ``FRAME.LF - 1`` no window opens until the next strobe (LF = 0
 means no limit), whatever ``LF`` is written to in between. A write that sets ``LF`` to the ``l`` of the next window
-or below ends the frame at once, in the same way. A strobe during a window abandons that window and reseeds the count, and the next window takes the
-abandoned window's half. Capture opens windows only while ``ENABLE`` is set; the first one after ``ENABLE`` is
-window 0 of the next strobe, and a strobe seen while ``ENABLE`` is clear does nothing, even to a window that is
-still filling. Clearing ``ENABLE`` stops new windows from opening; a window that has opened is filled, and every
+or below ends the frame at once, in the same way. A strobe during a window abandons that window and reseeds the
+count, and the next window takes the abandoned window's half. Capture opens windows only while ``ENABLE`` is set;
+the first one after ``ENABLE`` is window 0 of the next strobe, and a strobe seen while ``ENABLE`` is clear does
+nothing, even to a window that is still filling. Clearing ``ENABLE`` stops new windows from opening; a window that has opened is filled, and every
 captured symbol is finished and sent.
 
 Windows alternate between the two halves. A window whose half is still held by the FFT, CPE or output pass is

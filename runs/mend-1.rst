@@ -92,6 +92,14 @@ The project's own checks all passed on the final database, and each planted fail
 * clock arrivals: lead 1.253 ns at the slow corner and 0.529 ns at the fast one; 68 branch means within 0.179 ns
   (slow) and 0.146 ns (fast).
 
+Release run
+-----------
+
+7be18ac adds to 6bfc974 only this run's record (``runs/signoff.csv``), this record and documents. In a clean checkout
+of it sharing this ``build/``, ``signoff run signoff/crozon_fep.toml --release`` gave SIGNOFF PASS, 31 checks passed
+with ``lock`` and ``record`` among them, in 44 minutes (09:29 to 10:14). Like the earlier release runs, it leaves out
+the kit's extra DRC rules for a block of over 10,000 cells, which ``make signoff`` ran and passed.
+
 Against release 1.3
 -------------------
 

@@ -15,16 +15,17 @@ macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
 | 1.1 | 0e85748 | clock gates on every register group of low load duty (RTL of 85b735a), a clock tree built for power and levelled after the gates, the flow's own fixes for `rst_n` removal, hold margin and correlation; power on the 2K workload 16.87 mW against 40.96 mW | `make signoff` at 166a178 (run power-3, SIGNOFF PASS in `func` and `shift` at every corner, every own check passing, `runs/power-3.rst`), again after building every stage from an empty `build/` (run power-3-clean), and `signoff run --release` at 0e85748 (SIGNOFF PASS) |
 | 1.2 | 6240672 | the clock tree rebuilt for latency as well as power, the flow on sign-off's Liberty with its own hold margin above the ECO round's; mean `clk` arrival 2.813 ns against 4.589 ns, 14.32 mW against 16.87 mW, `cell_ready` +1.005 ns | `make signoff` at d886a60 (run latency-4, every flow stage built from an empty `build/`, `runs/latency-4.rst`), and `signoff run --release` at 6240672 (SIGNOFF PASS) |
 | 1.3 | 5ae77b4 | every clock gate's test pin on `scan_en` instead of `scan_mode` (design review R37), as a metal-only ECO on release 1.2's database: 13 pins of placed cells reconnected and 18 nets routed again, no cell added, removed, resized or moved | `make signoff` at 574947f (run metal-1, release 1.2's database rebuilt and shown equal to it, the patch applied, SIGNOFF PASS with `frozen` passing, every own check passing, `runs/metal-1.rst`), and `signoff run --release` at 5ae77b4 (SIGNOFF PASS) |
-| 1.4 | the commit that adds run mend-1's record | three faults mended in the RTL (design review R70 to R72): a `FRAME.LF` lowered in mid-frame at or below the next window's `l` now ends the frame; the timing loop measures the window from its target, so it holds the window in the guard interval at every guard interval and pilot pattern; the bus slave raises its request a cycle after the write data has loaded. Release 1.3's test-pin change is in `rtl/` itself. A new layout from synthesis with release 1.2's flow and floorplan | `make signoff` at 6bfc974 (run mend-1, every flow stage built from an empty `build/`, SIGNOFF PASS in `func` and `shift` at every corner, every own check passing, `runs/mend-1.rst`), and `signoff run --release` at the release commit |
+| 1.4 | 7be18ac | three faults mended in the RTL (design review R70 to R72): a `FRAME.LF` lowered in mid-frame at or below the next window's `l` now ends the frame; the timing loop measures the window from its target, so it holds the window in the guard interval at every guard interval and pilot pattern; the bus slave raises its request a cycle after the write data has loaded. Release 1.3's test-pin change is in `rtl/` itself. A new layout from synthesis with release 1.2's flow and floorplan | `make signoff` at 6bfc974 (run mend-1, every flow stage built from an empty `build/`, SIGNOFF PASS in `func` and `shift` at every corner, every own check passing, `runs/mend-1.rst`), and `signoff run --release` at 7be18ac, which adds only the run's record, `runs/signoff.csv` and documents (SIGNOFF PASS) |
 
 Release 1.4 is **signed off**. `make eco-gds` built every flow stage from an empty `build/` with the RTL of 276f20b,
 and `make signoff` at 6bfc974, in a clean checkout sharing that `build/`, kept every stage on its content hash, built
 and checked the hand-off views, and gave SIGNOFF PASS in modes `func` and `shift` at the slow, typical and fast
 corners (30 checks passed, `rebuilt` and `goals` among them, DRC with the kit's extra rules clean,
 `signoff/pending` empty), and every one of the project's own checks passed with its planted failure (run mend-1,
-`runs/mend-1.rst`). 6bfc974 adds to 7b9c469 only the views of that database and its pictures. The release commit
-adds only mend-1's record (`runs/signoff.csv`, written by its `--record`), its run record and documents, and
-`signoff run signoff/crozon_fep.toml --release` is run at it. Like the earlier releases, the
+`runs/mend-1.rst`). 6bfc974 adds to 7b9c469 only the views of that database and its pictures. The release commit,
+7be18ac, adds only mend-1's record (`runs/signoff.csv`, written by its `--record`), its run record and documents; at
+it `signoff run signoff/crozon_fep.toml --release` gave SIGNOFF PASS (31 checks passed, `lock` and `record` among
+them, in 44 minutes). Like the earlier releases, the
 release run leaves out the kit's extra DRC rules for a block of over 10,000 cells, which `make signoff` ran and
 passed.
 

@@ -67,7 +67,7 @@ ci-sims: place
 # run in order) with its log in build/ci. The flow keeps its 8 threads and the sign-off run gets 6,
 # which with the benches' builds keeps the machine's 15 cores about full. Each part's log is
 # printed when it ends, then the table of times; ci fails when any part fails.
-CI_PARTS = test-model mutants mutant-proofs entries entries-bad bench-cases global-place flow-ci place early check-floorplan \
+CI_PARTS = test-model mutants mutant-proofs entries entries-bad bench-cases bench-cases-8 global-place flow-ci place early check-floorplan \
 	check-floorplan-bad ci-sims
 CI_LOGS = build/ci
 
@@ -80,7 +80,7 @@ ci:
 	echo "ci: $$(( $$(date +%s) - $$(cat $(CI_LOGS)/start) )) s, exit $$status"; exit $$status
 
 # Order between the parts
-ci-part-entries-bad: ci-part-entries
+ci-part-entries-bad ci-part-bench-cases-8: ci-part-entries
 ci-part-flow-ci ci-part-place: ci-part-global-place
 ci-part-early ci-part-check-floorplan ci-part-check-floorplan-bad ci-part-ci-sims: ci-part-place
 

@@ -37,7 +37,11 @@ class Descriptor:
 
 
 class Capture:
-    """Window counter of one sample stream; skipped windows are not modelled."""
+    """Window counter of one sample stream.
+
+    A window whose half is still held is not modelled, since the model takes no time to process a window. A window
+    whose point has passed when the move due for it is dropped is skipped, as in the block.
+    """
 
     def __init__(self):
         self.running = False
@@ -124,6 +128,20 @@ class Capture:
         registers.timing = descriptor.timing
         registers.symbol = descriptor.symbol
 
+    def skip_window(self, registers):
+        """A window whose point has passed before its move was dropped: no move, the grid goes on from its unmoved
+        point, and the next captured window is a restart."""
+        size = SIZE_CODES[registers.size_code]
+        self.next_open += size + guard_length(size, registers.guard_code)
+        self.next_move = 0
+        self.moves.clear()
+        self.first = True
+        registers.skips = min(registers.skips + 1, 0xFFFF)
+        skipped = self.symbol
+        self.symbol = (self.symbol + 1) % SYMBOL_WRAP
+        if registers.frame_length and skipped >= registers.frame_length - 1:
+            self.running = False
+
     def step(self, index, sample_i, sample_q, strobe, registers):
         """Take one valid sample; returns (descriptor, real, imag) when a window is full."""
         # Frame numbers the stream for reports; a strobe while disabled does nothing else
@@ -139,8 +157,12 @@ class Capture:
             self.next_open = guard_length(size, registers.guard_code) // 2
             self.next_move = 0
 
-        if self.running and self.window is None and self.count == self.due(registers):
-            self.open_window(index, registers)
+        if self.running and self.window is None:
+            due = self.due(registers)
+            if self.count == due:
+                self.open_window(index, registers)
+            elif self.count > due:
+                self.skip_window(registers)
 
         completed = None
         if self.window is not None:

@@ -542,6 +542,54 @@ def narrowguard():
     return case
 
 
+LATEMOVE_GAP = 10240
+
+
+def latemove(seed=111, frame_length=7):
+    case = Case(
+        "latemove",
+        f"Two 8K frames of noise samples, GI 1/128, PP4, FRAME at LF {frame_length}. Both loop gains are 0 in the "
+        "first frame; in the P1 gap GAINS is written to CPE gain 16 and timing gain 15, so that most data windows "
+        "of the second frame move.",
+    )
+    rng = np.random.default_rng(seed)
+    continual = continual_carriers(8192)
+    reserved = reserved_carriers(8192)
+    frame = frame_length * (8192 + 64)
+    count = P1_GAP + frame + LATEMOVE_GAP + frame + 1024
+    case.sample_i = np.clip(np.rint(rng.normal(size=count) * 256), -2048, 2047).astype(np.int64)
+    case.sample_q = np.clip(np.rint(rng.normal(size=count) * 256), -2048, 2047).astype(np.int64)
+    case.strobe = np.zeros(count, dtype=bool)
+    strobe_a = P1_GAP
+    strobe_b = P1_GAP + frame + LATEMOVE_GAP
+    case.strobe[[strobe_a, strobe_b]] = True
+    case.program = (
+        table_loads(continual, reserved)
+        + configuration(SIZE_8K, GI_1_128, PP4, frame_length, False, 0, 0, continual.size, reserved.size)
+        + [("write", regs.CTRL, 1)]
+        + [("wait", strobe_b - 1000), ("write", regs.GAINS, 16 | 15 << 8)]
+    )
+    case.notes.append(
+        "Samples are Gaussian noise of RMS 256 with a strobe after a P1 gap of 2048 samples and another "
+        f"{LATEMOVE_GAP} samples after the end of the first frame. With both gains 0, a chain restart changes no "
+        "cell or pilot, so windows that the stalls test skips in the first frame leave every later symbol as the "
+        "model has it. GAINS is written 1000 samples before the second strobe, after the last output pass of the "
+        "first frame."
+    )
+    case.notes.append(
+        "The stalls test runs this case on an 8-entry build at one sample every 13363/1820 (7.3423) clk cycles and "
+        "at 14273/1944 (7.3421). At that pace the chain is a little slower than the windows, and the release of "
+        "window 4's half in the second frame falls between the two points of window 6, whose move of -2 was "
+        "measured on window 4: at the first pace one sample after its moved point, so that the move is known at "
+        "remain 1, and at the second pace two samples after it, at its unmoved point. Window 6 is then skipped and "
+        "every other window of the second frame is sent; a block that opens it takes the window one or two samples "
+        "late with the moved T. The paces depend on the 8K chain's busy time at 8 entries (60,746 cycles, which "
+        "the size8k run of the same build holds) and were found by running the block; the model does not time "
+        "the chain."
+    )
+    return case
+
+
 def ahb():
     case = Case("ahb", "Register and table access with no samples: reset values, masks, refusals and table loads.")
     continual = continual_carriers(2048)
@@ -700,6 +748,7 @@ def info(case, cycles):
             "(18, 36 and 72) and the pilot sign of each symbol are this project's own choice, not the standard's."
         )
         lines.append("EVM is that of the model's cells against the sent cells, less one gain and one phase ramp.")
+    if case.result.symbols:
         lines += [""] + symbol_table(case)
         moves = [(r.descriptor.symbol, r.move) for r in case.result.symbols if r.move]
         lines += ["", "Timing moves (window measured, D): " + (", ".join(f"({w}, {d})" for w, d in moves) or "none")]
@@ -746,6 +795,7 @@ MAKERS = (
     framecut,
     wideguard,
     narrowguard,
+    latemove,
 )
 
 

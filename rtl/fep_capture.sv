@@ -1,7 +1,8 @@
 // Capture counts valid samples from each symbol-start strobe and opens a window of N samples at every point of the
 // window grid, in the buffer half that follows the last one filled. A window latches its descriptor when it opens and
 // is handed to the FFT when full; a half stays busy until the chain releases it, and a window whose half is still
-// busy is skipped whole. A timing move measured on window w shifts the opening of window w+2 by whole samples.
+// busy is skipped whole. A timing move measured on window w shifts the opening of window w+2 by whole samples; a
+// window whose point has passed when the move it takes becomes known, or is dropped, is skipped.
 module fep_capture (
   input  logic        clk,
   input  logic        rst_n,
@@ -174,13 +175,19 @@ module fep_capture (
   assign move_apply     = due_next & ~restart_now & half_free;
   assign move_due       = move_apply ? due_next_d : 3'd0;
 
-  // Window grid point: the count of samples left to the nominal point has fallen to minus the move
+  // Window grid point: the count of samples left to the nominal point has fallen to minus the move. The move that
+  // applies can change after that point has passed: a move towards earlier becomes applicable only when the half
+  // is released, and a register write can make the window a restart, which drops its move. The count is then
+  // already below minus the move, and the window is skipped instead of opening late; the grid goes on from its
+  // unmoved point.
   logic        remain_small;
   logic [3:0]  remain_low;
   logic [3:0]  move_neg;
   logic        at_point;
+  logic        point_passed;
   logic        opening;
   logic        skipping;
+  logic [14:0] remain_next;
   logic        frame_end;
   logic        frame_over;
 
@@ -192,8 +199,10 @@ module fep_capture (
   assign frame_over   = (lf != 11'd0) & (sym_l >= lf);
   assign at_point     = grid_on & ~frame_over & enable & in_valid & ~in_start & remain_small
                       & ($signed(remain_low) <= $signed(move_neg));
-  assign opening      = at_point & half_free;
-  assign skipping     = at_point & ~half_free;
+  assign point_passed = $signed(remain_low) < $signed(move_neg);
+  assign opening      = at_point & half_free & ~point_passed;
+  assign skipping     = at_point & (~half_free | point_passed);
+  assign remain_next  = {1'b0, symbol_len} - 15'd1 + (point_passed ? {{11{remain_low[3]}}, remain_low} : 15'd0);
 
   // Descriptor of an opening window
   logic [1:0]  sym_type;
@@ -266,7 +275,7 @@ module fep_capture (
         first_window <= 1'b1;
         sym_l        <= 11'd0;
       end else if (at_point) begin
-        remain       <= {1'b0, symbol_len} - 15'd1;
+        remain       <= remain_next;
         first_window <= 1'b0;
         sym_l        <= sym_l + 11'd1;
       end else if (enable & grid_on & in_valid) begin

@@ -1,4 +1,4 @@
-# Cases beyond the sign-off bench list, each replayed strictly by an existing test at one sample every 6 clk cycles
+# Cases beyond the sign-off bench list, each replayed strictly by an existing test
 
 BENCH_CASES_BUILD ?= build/bench-cases
 BENCH_CASES_PACE = +pace_period=6 +pace_step=1
@@ -6,7 +6,17 @@ BENCH_CASES = "frames +case=framecut $(BENCH_CASES_PACE)" \
 	"timing +case=wideguard $(BENCH_CASES_PACE)" \
 	"timing +case=narrowguard $(BENCH_CASES_PACE)"
 
-.PHONY: bench-cases
+# On the 8-entry build of make entries: the 8K busy time that the latemove paces rest on, then latemove at the
+# two paces that put a half's release between the points of a window moved earlier
+BENCH_CASES_8_BUILD ?= build/entries/e8
+BENCH_CASES_8 = "size8k" \
+	"stalls +case=latemove +pace_period=13363 +pace_step=1820" \
+	"stalls +case=latemove +pace_period=14273 +pace_step=1944"
+
+.PHONY: bench-cases bench-cases-8
 
 bench-cases:
 	scripts/run_bench.sh $(BENCH_CASES_BUILD) 16 $(BENCH_CASES)
+
+bench-cases-8:
+	scripts/run_bench.sh $(BENCH_CASES_8_BUILD) 8 $(BENCH_CASES_8)

@@ -4,7 +4,7 @@
 # ENTRIES sets the operand file size of the build; a copy of the top with that default is compiled, and the bench
 # is told the size so that it holds the busy-cycle figures of that build. DESIGN names the design file
 # (default design.json). A TEST may carry plusargs after the test name in the same word, for example
-# "timing +case=wideguard +pace_period=6 +pace_step=1"; the log is then named after the test and the case.
+# "timing +case=wideguard +pace_period=6 +pace_step=1"; the log is then named after the test, the case and the pace.
 set -euo pipefail
 out=$1
 entries=$2
@@ -40,7 +40,8 @@ status=0
 for run in "$@"; do
     read -r test plusargs <<< "$run"
     case_name=$(sed -n 's/.*+case=\([^ ]*\).*/\1/p' <<< "$plusargs")
-    log=$out/logs/$test${case_name:+-$case_name}.log
+    pace=$(sed -n 's/.*+pace_period=\([0-9]*\).*/\1/p' <<< "$plusargs")
+    log=$out/logs/$test${case_name:+-$case_name}${pace:+-p$pace}.log
     "$out/obj_dir/bench" "+test=$test" "+operand_entries=$entries" "+period_ns=11.111" $plusargs > "$log" 2>&1 || true
     # Verilator's own report lines start with "- " and follow the bench's last line
     last=$(grep -v '^- ' "$log" | tail -1)

@@ -57,6 +57,29 @@ def test_restart_drops_the_move():
     assert windows[2].timing == 0
 
 
+def test_restart_after_the_unmoved_point_skips_the_window():
+    """Window 2 is due 2 samples late; a write that makes it a restart drops the move. Before its unmoved point the
+    window opens there; after it, that point has passed, so the window is skipped and the grid goes on from it."""
+
+    def change_pattern(capture, registers):
+        registers.values[regs.MODE] = 0x300
+
+    unmoved = 108 + 2 * SYMBOL_2K
+    for write_at, opens in ((unmoved - 1, True), (unmoved + 1, False)):
+        capture = Capture()
+        registers = registers_for()
+        actions = {write_at: change_pattern}
+        windows = drive(capture, registers, 100 + 5 * SYMBOL_2K, strobes=(100,), moves={0: 2}, actions=actions)
+        if opens:
+            assert [w.symbol for w in windows] == [0, 1, 2, 3, 4]
+            assert windows[2].open_index == unmoved and windows[2].restart and windows[2].timing == 0
+            assert registers.skips == 0
+        else:
+            assert [w.symbol for w in windows] == [0, 1, 3, 4]
+            assert windows[2].open_index == unmoved + SYMBOL_2K and windows[2].restart and windows[2].timing == 0
+            assert registers.skips == 1
+
+
 def test_frame_length_and_strobe():
     capture = Capture()
     second = 100 + 5 * SYMBOL_2K + 1000

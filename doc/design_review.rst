@@ -18,7 +18,8 @@ the patch scripts, the RTL patch and the sign-off configuration where the plan w
 faults found later by working cases through the frame end, the timing loop's range and the bus slave's reset.
 R73 to R76 come from a seventh review, of their mends, by a reader who had the requirements and the changed sections
 of the plan and the interface (Timing loop, Capture and windows, Resets; AHB-Lite slave, Registers, Requests that
-meet) and read the RTL and the model where those were not enough. A row covered
+meet) and read the RTL and the model where those were not enough. R77 is a fault found later by running capture
+at the pace at which a window falls due as its half is released. A row covered
 by "specification text" states a rule that no test can hold. Test names are the testbench runs (``+test=NAME``); a
 status of "open" means that the covering run has not passed yet (see the runs table).
 
@@ -590,6 +591,21 @@ status of "open" means that the covering run has not passed yet (see the runs ta
      - low
      - The text names the race between the two reset nets, and R72's cover says what the assertion holds.
      - Specification text.
+   * - R77
+     - A window moved earlier by ``D = -2`` whose half is released after its moved point and before its unmoved
+       point: the move becomes applicable with the release, the count is already below ``-D``, and the window
+       opens at once, one or two samples late, with ``T`` of the moved point. Its cells and pilots are those of
+       the wrong window, and the grid stays off by that much until the next restart. The same path opens a window
+       moved later that a register write makes a restart after its unmoved point.
+     - high
+     - A window opens only at the point of the move that it takes. One whose point has passed when its move
+       becomes known or is dropped is skipped at once, and the grid goes on from its unmoved point (Timing loop).
+       The model skips such a window where a restart drops the move; it does not time the chain, so the released
+       half never comes late there.
+     - The case ``latemove`` with the ``stalls`` test on the 8-entry build at two paces, one for each of the two
+       samples at which the move can become known (``make bench-cases-8``), which fails on release 1.4's RTL; the
+       model's capture test of a restart after the unmoved point. The restart path in the RTL is read, not
+       simulated, since the cases keep register writes away from window points.
 
 Not taken up
 ------------

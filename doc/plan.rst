@@ -368,10 +368,13 @@ Dx*Dy      12          24          48          96
 ``TIMING_GAIN`` at the end of the output pass.
 
 A move ``D`` measured on symbol ``w`` opens window ``w + 2`` ``D`` samples later (a later window takes later
-samples) and adds ``D`` to ``T`` from that window on. The output pass of ``w`` ends before window ``w + 2`` can open,
-because they share a buffer half, so the move is known in time for every window that opens. If window ``w + 1`` or
-``w + 2`` starts a chain restart, the move is dropped. A skipped window takes no move, and every move pending at a
-skip is dropped.
+samples) and adds ``D`` to ``T`` from that window on. Window ``w + 2`` shares a buffer half with ``w``, so the move
+is known by the time that half is released, and a window opens only at the point of the move that it takes. If that
+point has passed when the move becomes known, since the half of a window moved earlier is released between its
+moved and its unmoved point ``c0 + Ns``, or when a chain restart drops the move, since a register write makes a
+window moved later a restart after its unmoved point, the window is skipped at once and the grid goes on from its
+unmoved point. If window ``w + 1`` or ``w + 2`` starts a chain restart, the move is dropped. A skipped window takes
+no move, and every move pending at a skip is dropped.
 
 A window that opens ``D`` samples later turns bin ``b`` by ``+2*pi*b*D/N``. Each window's descriptor carries
 ``T`` (modulo 8192), and the CPE and output pass remove the ramp ``b*T`` from every carrier. The channel estimator
@@ -414,7 +417,8 @@ captured symbol is finished and sent.
 
 Windows alternate between the two halves. A window whose half is still held by the FFT, CPE or output pass is
 skipped whole: ``l`` still counts it, ``SKIPS`` counts it, and the next window that is captured starts a chain
-restart. It is tried again in the same half.
+restart. It is tried again in the same half. A window whose point passes before its move is known or dropped
+(Timing loop) is skipped in the same way.
 
 Descriptor
 ~~~~~~~~~~

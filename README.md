@@ -104,7 +104,7 @@ the kit's own revision 0.1.4 times the cells about 2% slower (plan, Timing plan)
 
 The test command, run by CI, is `make ci`: the model's self-tests, `signoff run --only
 lock,design,bench,coverage,mutants`, the mutant proofs (about 7 minutes), the testbench on 8- and 32-entry builds (and a planted failure
-of that script), the cases of `make bench-cases`, the flow through global placement with its checks, the placed design, the early sign-off run on it,
+of that script), the cases of `make bench-cases` and `make bench-cases-8`, the flow through global placement with its checks, the placed design, the early sign-off run on it,
 the floorplan check, and the scan shift and reset simulations on the placed netlist, each check with its planted
 failure. The parts run side by side, each with its log in `build/ci/`, and `make ci` prints a table of their times.
 
@@ -125,6 +125,7 @@ The flow's stages are kept when the content of their inputs has not changed.
 | `make signoff` | all of the above, the hand-off views, the whole sign-off and `make own-checks` |
 | `make own-checks` | floorplan and scan targets, scan shift, four-state reset, scan capture and its timing, hold-buffer area and clock arrivals on the final database, each followed by its planted failure |
 | `make bench-cases` | the cases beyond sign-off's twelve bench runs (a `FRAME` write that ends a frame, the timing loop at GI 1/8 with PP2 and at GI 1/128 with PP7 with the strobe 4 samples early), each replayed by an existing test at one sample every 6 cycles |
+| `make bench-cases-8` | on the 8-entry build of `make entries`: `size8k`, which holds the 8K busy time, and the case `latemove` in the `stalls` test at the two paces at which the release of a half falls between the moved and the unmoved point of a window moved earlier (13363/1820 and 14273/1944 cycles a sample) |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS with the SRAMs merged, abstract LEF, Liberty at the slow and fast corners, netlists with and without supply pins, SPEF at both corners, integration SDC and pin file, each checked as it is built, and the integration SDC read in a small parent at both corners, with ideal clocks and balanced to the block |
 | `make handoff-views` | copy the abstract, both timing models and the pin file into `views/` and regenerate the pin table of the integration notes |
 | `make handoff-bad` | the view checks, each shown to fail on a planted fault |

@@ -278,6 +278,24 @@ Function runs
      - framecut, wideguard and narrowguard pass at one sample every 6 cycles; on release 1.3's RTL each fails
        (framecut: cells of ``l = 4`` after the last case symbol; wideguard: T -16 against 0; narrowguard: T -10
        against 4), and with the new assertion added, ``ahb`` and ``resets`` fail on it
+   * - ``make mutants`` on the RTL that skips a window whose point has passed
+     - 6a990d4
+     - PASS: lock, design, bench 16 of 16 (busy_cycles_2k 8,507), coverage (lines 98.5%, branches 96.0%), mutants
+       27 of 30 and 16 of 20 in control logic; 18 set aside; survivors 7, 13, 15, 90, 96, 101 and 109, the same
+       draw as at 276f20b
+   * - ``make entries bench-cases-8``
+     - 6a990d4
+     - busy_cycles_2k 13,152 at 8 entries and 7,751 at 32; on the 8-entry build ``size8k`` passes (8K busy 60,746)
+       and ``latemove`` passes in ``stalls`` at 13363/1820 and 14273/1944 cycles a sample, with window 6 of the
+       second frame skipped. On release 1.4's RTL (7be18ac's ``rtl/``) ``size8k`` passes and ``latemove`` fails at
+       both paces with a pilot mismatch at that window (pilot 0 i=f814 q=1c51 at the first pace and i=197f q=0e97
+       at the second, against i=e7fb q=eec0)
+   * - ``make mutant-proofs``
+     - 6a990d4
+     - every proof passes and every changed design fails at its check
+   * - ``scripts/count_cells.sh`` at 8, 16 and 32 entries
+     - 6a990d4
+     - 49,120, 52,900 and 59,818 cells (``fep_capture`` 1,127 at 16); the plan's table (Cell count and throughput)
 
 Surviving mutants
 -----------------

@@ -218,6 +218,16 @@ Area is the standard-cell area without macros.
      - 0
      - 1.16e6
      - ``mend-1.rst``
+   * - mend-2
+     - 6a990d4 (every stage built again from synthesis, ``make signoff`` at 5dea305)
+     - every stage from synthesis, ECO round, views, whole sign-off: SIGNOFF PASS, own checks pass; 14.53 mW
+     - +0.566 (sign-off, slow, ``func``)
+     - 0.00
+     - +0.089 (sign-off, fast)
+     - 0
+     - 0
+     - 1.16e6
+     - ``mend-2.rst``
 
 Function runs
 -------------

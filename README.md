@@ -5,7 +5,7 @@ a memory-based 2K/4K/8K FFT, common-phase and timing tracking from the pilots, a
 an AHB-Lite slave for configuration. It is one flat block, `crozon_fep`, in IHP SG13G2 at 90 MHz, with eight SRAM
 macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Signed-off layout of release 1.4](runs/mend-1.png)
+![Signed-off layout of release 1.5](runs/mend-2.png)
 
 ## Releases
 
@@ -16,16 +16,16 @@ macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
 | 1.2 | 6240672 | the clock tree rebuilt for latency as well as power, the flow on sign-off's Liberty with its own hold margin above the ECO round's; mean `clk` arrival 2.813 ns against 4.589 ns, 14.32 mW against 16.87 mW, `cell_ready` +1.005 ns | `make signoff` at d886a60 (run latency-4, every flow stage built from an empty `build/`, `runs/latency-4.rst`), and `signoff run --release` at 6240672 (SIGNOFF PASS) |
 | 1.3 | 5ae77b4 | every clock gate's test pin on `scan_en` instead of `scan_mode` (design review R37), as a metal-only ECO on release 1.2's database: 13 pins of placed cells reconnected and 18 nets routed again, no cell added, removed, resized or moved | `make signoff` at 574947f (run metal-1, release 1.2's database rebuilt and shown equal to it, the patch applied, SIGNOFF PASS with `frozen` passing, every own check passing, `runs/metal-1.rst`), and `signoff run --release` at 5ae77b4 (SIGNOFF PASS) |
 | 1.4 | 7be18ac | three faults mended in the RTL (design review R70 to R72): a `FRAME.LF` lowered in mid-frame at or below the next window's `l` now ends the frame; the timing loop measures the window from its target, so it holds the window in the guard interval at every guard interval and pilot pattern; the bus slave raises its request a cycle after the write data has loaded. Release 1.3's test-pin change is in `rtl/` itself. A new layout from synthesis with release 1.2's flow and floorplan | `make signoff` at 6bfc974 (run mend-1, every flow stage built from an empty `build/`, SIGNOFF PASS in `func` and `shift` at every corner, every own check passing, `runs/mend-1.rst`), and `signoff run --release` at 7be18ac, which adds only the run's record, `runs/signoff.csv` and documents (SIGNOFF PASS) |
+| 1.5 | the commit that adds run mend-2's record | one fault mended in capture (design review R77): a window moved earlier whose half is released between its moved and its unmoved point is skipped instead of opening late with the moved `T`, and the grid goes on from its unmoved point. A new layout from synthesis with release 1.2's flow and floorplan | `make signoff` at 5dea305 (run mend-2, every flow stage built again from synthesis, SIGNOFF PASS in `func` and `shift` at every corner, every own check passing, `runs/mend-2.rst`), and `signoff run --release` at the commit that adds only the run's record, `runs/signoff.csv` and documents |
 
-Release 1.4 is **signed off**. `make eco-gds` built every flow stage from an empty `build/` with the RTL of 276f20b,
-and `make signoff` at 6bfc974, in a clean checkout sharing that `build/`, kept every stage on its content hash, built
+Release 1.5 is **signed off**. `make eco-gds` built every flow stage again from synthesis with the RTL of 6a990d4,
+and `make signoff` at 5dea305, in a clean checkout sharing that `build/`, kept every stage on its content hash, built
 and checked the hand-off views, and gave SIGNOFF PASS in modes `func` and `shift` at the slow, typical and fast
 corners (30 checks passed, `rebuilt` and `goals` among them, DRC with the kit's extra rules clean,
-`signoff/pending` empty), and every one of the project's own checks passed with its planted failure (run mend-1,
-`runs/mend-1.rst`). 6bfc974 adds to 7b9c469 only the views of that database and its pictures. The release commit,
-7be18ac, adds only mend-1's record (`runs/signoff.csv`, written by its `--record`), its run record and documents; at
-it `signoff run signoff/crozon_fep.toml --release` gave SIGNOFF PASS (31 checks passed, `lock` and `record` among
-them, in 44 minutes). Like the earlier releases, the
+`signoff/pending` empty), and every one of the project's own checks passed with its planted failure (run mend-2,
+`runs/mend-2.rst`). 5dea305 adds to 3186172 only the views of that database and its pictures. The release commit
+adds only mend-2's record (`runs/signoff.csv`, written by its `--record`), its run record and documents, and
+`signoff run signoff/crozon_fep.toml --release` is run at it. Like the earlier releases, the
 release run leaves out the kit's extra DRC rules for a block of over 10,000 cells, which `make signoff` ran and
 passed.
 
@@ -38,41 +38,42 @@ each with its reason in the commit and a row in `doc/design_review.rst`: the 2K 
 (047f341), a core reset in the middle of a BIST march (7b50b94), and the P2 and frame-closing symbols with their
 reserved carriers (82b0581). Release 1.1 adds the clock gates and their enables and nothing else (85b735a), release
 1.2 changes no RTL, and release 1.3 threads `scan_en` to every gate's test pin (c179a50, as a patch; in `rtl/` since
-f509573). Release 1.4 mends three faults (276f20b), each with a case that fails on release 1.3's RTL. The outline
+f509573). Release 1.4 mends three faults (276f20b), each with a case that fails on release 1.3's RTL, and release
+1.5 one more (6a990d4), with a case that fails on release 1.4's RTL. The outline
 was fixed at freeze: the core is 3,986.88 x 1,992.06 um and the die 4,010.88 x 2,022.30 um (8.11 mm2), 2:1, sized
 for 53% utilization with the macros counted.
 
 ## Targets and results
 
-Every figure is from run mend-1 (`make signoff` at 6bfc974, `runs/mend-1.rst`): sign-off's items, or where named
+Every figure is from run mend-2 (`make signoff` at 5dea305, `runs/mend-2.rst`): sign-off's items, or where named
 the project's own scripts or an OpenSTA session of our own on sign-off's database and parasitics. Earlier releases'
 figures are in their run records and in this file at their release commits.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS in `func` and `shift` at every corner, every own check | SIGNOFF PASS (30 checks), own checks pass | mend-1, 6bfc974 |
-| Core clock | 90 MHz at the slow corner, `func` | setup WNS +0.890 ns at 11.111 ns (FFT sequencer, `u_fft.first_group_q[1]` to `u_fft.first_group_q[10]`) | mend-1 |
-| `cell_ready` | 7.2 ns input budget, ready acting in its cycle | setup +1.088 ns at the slow corner (own OpenSTA session on sign-off's database; release 1.2: +1.005) | mend-1 |
-| Hold, every corner, `func` and `shift` | no negative slack | hold WNS +0.100 ns (fast corner, an operand file entry to a symbol buffer register's scan input); removal +0.211 ns (`rst_n` in `shift`, fast) | mend-1 |
-| Scan shift | 25 MHz, every chain shifts | setup WNS +3.101 ns in `shift`; all 8 chains shift in gate-level simulation | mend-1, `scripts/scan_shift.sh` |
-| Port budgets and skew at port registers | the specification's budgets; sign-off's port skew bar (0.5 ns for `clk`) | `sdc` and `clocks` pass; port skew 0.481 ns (slow), 0.309 (typical), 0.221 (fast); clock slew 117 ps at typical (limit 150) | mend-1 |
-| Macro clock branch | at least 1.25 ns ahead of the register leaves (slow), 0.40 to 0.90 ns (fast) | 1.253 ns and 0.529 ns | mend-1, `scripts/clock_report.tcl` |
-| Sustained 2K throughput (`busy_cycles_2k`) | at most 12,190 cycles at 16 entries | 8,507 on the RTL and on both netlists | mend-1 (bench, gatesim) |
-| Same at 8 and 32 entries | at most 20,318 cycles at 8 | 13,152 and 7,751 | `make entries` at 276f20b |
-| Bit-exact against the model | every cell and pilot | 16 of 16 bench items; 24 of 24 gate-level items on the synthesized and final netlists; the 3 cases of `make bench-cases` | mend-1; 276f20b |
-| Coverage | 90% of lines and branches | 98.5% of lines, 96.0% of branches | mend-1 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 93% and 80% (7 and 18 set aside); survivors 13, 15, 90, 96, 101 and 109, and 7 and 18, proved by `make mutant-proofs` (`runs/runs.rst`) | mend-1; 276f20b |
-| Equivalence and RTL | final netlist equal to the synthesized one and to the RTL | `equiv` and `rtl` pass | mend-1 |
-| Cells | about 33,000 planned, corrected to about 53,000 (specification, Cell count and throughput) | 62,970 logic cells, 7,166 registers; 130,660 synthesized with buffers (`size` passes) | mend-1 |
-| Outline and utilization | about 2:1, 53%, macros counted | core 3,986.88 x 1,992.06 um; 54.4% (fill left out) | mend-1 |
-| Hold buffers | under 8% of cell area | 1,385 cells, 1.957% | mend-1, `scripts/hold_buffers.tcl` |
-| Static IR drop | 3% per rail | 0.042% on VDD, 0.031% on VSS, fed at every TopMetal1 stripe | mend-1 |
-| Power | at most 28.0 mW on the 2K workload (goal `power_mw`) | 14.64 mW (release 1.2: 14.32) | mend-1 |
-| DRC, LVS, antennas, routing | clean | no marker, main and extra rules (density not checked); LVS 12 of 12 items; no antenna or router violation | mend-1 |
-| Crossings, structure | listed schemes; no loop, latch or undriven net | both pass | mend-1 |
-| Reset | no control output unknown after reset | six of six known (four-state, Icarus) | mend-1, `scripts/reset_sim.sh` |
-| Scan capture | every gate closed in capture, `scan_en` timed | 12 of 12 units, 67 gates; `scan_en` must fall 9.20 ns before a capture edge and stay low 1.16 ns after it (slow corner) | mend-1, `scripts/capture_test.sh`, `scripts/capture_timing.tcl` |
-| Hand-off views | LEF, Liberty at both corners, pin file equal to the committed ones | `rebuilt` passes, 4 of 4 | mend-1 |
+| Sign-off | SIGNOFF PASS in `func` and `shift` at every corner, every own check | SIGNOFF PASS (30 checks), own checks pass | mend-2, 5dea305 |
+| Core clock | 90 MHz at the slow corner, `func` | setup WNS +0.566 ns at 11.111 ns (FFT sequencer, `u_fft.shape_q[2]` to `u_fft.load_group_q[10]`; release 1.4: +0.890) | mend-2 |
+| `cell_ready` | 7.2 ns input budget, ready acting in its cycle | setup +0.848 ns at the slow corner (own OpenSTA session on sign-off's database; release 1.4: +1.088) | mend-2 |
+| Hold, every corner, `func` and `shift` | no negative slack | hold WNS +0.089 ns (fast corner, the bus slave's ready register to its response register's scan input); removal +0.237 ns (`rst_n` in `shift`, fast) | mend-2 |
+| Scan shift | 25 MHz, every chain shifts | setup WNS +4.277 ns in `shift`; all 8 chains shift in gate-level simulation | mend-2, `scripts/scan_shift.sh` |
+| Port budgets and skew at port registers | the specification's budgets; sign-off's port skew bar (0.5 ns for `clk`) | `sdc` and `clocks` pass; port skew 0.210 ns (slow), 0.139 (typical), 0.109 (fast); clock slew 134 ps at typical (limit 150) | mend-2 |
+| Macro clock branch | at least 1.25 ns ahead of the register leaves (slow), 0.40 to 0.90 ns (fast) | 1.364 ns and 0.584 ns | mend-2, `scripts/clock_report.tcl` |
+| Sustained 2K throughput (`busy_cycles_2k`) | at most 12,190 cycles at 16 entries | 8,507 on the RTL and on both netlists | mend-2 (bench, gatesim) |
+| Same at 8 and 32 entries | at most 20,318 cycles at 8 | 13,152 and 7,751 | `make entries` at 6a990d4 |
+| Bit-exact against the model | every cell and pilot | 16 of 16 bench items; 24 of 24 gate-level items on the synthesized and final netlists; the 3 cases of `make bench-cases` and `latemove` at two paces in `make bench-cases-8` | mend-2; 6a990d4 |
+| Coverage | 90% of lines and branches | 98.5% of lines, 96.0% of branches | mend-2 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90% and 80% (18 set aside); survivors 7, 13, 15, 90, 96, 101 and 109; these and 18 are proved by `make mutant-proofs` (`runs/runs.rst`) | mend-2; 6a990d4 |
+| Equivalence and RTL | final netlist equal to the synthesized one and to the RTL | `equiv` and `rtl` pass | mend-2 |
+| Cells | about 33,000 planned, corrected to about 53,000 (specification, Cell count and throughput) | 63,414 logic cells, 7,166 registers; 131,548 synthesized with buffers (`size` passes) | mend-2 |
+| Outline and utilization | about 2:1, 53%, macros counted | core 3,986.88 x 1,992.06 um; 54.4% (fill left out) | mend-2 |
+| Hold buffers | under 8% of cell area | 1,423 cells, 2.005% | mend-2, `scripts/hold_buffers.tcl` |
+| Static IR drop | 3% per rail | 0.036% on VDD, 0.035% on VSS, fed at every TopMetal1 stripe | mend-2 |
+| Power | at most 28.0 mW on the 2K workload (goal `power_mw`) | 14.53 mW (release 1.4: 14.64) | mend-2 |
+| DRC, LVS, antennas, routing | clean | no marker, main and extra rules (density not checked); LVS 12 of 12 items; no antenna or router violation | mend-2 |
+| Crossings, structure | listed schemes; no loop, latch or undriven net | both pass | mend-2 |
+| Reset | no control output unknown after reset | six of six known (four-state, Icarus) | mend-2, `scripts/reset_sim.sh` |
+| Scan capture | every gate closed in capture, `scan_en` timed | 12 of 12 units, 67 gates; `scan_en` must fall 8.76 ns before a capture edge and stay low 1.25 ns after it (slow corner) | mend-2, `scripts/capture_test.sh`, `scripts/capture_timing.tcl` |
+| Hand-off views | LEF, Liberty at both corners, pin file equal to the committed ones | `rebuilt` passes, 4 of 4 | mend-2 |
 
 ## Layout of the repository
 
@@ -110,9 +111,9 @@ failure. The parts run side by side, each with its log in `build/ci/`, and `make
 
 `make signoff` rebuilds everything from a clean checkout to GDS, with the ECO round, builds the hand-off views, and
 runs `signoff run signoff/crozon_fep.toml --record` and the project's own checks on the final database. For run
-mend-1 the flow built every stage from an empty `build/` in 1 h 45 min on eight threads, with other runs sharing the
-machine at first, and `make signoff` with every stage kept then took 1 h 47 min: 90 minutes of sign-off, most of it
-the kit's extra DRC rules, and 16 of own checks, with CI sharing the machine for 23 minutes.
+mend-2 the flow built every stage again from synthesis in 1 h 33 min on eight threads, with other runs sharing the
+machine, and `make signoff` with every stage kept then took 1 h 48 min: 92 minutes of sign-off, most of it the kit's
+extra DRC rules, and 14 of own checks, with CI sharing the machine for its first 17 minutes.
 The flow's stages are kept when the content of their inputs has not changed.
 
 | Command | What it does |
@@ -146,19 +147,16 @@ budgets, boot sequence, test access and power.
 
 ## Open items
 
-Releases 1.1 to 1.4 have no sign-off miss, and `signoff/pending` is empty. The items below are limits and
+Releases 1.1 to 1.5 have no sign-off miss, and `signoff/pending` is empty. The items below are limits and
 weaknesses of the design, the flow or the checks, found by the runs or by reading them.
 
-- Routing took the operand file's write path from +0.48 ns at global route to -1.04 ns on the flow's extraction:
-  four size-1 gates there drive 60 to 80 fF of routed wire. The ECO round sized 12 cells up (+0.72 ns) and added 90
-  cells in all, 13 resized, with 409 nets routed again and 23 antenna diodes (`runs/mend-1.rst`). Release 1.2's
-  round targets of 30 cells and 200 nets were its own and are not met here. Repairing setup after global route with
-  the routed layers' figures would leave the round less; it has had no run.
-- Sign-off's `clk` port skew at the slow corner is 0.481 ns against its bar of 0.5 ns. The sample port's input
-  registers by the west pins sit behind the register tree's root delay cell and two buffers that split one leaf net
-  for slew. The clock report's lead of the registers over the SRAMs is 1.253 ns at the slow corner, 0.003 ns over the
-  specification's 1.25 ns, judged on late arrivals with derate as the tree hook measures it; without derate it is
-  1.193 ns. Neither margin has been widened by a run.
+- The ECO round of mend-2 added 67 cells and resized 5, with 266 nets routed again and 16 antenna diodes
+  (`runs/mend-2.rst`). Release 1.2's round targets of 30 cells and 200 nets were its own and are not met here.
+  Repairing slew and capacitance after global route with the routed layers' figures would leave the round less; it
+  has had no run.
+- Sign-off's worst setup path, +0.566 ns on an FFT sequencer path, is 0.32 ns under release 1.4's. The flow's own
+  extraction after the ECO round read +0.93 ns, with `cell_ready` worst; the difference on the sequencer path has
+  not been traced. Sign-off's slow corner scales the kit's typical extraction's capacitance by 1.12.
 - The flow reads the flow platform's copy of the kit's standard-cell Liberty (revision 0.1.3), since sign-off reads
   that one; the kit's own revision 0.1.4 is about 2% slower on the same cells. A chip that times the block with the
   newer revision will read its paths that much longer (latency-3's worst path 0.226 ns).
@@ -168,20 +166,25 @@ weaknesses of the design, the flow or the checks, found by the runs or by readin
   `sg13g2_buf_8`, each a level more on every branch behind it; a stronger trunk there would give some of that
   latency back. A per-length figure, or balancing again after global routing, would narrow the branch spread
   further.
-- The layout has no spare cells, so a logic change needs a new layout from synthesis, as release 1.4's mends did.
+- The layout has no spare cells, so a logic change needs a new layout from synthesis, as the mends of releases 1.4 and 1.5 did.
 - Capture is timed by the project's own OpenSTA session (`scripts/capture_timing.tcl`), not by sign-off, whose
-  modes are `func` and `shift`. `scan_en` reaches the gates' and flops' test pins up to 9.64 ns after its port at the
-  slow corner, through a buffer tree built for shift at 25 MHz, so a tester must lower it 9.20 ns before a capture
+  modes are `func` and `shift`. `scan_en` reaches the gates' and flops' test pins up to 9.13 ns after its port at the
+  slow corner, through a buffer tree built for shift at 25 MHz, so a tester must lower it 8.76 ns before a capture
   edge (integration notes, Test). The capture test judges the register-bank gate (`u_regs.u_cg_load`) by its
   registers' clock pins alone, since its registers' data equals their value whenever that gate is closed.
 - The mutants 13, 15 and 90 survive the sign-off mutant check, whose own analysis times out on them. Mutant 7
-  survived `make mutants` at 276f20b and was set aside in mend-1's check, and 18 is set aside by it. `make
+  survived `make mutants` at 6a990d4 and in mend-2's check, and 18 is set aside by it. `make
   mutant-proofs` proves them with the gates modelled as the kit's latch cell, each within a stated condition
   (`runs/runs.rst`): 13 with `scan_en` steady (a pulse before the twiddle table's first read does change an output),
   15 and 90 with `scan_en` low, and 7 and 18 from the read register's first load on (before it the two designs show
   different power-up values, which no consumer samples by argument only). The sequencer mutants 96, 109 and 101 are
   proved by `tests/mutants/fft_seq_equiv.sh`. The test that catches the stale-move mutant rests on a one-cycle
   latency of the pilot unit; if that changes, the run still passes but no longer catches it.
+- The case that holds the mend of release 1.5 (`latemove`, `make bench-cases-8`) rests on the 8K chain's busy time
+  at 8 entries and on the testbench's pace; if either changes, it can pass without a release falling between a
+  window's points. `size8k` in the same target holds the busy time, not the release cycle. The mend's other path, a
+  register write that makes a window moved later a restart after its unmoved point, is read in the RTL and tested in
+  the model only, since the cases keep register writes away from window points.
 - The timing loop's accumulator is not limited while a move is clipped to two samples, so a large strobe error
   overshoots the target at a high gain before it settles (plan, Open items, with a model run of the loop alone).
 - The race that the bus slave's request order closes, between the two reset nets of a fabric reset, is not seen by
@@ -197,10 +200,10 @@ weaknesses of the design, the flow or the checks, found by the runs or by readin
 - The reset simulation covers both resets together from an unknown state with one clock phase; each reset alone is
   covered by the RTL testbench only. The scan shift simulation is zero-delay and two-state, and there are no ATPG
   patterns, so fault coverage has not been measured.
-- The IR drop (0.042% in mend-1) is fed at every TopMetal1 stripe, the block's supply pins, so it shows little. The
+- The IR drop (0.036% in mend-2) is fed at every TopMetal1 stripe, the block's supply pins, so it shows little. The
   chip's TopMetal2 grid and its feed points are not known to the block and were not modelled. The GDS has no fill,
   and DRC did not check density.
 - In OpenSTA with ideal clocks, a parent whose registers are clocked later than the block's misses hold on the
-  block's outputs: `make handoff`'s case at 2.9 ns misses by 1.81 ns with mend-1's models. A parent balanced to the
+  block's outputs: `make handoff`'s case at 2.9 ns misses by 1.94 ns with mend-2's models. A parent balanced to the
   block (propagated clocks, its registers at each clock's mean arrival in the block) passes at both corners. The
-  integration notes give every case with mend-1's models.
+  integration notes give every case with mend-2's models.

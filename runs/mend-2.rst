@@ -50,7 +50,8 @@ ns against the round's margin of 0.65 ns, on the flow's extraction), added 11 ho
 4 slew and 17 capacitance violations on their nets: 67 cells added, 5 resized and 266 nets routed again, with 16
 antenna diodes in two rounds of antenna repair. Mend-1's round had 90 cells, 13 resized and 409 nets. The flow's
 figures after it are +0.93 ns of setup and +0.08 ns of hold. One fanout figure stays over the Liberty's 8, on the
-output of ``_226762_`` (9).
+output of ``_226762_`` (9); sign-off's ``electrical`` reads 8 there (at most 8), with its note that antenna diodes
+count as capacitance and not as fanout.
 
 Result
 ------
@@ -65,7 +66,7 @@ synthesized), ``structure``, ``antenna``, ``equiv``, ``grid``, ``bench`` (16 of 
 and 109 surviving), ``drc`` (862 rules of the main and extra decks, nothing found; density not checked) and
 ``goals`` (4 of 4: ``power_mw`` 14.53, ``busy_cycles_2k`` 8,507, die area). ``make signoff`` took 1 h 48 min
 (13:55 to 15:43): 92 minutes of sign-off, most of it the kit's extra DRC rules, and 14 of own checks, with CI at
-3186172 sharing the machine for its first 17 minutes.
+3186172 sharing the machine for its first 9 minutes.
 
 .. code-block:: text
 
@@ -77,7 +78,7 @@ and 109 surviving), ``drc`` (862 rules of the main and extra decks, nothing foun
    pass power_mw: 14.532 (at most 28)
    SIGNOFF PASS crozon_fep: 30 passed; not applicable: frozen, levels, faults, record
 
-The lines after the first are items of sign-off's report (``report.json``), written in its own words.
+The first and last lines are sign-off's own output; the others are items of its report (``report.json``).
 
 The project's own checks all passed on the final database, and each planted failure failed:
 
@@ -127,9 +128,11 @@ close to their bars in mend-1, have margin again: the latest ``clk`` port regist
 Release run
 -----------
 
-The release commit adds to 5dea305 only this run's record (``runs/signoff.csv``, written by ``--record``), this
-record and documents. ``signoff run signoff/crozon_fep.toml --release`` is run at it, in a clean checkout sharing
-this ``build/``.
+a776d28 adds to 5dea305 only this run's record (``runs/signoff.csv``, written by ``--record``), this record and
+documents. In a clean checkout of it sharing this ``build/``, ``signoff run signoff/crozon_fep.toml --release`` gave
+SIGNOFF PASS, 31 checks passed with ``lock`` and ``record`` among them, in 50 minutes (15:45 to 16:35), with CI at
+a776d28 sharing the machine for its first 22 minutes. Like the earlier release runs, it leaves out the kit's extra DRC
+rules for a block of over 10,000 cells, which ``make signoff`` ran and passed.
 
 Tests of the mend
 -----------------

@@ -16,16 +16,17 @@ macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
 | 1.2 | 6240672 | the clock tree rebuilt for latency as well as power, the flow on sign-off's Liberty with its own hold margin above the ECO round's; mean `clk` arrival 2.813 ns against 4.589 ns, 14.32 mW against 16.87 mW, `cell_ready` +1.005 ns | `make signoff` at d886a60 (run latency-4, every flow stage built from an empty `build/`, `runs/latency-4.rst`), and `signoff run --release` at 6240672 (SIGNOFF PASS) |
 | 1.3 | 5ae77b4 | every clock gate's test pin on `scan_en` instead of `scan_mode` (design review R37), as a metal-only ECO on release 1.2's database: 13 pins of placed cells reconnected and 18 nets routed again, no cell added, removed, resized or moved | `make signoff` at 574947f (run metal-1, release 1.2's database rebuilt and shown equal to it, the patch applied, SIGNOFF PASS with `frozen` passing, every own check passing, `runs/metal-1.rst`), and `signoff run --release` at 5ae77b4 (SIGNOFF PASS) |
 | 1.4 | 7be18ac | three faults mended in the RTL (design review R70 to R72): a `FRAME.LF` lowered in mid-frame at or below the next window's `l` now ends the frame; the timing loop measures the window from its target, so it holds the window in the guard interval at every guard interval and pilot pattern; the bus slave raises its request a cycle after the write data has loaded. Release 1.3's test-pin change is in `rtl/` itself. A new layout from synthesis with release 1.2's flow and floorplan | `make signoff` at 6bfc974 (run mend-1, every flow stage built from an empty `build/`, SIGNOFF PASS in `func` and `shift` at every corner, every own check passing, `runs/mend-1.rst`), and `signoff run --release` at 7be18ac, which adds only the run's record, `runs/signoff.csv` and documents (SIGNOFF PASS) |
-| 1.5 | the commit that adds run mend-2's record | one fault mended in capture (design review R77): a window moved earlier whose half is released between its moved and its unmoved point is skipped instead of opening late with the moved `T`, and the grid goes on from its unmoved point. A new layout from synthesis with release 1.2's flow and floorplan | `make signoff` at 5dea305 (run mend-2, every flow stage built again from synthesis, SIGNOFF PASS in `func` and `shift` at every corner, every own check passing, `runs/mend-2.rst`), and `signoff run --release` at the commit that adds only the run's record, `runs/signoff.csv` and documents |
+| 1.5 | a776d28 | one fault mended in capture (design review R77): a window moved earlier whose half is released between its moved and its unmoved point is skipped instead of opening late with the moved `T`, and the grid goes on from its unmoved point. A new layout from synthesis with release 1.2's flow and floorplan | `make signoff` at 5dea305 (run mend-2, every flow stage built again from synthesis, SIGNOFF PASS in `func` and `shift` at every corner, every own check passing, `runs/mend-2.rst`), and `signoff run --release` at a776d28, which adds only the run's record, `runs/signoff.csv` and documents (SIGNOFF PASS) |
 
 Release 1.5 is **signed off**. `make eco-gds` built every flow stage again from synthesis with the RTL of 6a990d4,
 and `make signoff` at 5dea305, in a clean checkout sharing that `build/`, kept every stage on its content hash, built
 and checked the hand-off views, and gave SIGNOFF PASS in modes `func` and `shift` at the slow, typical and fast
 corners (30 checks passed, `rebuilt` and `goals` among them, DRC with the kit's extra rules clean,
 `signoff/pending` empty), and every one of the project's own checks passed with its planted failure (run mend-2,
-`runs/mend-2.rst`). 5dea305 adds to 3186172 only the views of that database and its pictures. The release commit
-adds only mend-2's record (`runs/signoff.csv`, written by its `--record`), its run record and documents, and
-`signoff run signoff/crozon_fep.toml --release` is run at it. Like the earlier releases, the
+`runs/mend-2.rst`). 5dea305 adds to 3186172 only the views of that database and its pictures. The release commit,
+a776d28, adds only mend-2's record (`runs/signoff.csv`, written by its `--record`), its run record and documents; at
+it `signoff run signoff/crozon_fep.toml --release` gave SIGNOFF PASS (31 checks passed, `lock` and `record`
+among them, in 50 minutes). Like the earlier releases, the
 release run leaves out the kit's extra DRC rules for a block of over 10,000 cells, which `make signoff` ran and
 passed.
 
@@ -113,7 +114,7 @@ failure. The parts run side by side, each with its log in `build/ci/`, and `make
 runs `signoff run signoff/crozon_fep.toml --record` and the project's own checks on the final database. For run
 mend-2 the flow built every stage again from synthesis in 1 h 33 min on eight threads, with other runs sharing the
 machine, and `make signoff` with every stage kept then took 1 h 48 min: 92 minutes of sign-off, most of it the kit's
-extra DRC rules, and 14 of own checks, with CI sharing the machine for its first 17 minutes.
+extra DRC rules, and 14 of own checks, with CI sharing the machine for its first 9 minutes.
 The flow's stages are kept when the content of their inputs has not changed.
 
 | Command | What it does |

@@ -240,7 +240,8 @@ AHB access in the first cycle after a reset     Served normally.
                                                 a symbol that is sent.
 A window opening and the release of its half    The half is free at most 45 ``clk`` cycles after the last
                                                 pilot of its symbol leaves the port. A window due before then
-                                                may be captured or skipped; it never opens after its point.
+                                                may be captured or skipped. It never opens after its point, and
+                                                is never skipped before it.
 ``cell_ready`` and the deinterleaver read       Reads are issued only against credit, so a stall never drops a
                                                 cell that is already read.
 ==============================================  =============================================================

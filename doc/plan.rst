@@ -369,12 +369,13 @@ Dx*Dy      12          24          48          96
 
 A move ``D`` measured on symbol ``w`` opens window ``w + 2`` ``D`` samples later (a later window takes later
 samples) and adds ``D`` to ``T`` from that window on. Window ``w + 2`` shares a buffer half with ``w``, so the move
-is known by the time that half is released, and a window opens only at the point of the move that it takes. If that
-point has passed when the move becomes known, since the half of a window moved earlier is released between its
-moved and its unmoved point ``c0 + Ns``, or when a chain restart drops the move, since a register write makes a
-window moved later a restart after its unmoved point, the window is skipped at once and the grid goes on from its
-unmoved point. If window ``w + 1`` or ``w + 2`` starts a chain restart, the move is dropped. A skipped window takes
-no move, and every move pending at a skip is dropped.
+is known by the time that half is released. A window opens only at the point of the move that it takes, and is never
+given up before that point. While the half is held, the window is judged at the latest point that a move can give,
+two samples after its unmoved point ``c0 + Ns``, and is skipped there if the half is still held. If the point of the
+move has passed when the move becomes known, since the half is released after it, or when a chain restart drops the
+move, since a register write makes a window moved later a restart after its unmoved point, the window is skipped at
+once. The grid goes on from the unmoved point of every skipped window. If window ``w + 1`` or ``w + 2`` starts a
+chain restart, the move is dropped. A skipped window takes no move, and every move pending at a skip is dropped.
 
 A window that opens ``D`` samples later turns bin ``b`` by ``+2*pi*b*D/N``. Each window's descriptor carries
 ``T`` (modulo 8192), and the CPE and output pass remove the ramp ``b*T`` from every carrier. The channel estimator
@@ -415,9 +416,9 @@ the first one after ``ENABLE`` is window 0 of the next strobe, and a strobe seen
 nothing, even to a window that is still filling. Clearing ``ENABLE`` stops new windows from opening; a window that has opened is filled, and every
 captured symbol is finished and sent.
 
-Windows alternate between the two halves. A window whose half is still held by the FFT, CPE or output pass is
-skipped whole: ``l`` still counts it, ``SKIPS`` counts it, and the next window that is captured starts a chain
-restart. It is tried again in the same half. A window whose point passes before its move is known or dropped
+Windows alternate between the two halves. A window whose half is still held by the FFT, CPE or output pass at its
+point is skipped whole: ``l`` still counts it, ``SKIPS`` counts it, and the next window that is captured starts a
+chain restart. It is tried again in the same half. A window whose point passes before its move is known or dropped
 (Timing loop) is skipped in the same way.
 
 Descriptor

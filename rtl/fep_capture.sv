@@ -1,8 +1,8 @@
 // Capture counts valid samples from each symbol-start strobe and opens a window of N samples at every point of the
 // window grid, in the buffer half that follows the last one filled. A window latches its descriptor when it opens and
 // is handed to the FFT when full; a half stays busy until the chain releases it, and a window whose half is still
-// busy is skipped whole. A timing move measured on window w shifts the opening of window w+2 by whole samples; a
-// window whose point has passed when the move it takes becomes known, or is dropped, is skipped.
+// busy at its point is skipped whole. A timing move measured on window w shifts the opening of window w+2 by whole
+// samples; a window whose point has passed when the move it takes becomes known, or is dropped, is skipped.
 module fep_capture (
   input  logic        clk,
   input  logic        rst_n,
@@ -176,10 +176,12 @@ module fep_capture (
   assign move_due       = move_apply ? due_next_d : 3'd0;
 
   // Window grid point: the count of samples left to the nominal point has fallen to minus the move. The move that
-  // applies can change after that point has passed: a move towards earlier becomes applicable only when the half
-  // is released, and a register write can make the window a restart, which drops its move. The count is then
-  // already below minus the move, and the window is skipped instead of opening late; the grid goes on from its
-  // unmoved point.
+  // applies is known only when the window's half is released, so while the half is held the window is judged at
+  // the latest point that a move can give, two samples after its unmoved point, and skipped there if the half is
+  // still held. The move can also change after its point has passed: the half is released after the point of the
+  // move that comes with it, or a register write makes the window a restart, which drops its move. The count is
+  // then already below minus the move, and the window is skipped instead of opening late. The grid goes on from
+  // the unmoved point of every skipped window.
   logic        remain_small;
   logic [3:0]  remain_low;
   logic [3:0]  move_neg;
@@ -193,7 +195,7 @@ module fep_capture (
 
   assign remain_small = (remain[14:3] == 12'h000) | (remain[14:3] == 12'hfff);
   assign remain_low   = remain[3:0];
-  assign move_neg     = -{move_due[2], move_due};
+  assign move_neg     = half_free ? -{move_due[2], move_due} : -4'd2;
   // FRAME.LF can be lowered below the next window's l in mid-frame, and then the frame is over at once
   assign frame_end    = (lf != 11'd0) & (sym_l == lf - 11'd1);
   assign frame_over   = (lf != 11'd0) & (sym_l >= lf);
@@ -202,7 +204,7 @@ module fep_capture (
   assign point_passed = $signed(remain_low) < $signed(move_neg);
   assign opening      = at_point & half_free & ~point_passed;
   assign skipping     = at_point & (~half_free | point_passed);
-  assign remain_next  = {1'b0, symbol_len} - 15'd1 + (point_passed ? {{11{remain_low[3]}}, remain_low} : 15'd0);
+  assign remain_next  = {1'b0, symbol_len} - 15'd1 + (skipping ? {{11{remain_low[3]}}, remain_low} : 15'd0);
 
   // Descriptor of an opening window
   logic [1:0]  sym_type;

@@ -19,7 +19,8 @@ faults found later by working cases through the frame end, the timing loop's ran
 R73 to R76 come from a seventh review, of their mends, by a reader who had the requirements and the changed sections
 of the plan and the interface (Timing loop, Capture and windows, Resets; AHB-Lite slave, Registers, Requests that
 meet) and read the RTL and the model where those were not enough. R77 is a fault found later by running capture
-at the pace at which a window falls due as its half is released. A row covered
+at the pace at which a window falls due as its half is released, and R78 one of the same cause for a window moved
+later. A row covered
 by "specification text" states a rule that no test can hold. Test names are the testbench runs (``+test=NAME``); a
 status of "open" means that the covering run has not passed yet (see the runs table).
 
@@ -606,6 +607,17 @@ status of "open" means that the covering run has not passed yet (see the runs ta
        samples at which the move can become known (``make bench-cases-8``), which fails on release 1.4's RTL; the
        model's capture test of a restart after the unmoved point. The restart path in the RTL is read, not
        simulated, since the cases keep register writes away from window points.
+   * - R78
+     - A window moved later whose half is released between its unmoved and its moved point, where the moved point
+       comes more than 45 cycles after the last pilot of the half's symbol: a move is applied only while the half
+       is free, so the window is judged at its unmoved point, found held and skipped, though the interface has the
+       half free by its point. The symbol is lost and the next window is a restart.
+     - high
+     - A window is never given up before the point of its move. While its half is held it is judged two samples
+       after its unmoved point, the latest point that a move can give, and every skip lets the grid go on from the
+       unmoved point (Timing loop; Capture and windows). The model does not time the chain and is unchanged.
+     - The case ``heldmove`` with the ``timing`` test on the 16-entry build at two paces, one with windows moved by
+       2 and by 1 and one with a window moved by 1 (``make bench-cases``), which fails on release 1.5's RTL.
 
 Not taken up
 ------------

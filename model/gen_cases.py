@@ -590,6 +590,56 @@ def latemove(seed=111, frame_length=7):
     return case
 
 
+def heldmove(seeds=(106, 125), frame_length=13, strobes=(2048, 35200, 68352)):
+    case = Case(
+        "heldmove",
+        f"Two 2K frames of noise samples, GI 1/128, PP4, FRAME at LF {frame_length}, CPE gain 16 and timing gain 15, "
+        "then a frame of one symbol.",
+    )
+    continual = continual_carriers(2048)
+    reserved = reserved_carriers(2048)
+    first, second, third = strobes
+    tail = 2 * (2048 + 16)
+    lengths = (second - P1_GAP, third + tail - second + P1_GAP)
+    parts = []
+    for seed, length in zip(seeds, lengths):
+        rng = np.random.default_rng(seed)
+        parts.append(np.clip(np.rint(rng.normal(size=(length, 2)) * 256), -2048, 2047).astype(np.int64))
+    noise = np.concatenate(parts)
+    case.sample_i = noise[:, 0]
+    case.sample_q = noise[:, 1]
+    case.strobe = np.zeros(noise.shape[0], dtype=bool)
+    case.strobe[list(strobes)] = True
+    case.program = (
+        table_loads(continual, reserved)
+        + configuration(SIZE_2K, GI_1_128, PP4, frame_length, False, 16, 15, continual.size, reserved.size)
+        + [("write", regs.CTRL, 1)]
+        + [("wait", third - 1000), ("write", regs.FRAME, 1)]
+        + end_reads(noise.shape[0])
+    )
+    case.notes.append(
+        f"Samples are Gaussian noise of RMS 256, drawn with seed {seeds[0]} up to the P1 gap of the second frame "
+        f"and with seed {seeds[1]} from there, with strobes at samples {first}, {second} and {third}. The seeds were "
+        "picked so that windows 10 to 12 of the first two frames move later. Window 12 moves by 2 in the first "
+        "frame and by 1 in the second, both measured on window 10. FRAME is written to LF 1 in the P1 gap before "
+        "the third strobe, so the third frame has one P2 symbol and a window 12 missing from the second frame "
+        "shows at the cell port."
+    )
+    case.notes.append(
+        "The timing test runs this case on the 16-entry build at one sample every 20544/5000 (4.1088) clk cycles "
+        "and at 20545/5000 (4.1090). At that pace the chain takes a little longer per data symbol than the window "
+        "grid and falls behind it, so the release of window 10's half comes after the unmoved point of window 12 "
+        "and before its moved point. At the first pace this happens in the first two frames, and at the second pace "
+        "only in the second frame. The moved point then comes 46 to 51 cycles after the last pilot of window 10, "
+        "when the half must be free, so window 12 opens at its moved point. A block that gives the window up at its "
+        "unmoved point skips it, and the next cells are those of the following frame. The frames end at window 12 "
+        "because the chain is still behind, and window 13 would be skipped. The paces depend on the 2K chain's busy "
+        "time at 16 entries (8,507 cycles, which the workload run of the same build holds) and were found by "
+        "running the block, since the model does not time the chain."
+    )
+    return case
+
+
 def ahb():
     case = Case("ahb", "Register and table access with no samples: reset values, masks, refusals and table loads.")
     continual = continual_carriers(2048)
@@ -796,6 +846,7 @@ MAKERS = (
     wideguard,
     narrowguard,
     latemove,
+    heldmove,
 )
 
 

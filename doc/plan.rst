@@ -615,7 +615,7 @@ Cell count and throughput
 -------------------------
 
 The cell counts come from ``scripts/count_cells.sh``: each unit synthesized alone with Yosys onto the slow-corner
-library, buffers and ties left out, macros not counted, here on the RTL of 6a990d4. The flow's own synthesis, which
+library, buffers and ties left out, macros not counted, here on the RTL of c43ddcc. The flow's own synthesis, which
 maps for delay and adds the scan flops, gives more (see the runs table).
 
 ==================  ==========  =========
@@ -626,16 +626,16 @@ fep_pilot           13,885      1,299
 fep_outpass         2,849       663
 fep_deint           2,451       574
 fep_symbuf          1,701       837
-fep_capture         1,127       235
+fep_capture         1,147       235
 fep_mbist           738         53
 fep_regs            648         157
 fep_twiddle         454         128
 fep_cellout         452         294
 fep_ahb             223         94
-crozon_fep          52,900      6,817
+crozon_fep          53,014      6,817
 ==================  ==========  =========
 
-The whole block has 49,120 cells at 8 entries, 52,900 at 16 and 59,818 at 32 (``fep_fft_seq`` alone 24,888, 29,019
+The whole block has 48,856 cells at 8 entries, 53,014 at 16 and 59,879 at 32 (``fep_fft_seq`` alone 24,888, 29,019
 and 35,857). The planned 33,000 cells was an estimate that undercounted the three complex multipliers, which take
 about 7,600 cells each, so the planned size is corrected to about 53,000 cells rather than cutting function. The
 entry count moves the size by only 8% between 8 and 16. Eight entries would be the nearest to the old estimate, but

@@ -306,6 +306,27 @@ Function runs
    * - ``scripts/count_cells.sh`` at 8, 16 and 32 entries
      - 6a990d4
      - 49,120, 52,900 and 59,818 cells (``fep_capture`` 1,127 at 16); the plan's table (Cell count and throughput)
+   * - ``make mutants`` on the RTL that judges a held window at the latest point a move can give
+     - c43ddcc
+     - PASS: lock, design, bench 16 of 16 (busy_cycles_2k 8,507), coverage (lines 98.5%, branches 96.0%), mutants
+       27 of 30 and 16 of 20 in control logic; 18 set aside; survivors 7, 13, 15, 90, 96, 101 and 109, the same
+       draw as at 6a990d4
+   * - ``make entries bench-cases-8``
+     - c43ddcc
+     - busy_cycles_2k 13,152 at 8 entries and 7,751 at 32; ``size8k`` and ``latemove`` at both paces pass
+   * - ``make bench-cases``
+     - 6438987
+     - framecut, wideguard, narrowguard, ``workload`` (busy_cycles_2k 8,507) and ``heldmove`` in ``timing`` at
+       20544/5000 and 20545/5000 cycles a sample pass. On release 1.5's RTL (41d0b11's ``rtl/``) ``heldmove`` fails
+       at both paces, since window 12 is skipped: at the first pace the cells of the second frame's ``l = 0`` come
+       where the first frame's window 12 belongs (clk cycle 187,133), at the second pace the third frame's
+       (clk cycle 323,362)
+   * - ``make mutant-proofs``
+     - c43ddcc
+     - every proof passes and every changed design fails at its check
+   * - ``scripts/count_cells.sh`` at 8, 16 and 32 entries
+     - c43ddcc
+     - 48,856, 53,014 and 59,879 cells (``fep_capture`` 1,147 at 16); the plan's table (Cell count and throughput)
 
 Surviving mutants
 -----------------

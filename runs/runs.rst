@@ -228,6 +228,16 @@ Area is the standard-cell area without macros.
      - 0
      - 1.16e6
      - ``mend-2.rst``
+   * - mend-3
+     - c43ddcc (every stage built again from synthesis, ``make signoff`` at c06e050)
+     - every stage from synthesis, ECO round, views, whole sign-off: SIGNOFF PASS, own checks pass; 14.63 mW
+     - +0.795 (sign-off, slow, ``func``)
+     - 0.00
+     - +0.102 (sign-off, fast)
+     - 0
+     - 0
+     - 1.16e6
+     - ``mend-3.rst``
 
 Function runs
 -------------

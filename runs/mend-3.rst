@@ -124,6 +124,15 @@ on a leaf of the BIST engine. The models' input windows are narrower than releas
 against 1.01 at the slow corner), and a tester must lower ``scan_en`` 0.43 ns earlier before a capture edge; the
 integration notes give both. None of these was a target of this run; the flow and its hooks are those of mend-2.
 
+Release run
+-----------
+
+b18a0f6 adds to c06e050 only this run's record (``runs/signoff.csv``, written by ``--record``), this record and
+documents. In a clean checkout of it sharing this ``build/``, ``signoff run signoff/crozon_fep.toml --release`` gave
+SIGNOFF PASS, 31 checks passed with ``lock`` and ``record`` among them, in 60 minutes (22:40 to 23:40), with CI at
+b18a0f6 sharing the machine for its first 26 minutes (CI passed in 1,553 s). Like the earlier release runs, it leaves
+out the kit's extra DRC rules for a block of over 10,000 cells, which ``make signoff`` ran and passed.
+
 Tests of the mend
 -----------------
 

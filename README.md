@@ -17,17 +17,18 @@ macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
 | 1.3 | 5ae77b4 | every clock gate's test pin on `scan_en` instead of `scan_mode` (design review R37), as a metal-only ECO on release 1.2's database: 13 pins of placed cells reconnected and 18 nets routed again, no cell added, removed, resized or moved | `make signoff` at 574947f (run metal-1, release 1.2's database rebuilt and shown equal to it, the patch applied, SIGNOFF PASS with `frozen` passing, every own check passing, `runs/metal-1.rst`), and `signoff run --release` at 5ae77b4 (SIGNOFF PASS) |
 | 1.4 | 7be18ac | three faults mended in the RTL (design review R70 to R72): a `FRAME.LF` lowered in mid-frame at or below the next window's `l` now ends the frame; the timing loop measures the window from its target, so it holds the window in the guard interval at every guard interval and pilot pattern; the bus slave raises its request a cycle after the write data has loaded. Release 1.3's test-pin change is in `rtl/` itself. A new layout from synthesis with release 1.2's flow and floorplan | `make signoff` at 6bfc974 (run mend-1, every flow stage built from an empty `build/`, SIGNOFF PASS in `func` and `shift` at every corner, every own check passing, `runs/mend-1.rst`), and `signoff run --release` at 7be18ac, which adds only the run's record, `runs/signoff.csv` and documents (SIGNOFF PASS) |
 | 1.5 | a776d28 | one fault mended in capture (design review R77): a window moved earlier whose half is released between its moved and its unmoved point is skipped instead of opening late with the moved `T`, and the grid goes on from its unmoved point. A new layout from synthesis with release 1.2's flow and floorplan | `make signoff` at 5dea305 (run mend-2, every flow stage built again from synthesis, SIGNOFF PASS in `func` and `shift` at every corner, every own check passing, `runs/mend-2.rst`), and `signoff run --release` at a776d28, which adds only the run's record, `runs/signoff.csv` and documents (SIGNOFF PASS) |
-| 1.6 | the commit that adds run mend-3's record | one more fault mended in capture (design review R78): a window moved later whose half is released between its unmoved and its moved point is captured at its moved point instead of being skipped at its unmoved point. While its half is held, a window is judged two samples after its unmoved point, and every skip lets the grid go on from its unmoved point. A new layout from synthesis with release 1.2's flow and floorplan | `make signoff` at c06e050 (run mend-3, every flow stage built again from synthesis, SIGNOFF PASS in `func` and `shift` at every corner, every own check passing, `runs/mend-3.rst`), and `signoff run --release` at that commit, which adds only the run's record, `runs/signoff.csv` and documents (SIGNOFF PASS) |
+| 1.6 | b18a0f6 | one more fault mended in capture (design review R78): a window moved later whose half is released between its unmoved and its moved point is captured at its moved point instead of being skipped at its unmoved point. While its half is held, a window is judged two samples after its unmoved point, and every skip lets the grid go on from its unmoved point. A new layout from synthesis with release 1.2's flow and floorplan | `make signoff` at c06e050 (run mend-3, every flow stage built again from synthesis, SIGNOFF PASS in `func` and `shift` at every corner, every own check passing, `runs/mend-3.rst`), and `signoff run --release` at b18a0f6, which adds only the run's record, `runs/signoff.csv` and documents (SIGNOFF PASS) |
 
 Release 1.6 is **signed off**. `make eco-gds` built every flow stage again from synthesis with the RTL of c43ddcc,
 and `make signoff` at c06e050, in a clean checkout sharing that `build/`, kept every stage on its content hash, built
 and checked the hand-off views, and gave SIGNOFF PASS in modes `func` and `shift` at the slow, typical and fast
 corners (30 checks passed, `rebuilt` and `goals` among them, DRC with the kit's extra rules clean,
 `signoff/pending` empty), and every one of the project's own checks passed with its planted failure (run mend-3,
-`runs/mend-3.rst`). c06e050 adds to efcb670 only the views of that database and its pictures. The release commit
-adds only mend-3's record (`runs/signoff.csv`, written by its `--record`), its run record and documents. Like the
-earlier releases, the release run leaves out the kit's extra DRC rules for a block of over 10,000 cells, which
-`make signoff` ran and passed.
+`runs/mend-3.rst`). c06e050 adds to efcb670 only the views of that database and its pictures. The release commit,
+b18a0f6, adds only mend-3's record (`runs/signoff.csv`, written by its `--record`), its run record and documents; at
+it `signoff run signoff/crozon_fep.toml --release` gave SIGNOFF PASS (31 checks passed, `lock` and `record` among
+them, in 60 minutes). Like the earlier releases, the release run leaves out the kit's extra DRC rules for a block of
+over 10,000 cells, which `make signoff` ran and passed.
 
 Release 1.3's metal-only ECO is kept in `eco/` as it ran: the RTL and mutant-proof patches, the patch's derivation
 and stage scripts, and the base's checksums. `eco/eco.mk` is not included by the Makefile, so they are outside this

@@ -11,6 +11,11 @@ entries=$2
 shift 2
 mkdir -p "$out/logs"
 
+# One run at a time in a build folder: two runs side by side (CI starts make entries-bad and make bench-cases-8
+# together on the 8-entry build) would rewrite its copy of the top and its build under each other
+exec 9> "$out/lock"
+flock 9
+
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 files=$(python3 -c "import json; print(' '.join(json.load(open('${DESIGN:-design.json}'))['files']))")
 top=$(printf '%s\n' $files | grep '/crozon_fep\.sv$')

@@ -133,6 +133,14 @@ SIGNOFF PASS, 31 checks passed with ``lock`` and ``record`` among them, in 60 mi
 b18a0f6 sharing the machine for its first 26 minutes (CI passed in 1,553 s). Like the earlier release runs, it leaves
 out the kit's extra DRC rules for a block of over 10,000 cells, which ``make signoff`` ran and passed.
 
+CI of acb74f1 stopped ``make bench-cases-8`` after 1 s with "could not set OPERAND_ENTRIES": it had started
+side by side with ``make entries-bad``, both running ``scripts/run_bench.sh`` on the 8-entry build, and one found
+that folder's copy of the top just truncated by the other. 0d587f0 gives each bench run a lock on its build folder
+and changes nothing else. CI passed at 0d587f0 in 1,903 s (``bench-cases-8`` 37 s, after ``entries-bad``), and in a
+clean checkout of 0d587f0 sharing this ``build/``, ``signoff run signoff/crozon_fep.toml --release`` gave SIGNOFF PASS
+again, 31 checks passed with ``lock`` and ``record`` among them, in 66 minutes, with CI sharing the machine for its
+first 32 minutes; its figures equal those above.
+
 Tests of the mend
 -----------------
 

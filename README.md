@@ -28,7 +28,9 @@ corners (30 checks passed, `rebuilt` and `goals` among them, DRC with the kit's 
 b18a0f6, adds only mend-3's record (`runs/signoff.csv`, written by its `--record`), its run record and documents; at
 it `signoff run signoff/crozon_fep.toml --release` gave SIGNOFF PASS (31 checks passed, `lock` and `record` among
 them, in 60 minutes). Like the earlier releases, the release run leaves out the kit's extra DRC rules for a block of
-over 10,000 cells, which `make signoff` ran and passed.
+over 10,000 cells, which `make signoff` ran and passed. 0d587f0 adds to the release only a lock that keeps two
+bench runs on one build folder from rewriting it under each other (CI had failed once on that); at it the release
+run gave SIGNOFF PASS again with the same figures (`runs/mend-3.rst`, Release run).
 
 Release 1.3's metal-only ECO is kept in `eco/` as it ran: the RTL and mutant-proof patches, the patch's derivation
 and stage scripts, and the base's checksums. `eco/eco.mk` is not included by the Makefile, so they are outside this
@@ -109,7 +111,9 @@ The test command, run by CI, is `make ci`: the model's self-tests, `signoff run 
 lock,design,bench,coverage,mutants`, the mutant proofs (about 7 minutes), the testbench on 8- and 32-entry builds (and a planted failure
 of that script), the cases of `make bench-cases` and `make bench-cases-8`, the flow through global placement with its checks, the placed design, the early sign-off run on it,
 the floorplan check, and the scan shift and reset simulations on the placed netlist, each check with its planted
-failure. The parts run side by side, each with its log in `build/ci/`, and `make ci` prints a table of their times.
+failure. The parts run side by side, each with its log in `build/ci/`, and `make ci` prints a table of their times. Two
+bench runs on one build folder (`make entries-bad` and `make bench-cases-8` share the 8-entry build) take a lock on
+it and follow each other.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, with the ECO round, builds the hand-off views, and
 runs `signoff run signoff/crozon_fep.toml --record` and the project's own checks on the final database. For run

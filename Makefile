@@ -14,6 +14,7 @@ include scripts/handoff.mk
 include scripts/capture.mk
 include scripts/capture_timing.mk
 include scripts/cases.mk
+include scripts/antenna.mk
 
 cases:
 	$(PYTHON) -m model.gen_cases
@@ -68,7 +69,7 @@ ci-sims: place
 # which with the benches' builds keeps the machine's 15 cores about full. Each part's log is
 # printed when it ends, then the table of times; ci fails when any part fails.
 CI_PARTS = test-model mutants mutant-proofs entries entries-bad bench-cases bench-cases-8 global-place flow-ci place early check-floorplan \
-	check-floorplan-bad ci-sims
+	check-floorplan-bad ci-sims antenna-strict-test
 CI_LOGS = build/ci
 
 .PHONY: $(addprefix ci-part-,$(CI_PARTS))
@@ -96,20 +97,25 @@ $(addprefix ci-part-,$(CI_PARTS)): ci-part-%:
 	cat $(CI_LOGS)/$*.log; \
 	exit $$status
 
-# From a clean checkout to GDS, then the whole sign-off and the project's own checks. Both
-# always run; the target fails if either does.
+# From a clean checkout to GDS, then the whole sign-off and the project's own checks side by side
+# (sign-off on 8 threads, the own checks on up to 4). Both always run; the target fails if either
+# does. The own checks' log is build/signoff/own_checks.log.
 signoff: eco-gds
-	$(SIGNOFF) -j 8 --record --out build/signoff/crozon_fep; echo $$? > build/signoff/crozon_fep.status
-	$(MAKE) -k own-checks; echo $$? > build/signoff/own_checks.status
+	@mkdir -p build/signoff
+	($(MAKE) -k own-checks > build/signoff/own_checks.log 2>&1; echo $$? > build/signoff/own_checks.status) & \
+	$(SIGNOFF) -j 8 --record --out build/signoff/crozon_fep; echo $$? > build/signoff/crozon_fep.status; wait
+	@tail -n 40 build/signoff/own_checks.log
 	@echo "signoff exit $$(cat build/signoff/crozon_fep.status), own checks exit $$(cat build/signoff/own_checks.status)"
 	test "$$(cat build/signoff/crozon_fep.status)" = 0 -a "$$(cat build/signoff/own_checks.status)" = 0
 
 # The project's own checks on the signed-off database: floorplan and scan targets, scan shift,
 # reset, scan capture and its timing, hold-buffer area and clock arrivals, each followed by its
-# planted failure
+# planted failure, and the strict antenna check of the GDS (its planted failures are
+# antenna-strict-test's, in CI)
 SIGNED_OFF = $(ECO_RESULTS)
 
-own-checks: check-final-floorplan
+own-checks: check-final-floorplan antenna-strict-test
+	$(MAKE) -k ANTENNA_GDS=$(SIGNED_OFF)/6_final.gds antenna-strict
 	$(MAKE) -k SIM_NETLIST=$(SIGNED_OFF)/6_final.v SIM_OUT=build/sims/final scan-shift scan-shift-bad reset-sim reset-sim-bad
 	$(MAKE) -k CAPTURE_NETLIST=$(SIGNED_OFF)/6_final.v capture-test capture-test-bad
 	$(MAKE) -k capture-timing capture-timing-bad

@@ -838,6 +838,14 @@ Power: Metal1 rails, horizontal Metal5 straps crossing the macros' vertical Meta
 and vertical TopMetal1 stripes, which are the block's supply pins. Signals use Metal1 to Metal5, and TopMetal2 is left
 to the chip.
 
+Antennas: the SRAMs' LEFs give each pin its gate area and part of its own wire, but not all of the metal inside the
+macro, so the flow's antenna repair does not see every net that crosses a macro's edge. Global routing therefore
+starts with an antenna diode (``sg13g2_antennanp``) in the first row in front of each SRAM input, past the halo, and
+one beside each cell input that an SRAM output drives, and the routing stages' own antenna repair comes on top. The
+GDS, with the macros' own metal and gates, is judged by a strict copy of the kit's antenna deck, in which a diode or
+a driver counts for a layer only where metal of that layer or below joins it to the gate. A ratio up to 220 may
+stand against the rule's 200.
+
 Power
 -----
 

@@ -46,7 +46,8 @@ ORFS_BACKEND = $(subst flow/config.mk,flow/backend.mk,$(ORFS))
 BACKEND_SETTINGS = flow/config.mk flow/backend.mk flow/layer_rc.tcl
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(BACKEND_SETTINGS) constraints/crozon_fep.sdc \
 	flow/cts_pre.tcl flow/cts_post.tcl flow/clock_arrivals.tcl flow/clock_fanout.tcl flow/clock_balance.tcl
-GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(BACKEND_SETTINGS) flow/route_layers.tcl flow/after_global_route.tcl
+GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(BACKEND_SETTINGS) flow/route_layers.tcl flow/after_global_route.tcl \
+	flow/macro_diodes.tcl
 ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(BACKEND_SETTINGS)
 FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(BACKEND_SETTINGS) flow/final_corners.tcl \
 	scripts/handoff_spef.tcl
@@ -69,8 +70,10 @@ place: global-place
 cts: place
 	$(call flow_stage,cts,$(CTS_INPUTS),do-4_1_cts do-4_cts,$(FLOW_RESULTS)/4_cts.odb,$(ORFS_BACKEND))
 
+# Global route starts by placing the SRAMs' antenna diodes (flow/macro_diodes.tcl)
 grt: cts
-	$(call flow_stage,grt,$(GRT_INPUTS),do-5_1_grt,$(FLOW_RESULTS)/5_1_grt.odb,$(ORFS_BACKEND))
+	$(call flow_stage,grt,$(GRT_INPUTS),do-5_1_grt,$(FLOW_RESULTS)/5_1_grt.odb,$(ORFS_BACKEND) \
+		PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/macro_diodes.tcl)
 
 route: grt
 	$(call flow_stage,route,$(ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_RESULTS)/5_route.odb,$(ORFS_BACKEND))
@@ -115,9 +118,13 @@ place-picture: place
 		openroad -exit -no_init flow/picture.tcl
 	klayout -zz -rd layout=build/flow/placed.def -rd lefs=$(PICTURE_LEFS) -rd png=build/flow/placed.png -r flow/picture.py
 
+# The whole block, and the rows in front of u_deint.u_dint_lo's pins around A_BIST_ADDR[9] (x 3,219 um)
+# with their antenna diodes
 final-picture: eco-gds
 	klayout -zz -rd gds=$(ECO_RESULTS)/6_final.gds -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
 		-rd png=build/flow/final.png -r flow/picture_gds.py
+	klayout -zz -rd gds=$(ECO_RESULTS)/6_final.gds -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+		-rd png=build/flow/final_diodes.png -rd box=3190,1320,3250,1385 -r flow/picture_gds.py
 
 check-floorplan: place
 	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_CONFIG=flow/config.mk \

@@ -20,7 +20,7 @@ R73 to R76 come from a seventh review, of their mends, by a reader who had the r
 of the plan and the interface (Timing loop, Capture and windows, Resets; AHB-Lite slave, Registers, Requests that
 meet) and read the RTL and the model where those were not enough. R77 is a fault found later by running capture
 at the pace at which a window falls due as its half is released, and R78 one of the same cause for a window moved
-later. A row covered
+later. R79 is a layout fault found by a stricter antenna check of the GDS than sign-off's. A row covered
 by "specification text" states a rule that no test can hold. Test names are the testbench runs (``+test=NAME``); a
 status of "open" means that the covering run has not passed yet (see the runs table).
 
@@ -618,6 +618,18 @@ status of "open" means that the covering run has not passed yet (see the runs ta
        unmoved point (Timing loop; Capture and windows). The model does not time the chain and is unchanged.
      - The case ``heldmove`` with the ``timing`` test on the 16-entry build at two paces, one with windows moved by
        2 and by 1 and one with a window moved by 1 (``make bench-cases``), which fails on release 1.5's RTL.
+   * - R79
+     - A net across an SRAM's edge whose wire on one layer runs to the macro's input, or from its output, with no
+       diode or driver joined to that wire at that layer or below: the SRAMs' LEFs give the gate area behind each
+       pin and part of the macro's own wire, so check_antennas passes, while in the GDS, with all the metal inside
+       the macro, the cumulative ratio is above the kit's 200 (release 1.6: two SRAM inputs on Metal2, at 240.5 and
+       237.0).
+     - medium
+     - Global routing starts with an antenna diode in the first row in front of each SRAM input and one beside each
+       cell input that an SRAM output drives (Floorplan), and the GDS is judged by a strict copy of the kit's
+       antenna deck, a ratio up to 220 standing (``make antenna-strict``, in the own checks).
+     - ``make antenna-strict-test`` (in CI), whose 240 um line fails; ``make antenna-strict`` in run antenna-1: the
+       final GDS passes with two gates at 200.3, and release 1.6's GDS, rebuilt, fails with the two SRAM inputs.
 
 Not taken up
 ------------

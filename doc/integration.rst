@@ -7,17 +7,20 @@ Metal5, and its supply on vertical TopMetal1 stripes that the chip feeds from it
 registers are specified in the Crozon-FEP interface, and the function behind them in the Crozon-FEP block
 specification.
 
-Release 1.6 of the block is signed off by run mend-3 (``runs/mend-3.rst``), ``make signoff`` at commit c06e050, with
-SIGNOFF PASS in modes ``func`` and ``shift`` at the slow, typical and fast corners and every one of the project's own
-checks passing. It is a new layout from synthesis. Its RTL mends one more capture fault of release 1.5. A window moved
+Release 1.7 of the block is signed off by run antenna-1 (``runs/antenna-1.rst``), ``make signoff`` at commit 1c53c1c,
+with SIGNOFF PASS in modes ``func`` and ``shift`` at the slow, typical and fast corners and every one of the project's
+own checks passing. Its RTL and its layout up to the clock tree are release 1.6's. Global routing starts by placing an
+antenna diode in front of each SRAM input and beside each cell input that an SRAM output drives, and the GDS, with the
+SRAMs' own metal and gates, passes the project's strict antenna check (Outline and pins). Release 1.6's RTL mends one
+more capture fault of release 1.5. A window moved
 later whose buffer half is released between its unmoved and its moved point is now captured at its moved point instead
 of being skipped at its unmoved point. Release 1.5 mended one capture fault of release 1.4, in which a window moved
 earlier whose buffer half is released between its moved and its unmoved point opened late instead of being skipped.
 Release 1.4 mended three faults of release 1.3, namely the end of a frame after ``FRAME.LF`` is lowered, the range of
 the timing loop, and the order in which the bus slave loads write data and raises its request to the core. Every clock
 gate takes its test pin from ``scan_en`` in the RTL (Test, below). The ports, pin file, outline, supply, port budgets,
-flow and floorplan are release 1.2's. Figures below come from mend-3 and from the views that ``make handoff`` builds
-from its database, unless they name another run. Some tables give release 1.2's figures (run latency-4) beside them.
+floorplan are release 1.2's, and so is the flow up to the clock tree. Figures below come from antenna-1 and from the
+views that ``make handoff`` builds from its database, unless they name another run. Some tables give release 1.2's figures (run latency-4) beside them.
 
 The bus slave's mend adds one ``hclk`` cycle to every data phase. At the stated clocks ``ahb_readyout`` is low for
 about six ``hclk`` cycles of a register access and eight of a table access, against five and seven in release 1.3
@@ -102,12 +105,12 @@ The chip feeds the stripes from its own TopMetal2 grid. Its horizontal TopMetal2
 each net, with TopVia2 cuts at each crossing of the same net, at a pitch of 500 um or less along the stripes (five
 crossings or more over the block's height). The block has no shape on TopMetal2 or TopVia2.
 
-The static drop is 0.0360% on ``VDD`` (0.432 mV) and 0.0360% on ``VSS`` (0.432 mV), at the workload's power below
+The static drop is 0.0368% on ``VDD`` (0.442 mV) and 0.0359% on ``VSS`` (0.431 mV), at the workload's power below
 (0.0355% and 0.0364% in release 1.2, run latency-4). The grid is the same in every release. The ``VDD`` peak is at a
 hold buffer on an AHB-Lite input at (17, 1,025) um, by the west edge and west of the first stripe. The ``VSS`` peak is
 at the centre buffer of the SRAMs' clock branch at (2,019, 1,013) um. The figure assumes each stripe held at the supply
 voltage over its whole length, so it covers the block's own grid from TopMetal1 down and nothing of the chip's. The drop
-along a stripe between TopMetal2 crossings adds to it. At 14.63 mW each of the 53 stripes carries about 0.23 mA on
+along a stripe between TopMetal2 crossings adds to it. At 14.64 mW each of the 53 stripes carries about 0.23 mA on
 average, spread over 1,992 um, and TopMetal1 (0.021 ohm per square) gives 9.5 mohm per um of stripe. Crossings 500 um
 apart then add about 0.03 mV (0.003%), and crossings at the two ends only about 0.55 mV (0.05%). A chip that keeps
 release 1.0's 41.0 mW budget for the block has 2.8 times these figures. The limit is 3% per rail for block and chip
@@ -128,6 +131,13 @@ Each signal pin carries the gate area behind it (``ANTENNAGATEAREA``, 95 inputs)
 ``ahb_prot``, ``ahb_trans[0]``) reach no gate and have no area. The block's own wire from the pin to the first cell
 is not counted.
 
+Inside the block, every SRAM input has an antenna diode in the first row in front of its pin, and every cell input
+that an SRAM output drives has one beside it, since the SRAMs' LEFs leave out part of the metal inside the macros.
+The GDS with the SRAMs merged is judged by the project's strict antenna check (``make antenna-strict``), a copy of the
+kit's antenna deck in which a diode or a driver counts for a layer only where metal of that layer or below joins it.
+In antenna-1 it marked two gates, both at a ratio of 200.3 on Metal4 (one input of an operand-file register), against
+the rule's 200, where up to 220 may stand, and none above.
+
 The GDS has no metal or active fill, and the block's DRC run did not check density, so the chip's fill must cover the
 block's area as well.
 
@@ -140,41 +150,41 @@ in every arc, so the parent times the block from the clock at its pins.
 ======================================  =============  =============  ====================================
 ns                                      Slow (1.08 V)  Fast (1.32 V)  Release 1.2 (latency-4), slow / fast
 ======================================  =============  =============  ====================================
-``clk`` to the registers, mean          2.71           1.19           2.81 / 1.23
-``clk`` to the SRAM clock pins, mean    1.31           0.68           1.32 / 0.67
-Lead of the registers over the SRAMs    1.397          0.597          1.40 / 0.60
-``hclk`` to the registers, mean         0.47           0.20           0.51 / 0.21
-``clk`` pin capacitance                 0.055 pF       0.055 pF       0.052 / 0.052 pF
-``hclk`` pin capacitance                0.026 pF       0.023 pF       0.033 / 0.029 pF
+``clk`` to the registers, mean          2.72           1.20           2.81 / 1.23
+``clk`` to the SRAM clock pins, mean    1.32           0.69           1.32 / 0.67
+Lead of the registers over the SRAMs    1.391          0.599          1.40 / 0.60
+``hclk`` to the registers, mean         0.49           0.20           0.51 / 0.21
+``clk`` pin capacitance                 0.054 pF       0.054 pF       0.052 / 0.052 pF
+``hclk`` pin capacitance                0.030 pF       0.026 pF       0.033 / 0.029 pF
 ======================================  =============  =============  ====================================
 
-Sign-off measures 0.136 ns of skew at the ``clk`` port registers at the slow corner against a bar of 0.5 ns (0.085 ns at
-typical and 0.047 ns at fast), 0.023 ns at the ``hclk`` ones, and a clock slew of 143 ps at the typical corner (bar 150
+Sign-off measures 0.111 ns of skew at the ``clk`` port registers at the slow corner against a bar of 0.5 ns (0.069 ns at
+typical and 0.051 ns at fast), 0.037 ns at the ``hclk`` ones, and a clock slew of 122 ps at the typical corner (bar 150
 ps). Release 1.2 had 0.112, 0.071 and 0.059 ns of port skew and 129 ps of slew, and release 1.4 0.481, 0.309 and 0.221
-ns. The port register furthest from the mean is the ``cell_valid`` output register (``u_cellout.cell_valid``), 0.14 ns
+ns. The port register furthest from the mean is the ``cell_valid`` output register (``u_cellout.cell_valid``), 0.11 ns
 before the mean at the slow corner. The register means are sign-off's, midway between early and late arrival. The SRAM
 and lead figures are late arrivals from ``scripts/clock_report.tcl``. The ``clk`` pin drives only two ``sg13g2_buf_16``
 beside it, the roots of the register tree and of the macro branch. In the Liberty models the register tree appears as
-``min_clock_tree_path`` (2.34 to 2.35 ns slow, 1.03 to 1.04 ns fast) and ``max_clock_tree_path`` (3.19 to 3.25 ns slow,
-1.44 to 1.45 ns fast).
+``min_clock_tree_path`` (2.35 to 2.36 ns slow, 1.04 to 1.05 ns fast) and ``max_clock_tree_path`` (3.21 to 3.28 ns slow,
+1.45 to 1.46 ns fast).
 
 The ``clk`` tree is built for latency as well as power. The tree hook (``flow/cts_post.tcl``) takes out the tree
 builder's delay buffers (156 at this run's clock tree stage), splits leaf and trunk nets for slew (11 in this run),
 routes clock nets on Metal4 and Metal5 only, and balances the gated and free branches from the leaves up with small
 delay cells (``sg13g2_buf_2`` and three sizes of delay gate, 104 in this run), each on the input of a whole branch.
-The 68 branches (67 gates and the free tree) lie within 0.22 ns of each other at the slow corner and 0.13 ns at the
-fast one, and the clock network takes 4.47 mW on the workload. The register tree's root takes further delay cells
+The 68 branches (67 gates and the free tree) lie within 0.27 ns of each other at the slow corner and 0.16 ns at the
+fast one, and the clock network takes 4.48 mW on the workload. The register tree's root takes further delay cells
 beside the pin when the registers lead the macros by less than 1.40 ns at the slow corner. This run's balanced tree
 led by 1.48 ns at the clock tree stage, so its root took none. The latency belongs to the block. The port budgets
 count from the registers' mean arrival, and the models carry it in every arc.
 
-The SRAMs are clocked from an early branch of the ``clk`` tree, 1.397 ns ahead of the registers at the slow corner and
-0.597 ns at the fast one. The 2048x64 macro needs about 1.1 ns of hold on its data and mask pins at the slow corner.
+The SRAMs are clocked from an early branch of the ``clk`` tree, 1.391 ns ahead of the registers at the slow corner and
+0.599 ns at the fast one. The 2048x64 macro needs about 1.1 ns of hold on its data and mask pins at the slow corner.
 Data from a register reaches a macro input about 0.33 ns after that register's clock, so with 0.25 ns of derate the
 macro clock must lead by at least 1.02 ns. The tree hook builds at least 1.40 ns at the slow corner and at most 0.85 ns
-at the fast one in its estimate (1.48 and 0.57 ns in this run), and the routed tree has 1.397 and 0.597 ns, within the
-specification's 1.25 ns and 0.40 to 0.90 ns. Sign-off's worst hold path at the slow corner, +0.359 ns, ends at a
-register's scan input (``u_symbuf.g_port[3].bm_q[48]``). At a lead of 1.25 ns the macro's 9.05 ns read access leaves
+at the fast one in its estimate (1.48 and 0.57 ns in this run), and the routed tree has 1.391 and 0.599 ns, within the
+specification's 1.25 ns and 0.40 to 0.90 ns. Sign-off's worst hold path at the slow corner, +0.342 ns, ends at a
+register's scan input (``u_outpass.cp_shift_q[1]``). At a lead of 1.25 ns the macro's 9.05 ns read access leaves
 about 2.4 ns before the read register at the slow corner (Crozon-FEP block specification, Timing plan). The models leave
 this branch out, because no pin's path passes through it. Every SRAM input comes from a register, and its read data goes
 into one. The parent sees only the register tree's two paths above.
@@ -185,48 +195,48 @@ the model's tree path off them when it times a parent. The values below are the 
 ==========================  =========  =========  ===============================
 ns                          Slow       Fast       Release 1.2 (latency-4), slow
 ==========================  =========  =========  ===============================
-``cell_ready`` setup        -0.41      -0.34      -0.53
-``cell_ready`` hold         1.59       0.76       1.84
-``smp_valid`` setup         -1.27      -0.64      -1.50
-``smp_valid`` hold          1.45       0.70       1.67
+``cell_ready`` setup        -0.45      -0.35      -0.53
+``cell_ready`` hold         1.62       0.78       1.84
+``smp_valid`` setup         -1.13      -0.59      -1.50
+``smp_valid`` hold          1.32       0.66       1.67
 ==========================  =========  =========  ===============================
 
-For ``cell_ready`` the slow model holds 1.59 ns of hold and 3.25 ns of tree for the rising edge, so the input may change
-from 1.67 ns before the clock edge at the pin (0.69 ns at the fast corner). ``smp_valid`` may likewise change from 1.81
-ns before it (0.75 ns fast). The hold values are therefore not times after the clock edge at the pin. Inside the block,
-an OpenSTA session of our own on sign-off's database and parasitics finds +0.999 ns of setup from ``cell_ready`` at the
-slow corner, with its 7.2 ns input budget (to ``u_cellout.cell_q[7]``).
+For ``cell_ready`` the slow model holds 1.62 ns of hold and 3.28 ns of tree for the rising edge, so the input may change
+from 1.66 ns before the clock edge at the pin (0.68 ns at the fast corner). ``smp_valid`` may likewise change from 1.96
+ns before it (0.80 ns fast). The hold values are therefore not times after the clock edge at the pin. Inside the block,
+sign-off's timing of mode ``func`` at the slow corner finds +1.018 ns of setup from ``cell_ready``, with its 7.2 ns
+input budget (to ``u_cellout.cell_i[2]``).
 
 The parent should time the block with the models in its own STA. ``make handoff`` reads the integration SDC in
 OpenSTA with each model in a small parent that has one register on each pin (``scripts/handoff_parent.tcl``). With
 ideal clocks OpenSTA takes the model's tree path off its arcs, so a parent register clocked at the edge at the
 block's pins stands level with the block's registers. A balanced parent has propagated clocks instead, and each of
 its registers is clocked at its clock's mean arrival in the block, from the ``.latency`` file of that corner
-(``clk`` 2.58 ns slow and 1.15 ns fast, ``hclk`` 0.41 and 0.18 ns, measured in the models' own sessions). The
-worst slack of each case, from mend-3's views:
+(``clk`` 2.60 ns slow and 1.16 ns fast, ``hclk`` 0.41 and 0.18 ns, measured in the models' own sessions). The
+worst slack of each case, from antenna-1's views:
 
 =================  =====  =====  ======================  =============================================================
 Parent registers   Model  Mode   Setup (ns), endpoint    Hold (ns), endpoint
 =================  =====  =====  ======================  =============================================================
-At the pin edge    slow   func   +8.92, ``cell_ready``   +0.29, the parent's own
-At the pin edge    slow   shift  +37.81, ``cell_ready``  +0.29, the parent's own
-At the pin edge    fast   func   +10.31, ``cell_ready``  +0.12, the parent's own
+At the pin edge    slow   func   +8.94, ``cell_ready``   +0.29, the parent's own
+At the pin edge    slow   shift  +37.83, ``cell_ready``  +0.29, the parent's own
+At the pin edge    fast   func   +10.30, ``cell_ready``  +0.12, the parent's own
 At the pin edge    fast   shift  +39.19, ``cell_ready``  +0.12, the parent's own
-2.9 ns late        slow   func   +6.02, ``cell_ready``   -1.92, ``pilot_q[9]``, and -0.40, ``ahb_readyout`` (``hclk``)
-Balanced           slow   func   +8.27, ``bist_fail``    +0.29, the parent's own
-Balanced           slow   shift  +37.16, ``bist_fail``   +0.29, the parent's own
-Balanced           fast   func   +10.10, ``bist_fail``   +0.12, the parent's own
+2.9 ns late        slow   func   +6.04, ``cell_ready``   -1.94, ``pilot_q[9]``, and -0.37, ``ahb_readyout`` (``hclk``)
+Balanced           slow   func   +8.29, ``bist_fail``    +0.29, the parent's own
+Balanced           slow   shift  +37.18, ``bist_fail``   +0.29, the parent's own
+Balanced           fast   func   +10.11, ``bist_fail``   +0.12, the parent's own
 Balanced           fast   shift  +38.99, ``bist_fail``   +0.12, the parent's own
 =================  =====  =====  ======================  =============================================================
 
 A setup endpoint named by a block input is the block's pin, timed by the model from the parent register that drives it,
 and one named by a block output is the parent register that captures it. At the pin edge, at the block's inputs,
-``cell_ready`` keeps +1.92 ns of hold and ``smp_valid`` +2.08 ns with the slow model, and +0.79 and +0.87 ns with the
+``cell_ready`` keeps +1.91 ns of hold and ``smp_valid`` +2.23 ns with the slow model, and +0.79 and +0.92 ns with the
 fast one. Balanced to the block, the parent meets setup and hold in both modes with both models. The case 2.9 ns late is
 run with the slow model in ``func`` only, and ``make handoff`` reports it without requiring it to pass. There every one
-of the 112 ``clk`` outputs misses hold at the parent's register, by 0.25 ns (``bist_fail``) to 1.92 ns (``pilot_q[9]``),
-and four of the 35 ``hclk`` outputs by 0.01 ns (``ahb_rdata[19]``) to 0.40 ns (``ahb_readyout``), since OpenSTA takes
-the earliest output arrival from the model, 0.89 ns after the edge on ``clk`` and 2.27 ns on ``hclk``. (The counts come
+of the 112 ``clk`` outputs misses hold at the parent's register, by 0.25 ns (``bist_fail``) to 1.94 ns (``pilot_q[9]``),
+and one of the 35 ``hclk`` outputs, ``ahb_readyout``, by 0.37 ns, since OpenSTA takes the earliest output arrival
+from the model, 0.88 ns after the edge on ``clk`` and 2.30 ns on ``hclk``. (The counts come
 from the same script with every failing endpoint listed.) A parent that clocks the block's neighbours late must read the
 output hold from these models.
 
@@ -379,21 +389,21 @@ OpenSTA on sign-off's database and parasitics, at the shift clock with ``scan_mo
 ==================================================  ==============  ==============
 ns                                                  Slow            Fast
 ==================================================  ==============  ==============
-``scan_en`` falls before the capture edge           9.189           3.428
-``scan_en`` stays low after the capture edge        1.346           0.798
-``scan_en`` stays high after the last shift edge    1.530           0.865
-``scan_en`` rises before the next shift edge        10.463          3.872
-``scan_en`` arrival at the gates' test pins         1.935 to 7.156  0.694 to 2.570
-``scan_en`` arrival at the scan flops' test pins    0.997 to 9.662  0.344 to 3.235
-Worst enable setup slack at the gates               32.156          36.890
-Worst enable hold slack at the gates                0.652           0.198
+``scan_en`` falls before the capture edge           9.154           3.467
+``scan_en`` stays low after the capture edge        1.382           0.824
+``scan_en`` stays high after the last shift edge    1.568           0.892
+``scan_en`` rises before the next shift edge        10.330          3.887
+``scan_en`` arrival at the gates' test pins         1.995 to 7.115  0.717 to 2.557
+``scan_en`` arrival at the scan flops' test pins    0.979 to 9.760  0.331 to 3.314
+Worst enable setup slack at the gates               31.884          36.792
+Worst enable hold slack at the gates                0.661           0.206
 ==================================================  ==============  ==============
 
 The first four rows count from a change at the ``scan_en`` pin to the clock edge at the ``clk`` or ``hclk`` pin, with
 the SDC's input driver and clock uncertainty included, and the slow corner sets every one. The chip's test controller
-must therefore lower ``scan_en`` at least 9.189 ns before a capture edge and hold it low for 1.346 ns after it, and
-keep it high for 1.530 ns after the last shift edge. ``scan_en`` reaches the 7,166 scan flops and 67 gates through a
-buffer tree of 2,372 nets, which accounts for most of the 9.662 ns. The same session finds slew, capacitance and
+must therefore lower ``scan_en`` at least 9.154 ns before a capture edge and hold it low for 1.382 ns after it, and
+keep it high for 1.568 ns after the last shift edge. ``scan_en`` reaches the 7,166 scan flops and 67 gates through a
+buffer tree of 2,376 nets, which accounts for most of the 9.760 ns. The same session finds slew, capacitance and
 fanout within the Liberty's limits on that tree and on ``scan_mode``'s, at most 8 loads on a net.
 
 A gate-level simulation (``scripts/capture_test.sh``) loads the chains with 256 random patterns, gives one capture
@@ -410,14 +420,14 @@ its parasitics, at the typical corner (1.2 V, 25 C):
 ======================  ==========  ================================
 Group                   mW          Release 1.2 (latency-4, mW)
 ======================  ==========  ================================
-Clock network           4.47        4.15
+Clock network           4.48        4.15
 Sequential              4.99        5.02
 SRAMs                   1.97        1.97
-Combinational           3.20        3.18
-Total                   14.63       14.32
+Combinational           3.21        3.18
+Total                   14.64       14.32
 ======================  ==========  ================================
 
-Of the total, 9.77 mW is internal, 4.84 mW switching and 0.03 mW leakage. The workload runs 3.70 ms and takes
+Of the total, 9.77 mW is internal, 4.85 mW switching and 0.03 mW leakage. The workload runs 3.70 ms and takes
 54.2 uJ. The specification's goal is at most 28.0 mW. The clock network takes 31%, and the 104 delay cells that
 balance its branches take 0.22 mW of it.
 The clock gates follow the units' load duty, so a workload with more symbols per second, 8K symbols or frequent table
@@ -429,13 +439,13 @@ Known limits and open items
 =================================================================  ==================================================
 Item                                                               Figure, run
 =================================================================  ==================================================
-Hold margin at the fast corner                                     +0.102 ns, mend-3
-IR drop measured with each stripe held ideal over its length       0.0360% on ``VDD``, mend-3, chip grid not
+Hold margin at the fast corner                                     +0.101 ns, antenna-1
+IR drop measured with each stripe held ideal over its length       0.0368% on ``VDD``, antenna-1, chip grid not
                                                                    modelled
-No metal or active fill in the GDS, density not checked            mend-3
-LEF antenna areas leave out the block's wire from pin to cell      mend-3 views
+No metal or active fill in the GDS, density not checked            antenna-1
+LEF antenna areas leave out the block's wire from pin to cell      antenna-1 views
 Liberty models for mode ``func`` only                              ``shift`` is given by the SDC budgets
-Output hold at a parent clocked late                               up to 1.92 ns missing at 2.9 ns, in OpenSTA,
+Output hold at a parent clocked late                               up to 1.94 ns missing at 2.9 ns, in OpenSTA,
                                                                    see Clocks
 Tone reservation in data symbols and MISO are not supported        block specification, Open items
 ``FRAME.CLOSING`` is not checked against the mode                  interface, Registers
@@ -444,10 +454,10 @@ No frame marker on the cell ports                                  interface, Ce
 Deinterleaver wirings and the pilot and reserved lists not         block specification, Open items
 compared with an independent source
 No ATPG patterns, fault coverage not measured                      scan chains shift in simulation only
-Capture timed by the project's own OpenSTA session, not sign-off   mend-3, ``scripts/capture_timing.tcl``
-No spare cells, so a logic change needs a new layout               mend-3, the flow places none
+Capture timed by the project's own OpenSTA session, not sign-off   antenna-1, ``scripts/capture_timing.tcl``
+No spare cells, so a logic change needs a new layout               antenna-1, the flow places none
 =================================================================  ==================================================
 
-The views in ``views/`` were written from mend-3's database by ``make handoff`` and committed at c06e050, and
-``make signoff`` proves them equal to what it builds (``rebuilt`` passed 4 of 4 items in mend-3). The pin file
+The views in ``views/`` were written from antenna-1's database by ``make handoff`` and committed at 1c53c1c, and
+``make signoff`` proves them equal to what it builds (``rebuilt`` passed 4 of 4 items in antenna-1). The pin file
 differs from release 1.3's only in its first line, which names the database.

@@ -238,6 +238,17 @@ Area is the standard-cell area without macros.
      - 0
      - 1.16e6
      - ``mend-3.rst``
+   * - antenna-1
+     - c43ddcc (global routing onwards built again with the SRAM antenna diodes of de0d90d, ``make signoff`` at 1c53c1c)
+     - global routing onwards, ECO round, views, whole sign-off: SIGNOFF PASS, own checks pass, strict antenna check
+       of the GDS passes (2 gates at 200.3, none over 220; release 1.6's GDS fails at 240.5); 14.64 mW
+     - +0.647 (sign-off, slow, ``func``)
+     - 0.00
+     - +0.101 (sign-off, fast)
+     - 0
+     - 0
+     - 1.17e6
+     - ``antenna-1.rst``
 
 Function runs
 -------------

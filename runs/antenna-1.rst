@@ -15,7 +15,7 @@ Flow
 
 The stages up to the clock tree were built again from synthesis at dd776f9 in /work/main on eight threads (11:34 to
 12:10), with inputs equal to release 1.6's. A copy of that build in a checkout of dd776f9 then built global routing
-onwards again with release 1.6's flow (at a lower priority, 12:12 to 13:37); its final figures are release 1.6's
+onwards again with release 1.6's flow (at a lower priority, 12:12 to 13:31); its final figures are release 1.6's
 (setup +0.795 ns, hold +0.102 ns, an ECO round of 72 cells, 4 resized and 340 nets), and its GDS is the one judged
 below as release 1.6's. ``make eco-gds`` in /work/main built global routing onwards with the diodes (12:16 to 13:29,
 1 h 13 min).
@@ -125,6 +125,16 @@ The project's own checks all passed on the final database, and each planted fail
 * hold buffers: 1,380 cells, 22,535 um2, 1.946% of the cell area;
 * clock arrivals: lead 1.391 ns at the slow corner and 0.599 ns at the fast one; 68 branch means within 0.270 ns
   (slow) and 0.158 ns (fast).
+
+Release run
+-----------
+
+e8974ff adds to 1c53c1c only this run's record (``runs/signoff.csv``, written by ``--record``), this record and
+documents. In a clean checkout of it sharing this ``build/``, ``signoff run signoff/crozon_fep.toml --release`` gave
+SIGNOFF PASS, 31 checks passed with ``lock`` and ``record`` among them, in 36 minutes (15:03 to 15:39), with CI at
+e8974ff sharing the machine for its first 18 minutes (CI passed in 1,055 s). Like the earlier release runs, it leaves
+out the kit's extra DRC rules for a block of over 10,000 cells, which ``make signoff`` ran and passed. Its figures
+equal those above.
 
 Against release 1.6
 -------------------

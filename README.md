@@ -18,7 +18,7 @@ macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
 | 1.4 | 7be18ac | three faults mended in the RTL (design review R70 to R72): a `FRAME.LF` lowered in mid-frame at or below the next window's `l` now ends the frame; the timing loop measures the window from its target, so it holds the window in the guard interval at every guard interval and pilot pattern; the bus slave raises its request a cycle after the write data has loaded. Release 1.3's test-pin change is in `rtl/` itself. A new layout from synthesis with release 1.2's flow and floorplan | `make signoff` at 6bfc974 (run mend-1, every flow stage built from an empty `build/`, SIGNOFF PASS in `func` and `shift` at every corner, every own check passing, `runs/mend-1.rst`), and `signoff run --release` at 7be18ac, which adds only the run's record, `runs/signoff.csv` and documents (SIGNOFF PASS) |
 | 1.5 | a776d28 | one fault mended in capture (design review R77): a window moved earlier whose half is released between its moved and its unmoved point is skipped instead of opening late with the moved `T`, and the grid goes on from its unmoved point. A new layout from synthesis with release 1.2's flow and floorplan | `make signoff` at 5dea305 (run mend-2, every flow stage built again from synthesis, SIGNOFF PASS in `func` and `shift` at every corner, every own check passing, `runs/mend-2.rst`), and `signoff run --release` at a776d28, which adds only the run's record, `runs/signoff.csv` and documents (SIGNOFF PASS) |
 | 1.6 | b18a0f6 | one more fault mended in capture (design review R78): a window moved later whose half is released between its unmoved and its moved point is captured at its moved point instead of being skipped at its unmoved point. While its half is held, a window is judged two samples after its unmoved point, and every skip lets the grid go on from its unmoved point. A new layout from synthesis with release 1.2's flow and floorplan | `make signoff` at c06e050 (run mend-3, every flow stage built again from synthesis, SIGNOFF PASS in `func` and `shift` at every corner, every own check passing, `runs/mend-3.rst`), and `signoff run --release` at b18a0f6, which adds only the run's record, `runs/signoff.csv` and documents (SIGNOFF PASS) |
-| 1.7 | the commit that adds run antenna-1's record | an antenna diode in the first row in front of each SRAM input and one beside each cell input that an SRAM output drives, placed as global routing starts (design review R79), and the project's strict antenna check of the GDS with the SRAMs' own metal and gates, on which release 1.6 fails with two SRAM inputs at ratios of 240.5 and 237.0 on Metal2. The RTL and the layout up to the clock tree are release 1.6's | `make signoff` at 1c53c1c (run antenna-1, global routing onwards built again, SIGNOFF PASS in `func` and `shift` at every corner, every own check passing, the strict antenna check among them, `runs/antenna-1.rst`) |
+| 1.7 | e8974ff | an antenna diode in the first row in front of each SRAM input and one beside each cell input that an SRAM output drives, placed as global routing starts (design review R79), and the project's strict antenna check of the GDS with the SRAMs' own metal and gates, on which release 1.6 fails with two SRAM inputs at ratios of 240.5 and 237.0 on Metal2. The RTL and the layout up to the clock tree are release 1.6's | `make signoff` at 1c53c1c (run antenna-1, global routing onwards built again, SIGNOFF PASS in `func` and `shift` at every corner, every own check passing, the strict antenna check among them, `runs/antenna-1.rst`), and `signoff run --release` at e8974ff, which adds only the run's record, `runs/signoff.csv` and documents (SIGNOFF PASS) |
 
 Release 1.7 is **signed off**. With the flow's stages up to the clock tree built again from synthesis at release
 1.6's inputs, `make eco-gds` built global routing onwards with the SRAM antenna diodes, and `make signoff` at 1c53c1c,
@@ -26,9 +26,10 @@ in a clean checkout sharing that `build/`, kept every stage on its content hash,
 and gave SIGNOFF PASS in modes `func` and `shift` at the slow, typical and fast corners (30 checks passed, `lock`,
 `rebuilt` and `goals` among them, DRC with the kit's extra rules clean, `signoff/pending` empty), and every one of the
 project's own checks passed with its planted failure, the strict antenna check of the GDS among them (run antenna-1,
-`runs/antenna-1.rst`). 1c53c1c adds to de0d90d only the views of that database and its pictures. The release commit
-adds only antenna-1's record (`runs/signoff.csv`, written by its `--record`), its run record and documents. Like the
-earlier releases, the release run leaves out the kit's extra DRC rules for a block of over 10,000 cells, which
+`runs/antenna-1.rst`). 1c53c1c adds to de0d90d only the views of that database and its pictures. The release commit,
+e8974ff, adds only antenna-1's record (`runs/signoff.csv`, written by its `--record`), its run record and documents; at
+it `signoff run signoff/crozon_fep.toml --release` gave SIGNOFF PASS (31 checks passed, `lock` and `record` among
+them, in 36 minutes). Like the earlier releases, the release run leaves out the kit's extra DRC rules for a block of over 10,000 cells, which
 `make signoff` ran and passed. Release 1.6 is b18a0f6 (run mend-3, `runs/mend-3.rst`), and 0d587f0 adds to it a lock
 that keeps two bench runs on one build folder apart.
 
